@@ -1,0 +1,386 @@
+Biarritz-SEQ specification
+==========================
+
+Biarritz-SEQ takes SCTP packets from the upstream classifier, one 64-bit beat per cycle, and hands reassembled user messages to the host DMA. Each packet arrives tagged with its context (one direction of one association). We parse the chunks, drop duplicate DATA chunks with a 256-TSN window per context, store payload in 32-byte cells, link fragments into messages, and release each stream's messages in SSN order once the context's cumulative TSN has passed them. What is seen at the ports and registers, and every rule a checker needs, is in the interface document. This document explains how the block does it.
+
+The block is one flat level, ``biarritz_seq``, with nine SRAM macros. The parameter ``NUM_ASSOC`` (16 to 28) sets the number of contexts, ``NUM_CTX = 2 * NUM_ASSOC``. Context indices are 6 bits, so the memories are laid out for 64 contexts and only ``NUM_CTX`` contexts are built in flops.
+
+Data flow
+---------
+
+.. code-block:: text
+
+   in_*  -> chunk_parser -> frag_assembler (writer) -> chunk_buffer (write)
+                                   |   ^
+                             ops   v   | results
+                                tsn_window
+                                       |
+            frag_assembler (commit) -> stream_queues -> egress_engine -> out_*
+                     |                                      |
+                 link_table  <--------------------------------
+                 (u_link, free list)        chunk_buffer (read)
+
+   s_axi_* -> axi_slave (s_axi_aclk) <-> csr (clk)
+
+The payload of a DATA chunk is written into cells as it arrives. Its record (context, TSN, SID, SSN, flags, length, first and last cell) goes to the window only once the chunk has ended, so a truncated chunk never reaches the window and its cells simply return to the free list. The window marks the TSN, decides whether the chunk is new, and sends its verdict back in arrival order. A duplicate's cells are returned. A new chunk is committed at once when it is in order, or parked in its context's TSN-ordered list until the cumulative TSN passes it.
+
+Units
+-----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Job
+     - Memories
+   * - chunk parser
+     - ``chunk_parser``
+     - walks the packet, realigns each chunk to a beat boundary, emits the payload beats and one record per chunk
+     -
+   * - fragment assembler
+     - ``frag_assembler``
+     - writes payload into cells, sends records to the window, applies verdicts and advances, keeps parked lists and open messages, runs the gap-timeout sweeper
+     - ``u_desc``
+   * - TSN window
+     - ``tsn_window``
+     - cumulative TSN, arm state and epoch per context in flops, bitmap of the next 256 TSNs, duplicate test, retirement and slides
+     - ``u_bitmap_lo``, ``u_bitmap_hi``
+   * - link table
+     - ``link_table``
+     - next-cell links, the free list and its count, memory initialisation
+     - ``u_link``
+   * - stream queues
+     - ``stream_queues``
+     - per-stream message lists, expected SSN, ready flags and the round-robin pick
+     - ``u_stream``
+   * - egress engine
+     - ``egress_engine``
+     - takes the next message, walks its fragments and cells, reads the buffer, realigns, returns the cells
+     -
+   * - chunk buffer
+     - ``chunk_buffer``
+     - four banks with a write-holding register each and the five-cycle read
+     - ``u_bank0`` to ``u_bank3``
+   * - registers
+     - ``axi_slave``, ``csr``
+     - AXI4-Lite protocol in the AXI clock domain, configuration and counters in the core domain
+     -
+   * - wrappers
+     - ``sram_1p_512x64``, ``sram_2p_256x32``, ``sram_2p_512x16``, ``clock_gate``, ``reset_sync``, ``sync_level``
+     - one wrapper per macro shape, the clock-gate cell, reset and level synchronizers
+     -
+
+Memories
+--------
+
+All nine are kit macros from ``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram``. The setup script builds the macro list from the kit and removes ``RM_IHPSG13_1P_1024x64_c2_bm_bist``, which nothing instantiates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Organisation
+     - Slow-corner clock to Q
+   * - ``u_bitmap_lo``, ``u_bitmap_hi``
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - one 256 x 64 bitmap. Word address ``{ctx, tsn[7:6]}``, bit ``tsn[5:0]``, bits 31 to 0 in ``u_bitmap_lo``. Port A reads, port B writes
+     - 5.25 ns
+   * - ``u_desc``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - one descriptor per stored chunk, at its first cell
+     - 6.42 ns
+   * - ``u_link``
+     - ``RM_IHPSG13_2P_512x16_c2_bm_bist``
+     - bits 8 to 0: next cell. Free cells form a chain through the table
+     - 6.36 ns
+   * - ``u_stream``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - stream context at ``{ctx, sid}``
+     - 6.42 ns
+   * - ``u_bank0`` to ``u_bank3``
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - word ``w`` of cell ``c`` lies in bank ``w`` at address ``c``
+     - 6.42 ns
+
+Every wrapper registers the macro's read data in a register placed at the macro's pins, with no logic between them. A read presented to a wrapper in cycle ``t`` is captured by the macro at the end of ``t`` and appears at the wrapper's output in cycle ``t + 2``. The wrappers tie ``A_DLY`` and ``B_DLY`` high and the BIST inputs inactive, expose the bit mask, and hold the macro enables low while ``test_mode`` is high. A read of an address that the other port writes in the same cycle returns undefined data on the two-port macros, so every unit keeps such pairs apart.
+
+Descriptor (``u_desc``), 64 bits from the top:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 63:52
+     - TSN, low 12 bits
+   * - 51:36
+     - SSN
+   * - 35:33
+     - SID
+   * - 32:30
+     - U, B, E
+   * - 29:19
+     - user data length in bytes
+   * - 18:10
+     - last cell of the chunk
+   * - 9:1
+     - next parked chunk (its first cell)
+   * - 0
+     - next parked chunk valid
+
+Stream context (``u_stream``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+   * - 8:0
+     - first cell of the head message
+   * - 17:9
+     - first cell of the tail message
+   * - 26:18
+     - last cell of the tail message
+   * - 42:27
+     - expected SSN
+   * - 43
+     - expected SSN known
+
+Whether a stream holds messages is kept in flops, so a stream context is never read before it is written. ``u_stream`` is still cleared at initialisation so that its content is defined.
+
+Access budget per single-chunk message, one chunk every N beats at line rate:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Accesses
+     - 40-byte chunks (N = 5)
+     - 20-byte chunks (N = 2.5)
+   * - ``u_stream``
+     - enqueue: a read and a write. Dequeue: a read, and a write when the head moves
+     - 0.8
+     - 1.6
+   * - ``u_desc``
+     - write at the verdict, read by the egress (a parked chunk adds a read when committed and one per step of an insertion search)
+     - 0.4
+     - 0.8
+   * - ``u_link`` port A
+     - free-list pop, commit and enqueue links
+     - 0.4
+     - 0.8
+   * - ``u_link`` port B
+     - egress walk and free splice
+     - 0.4
+     - 0.8
+   * - banks
+     - one write and one read per word, each bank every fourth word
+     - 0.25 each
+     - 0.25 each
+
+So the block takes one beat per cycle for DATA chunks of 40 bytes or more. Below that the stream context port sets the rate at one message per four cycles, which still carries the 4 Gb/s tapped load at any chunk size (a 20-byte chunk every 4.7 cycles). The interface document states both figures.
+
+Unit interfaces
+---------------
+
+Every unit-to-unit channel is valid/ready, and a transfer happens in a cycle in which both are high. Valid never depends combinationally on ready. Field types are in ``biarritz_pkg``.
+
+Parser to assembler (items)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``item_valid``, ``item_ready``
+     - handshake
+   * - ``item_beat``
+     - the item carries a payload beat in ``item_data[63:0]``, to be stored at the next word of the chunk
+   * - ``item_end``
+     - the item ends a record, which is in ``item_record`` (``record_t``)
+
+The parser emits, for each DATA chunk that can be stored, the header beat (for a B fragment), then its user data eight bytes a beat from lane 0, with the record on the last beat (``item_beat`` and ``item_end`` both set). A DATA chunk that cannot be stored by its form gives one item with only ``item_end`` and ``record.no_store`` set. A truncated DATA chunk ends with ``record.truncated`` set, on its last beat if it had any beats. SACK, INIT and INIT ACK give one record-only item each, issued when the chunk has fully arrived. For a SACK, ``record.ctx`` is already the opposite context. Bytes of the last user-data beat past the chunk's length are zero.
+
+The header beat has the egress header format: PPID in lanes 0 to 3, SSN in lanes 4 and 5, SID in lane 6, and context and U in lane 7.
+
+Assembler to window (operations)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``op_valid``, ``op_ready``
+     - handshake
+   * - ``op_kind``
+     - ``OP_DATA``, ``OP_RETIRE`` (SACK or sweeper), ``OP_ARM``
+   * - ``op_ctx[5:0]``, ``op_tsn[31:0]``
+     - context and TSN (initial TSN for an arm, cumulative TSN ack for a retire)
+   * - ``op_info``
+     - ``chunk_info_t`` of a DATA operation, returned unchanged with its verdict
+
+Window to assembler (results)
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``res_valid``, ``res_ready``
+     - handshake
+   * - ``res_kind``
+     - ``RES_VERDICT``, ``RES_ADVANCE``, ``RES_ARMED``
+   * - ``res_ctx[5:0]``
+     - context
+   * - ``res_verdict``
+     - ``VERDICT_DUPLICATE``, ``VERDICT_IN_ORDER``, ``VERDICT_OUT_OF_ORDER``
+   * - ``res_tsn[31:0]``
+     - verdict: the chunk's TSN. Advance: the new cumulative TSN. Armed: the new cumulative TSN (initial TSN minus one)
+   * - ``res_jump``
+     - advance: the cumulative TSN moved by 256 or more in one step
+   * - ``res_slide``
+     - verdict: the chunk was beyond the window
+   * - ``res_info``
+     - ``chunk_info_t`` of the verdict's operation
+
+The window gives exactly one verdict per DATA operation, and results leave in the order of the operations that caused them. For one operation the order is: armed (for a DATA chunk that arms its context), then advances of a slide, then the verdict, then the advance that the chunk itself causes. An operation that moves the cumulative TSN gives one advance with the final value, or several when it is split into word operations. The assembler never needs the intermediate values, only the order.
+
+Writer and link table
+~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Description
+   * - ``pop_valid``, ``pop_ready``, ``pop_cell[8:0]``
+     - link table to assembler
+     - next free cell. The cells that one chunk pops in a row are already linked in that order
+   * - ``free_count[9:0]``
+     - link table to assembler and csr
+     - free cells, including those waiting to be popped
+   * - ``link_wr_valid``, ``link_wr_ready``, ``link_wr_cell[8:0]``, ``link_wr_next[8:0]``
+     - assembler to link table, and a second port from the stream queues
+     - set the link of a cell (port A)
+   * - ``walk_valid``, ``walk_cell[8:0]``, ``walk_next[8:0]``, ``walk_next_valid``
+     - egress to link table
+     - read a link (port B). Always accepted. The link appears two cycles later with ``walk_next_valid``
+   * - ``free_valid``, ``free_ready``, ``free_first[8:0]``, ``free_last[8:0]``, ``free_cells[9:0]``
+     - assembler and egress to link table, one port each
+     - return a chain of cells. Spliced to the tail of the free list by one write on port B, in a cycle without a walk read
+   * - ``ready``
+     - link table to all
+     - memories initialised
+
+The link table initialises ``u_link`` with ``link[c] = c + 1`` and clears ``u_stream`` and the bitmaps through the units that own them, in parallel, in 512 cycles after reset. It never pops the last free cell, so a pop's read and a splice's write never meet on one address.
+
+Buffer ports
+~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Description
+   * - ``wr_valid``, ``wr_ready``, ``wr_cell[8:0]``, ``wr_word[1:0]``, ``wr_data[63:0]``
+     - write one word (assembler). Not ready while the bank's holding register is full and not draining
+   * - ``rd_valid``, ``rd_cell[8:0]``, ``rd_word[1:0]``
+     - read one word (egress). Always accepted
+   * - ``rd_data_valid``, ``rd_data[63:0]``
+     - the read data, exactly five cycles after ``rd_valid``
+
+Assembler, stream queues and egress
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - From, to
+     - Description
+   * - ``enq_valid``, ``enq_ready``, ``enq_ctx``, ``enq_sid``, ``enq_ssn``, ``enq_unordered``, ``enq_first[8:0]``, ``enq_last[8:0]``
+     - assembler to stream queues
+     - a complete message, its first and last cell
+   * - ``arm_valid``, ``arm_ready``, ``arm_ctx``
+     - assembler to stream queues
+     - the context was armed: its eight streams forget their expected SSN. Ordered with ``enq`` as the assembler issues them
+   * - ``deq_valid``, ``deq_ready``, ``deq_ctx``, ``deq_sid``, ``deq_first[8:0]``, ``deq_only``
+     - stream queues to egress
+     - the next message of a ready stream. ``deq_only`` says that the stream is now empty
+   * - ``head_valid``, ``head_ready``, ``head_ctx``, ``head_sid``, ``head_first[8:0]``
+     - egress to stream queues
+     - for a message that was not its stream's only one: the next message's first cell, read from the link of the leaving message's last cell
+   * - ``desc_rd_valid``, ``desc_rd_ready``, ``desc_rd_cell[8:0]``, ``desc_rd_data[63:0]``, ``desc_rd_data_valid``
+     - egress to assembler
+     - read a descriptor. The data comes two cycles after acceptance
+
+Window pipeline
+---------------
+
+The window runs one operation per cycle in four stages. W0 drives the bitmap read address on port A. In W1 the macro is read and the context mux reads the cumulative TSN, arm state and epoch; both are registered beside the W2 logic together with tag-match bits against the operations ahead. W2 is the one-cycle update: it selects the word and the context state through the bypass, tests and sets the bit, finds the first zero above it in the 64-bit word, advances the cumulative TSN and clears the bits it passed. W3 writes the registered result to port B and to the context flops.
+
+The word is bypassed from a three-entry queue of in-flight writes, because a read sampled on the edge of a write to the same address is undefined on this macro. The context state is bypassed from the two updates ahead. So back-to-back operations of one context never stall. This follows the bypass register file and the searchable pipeline FIFO in "Concurrency and Modularity Issues in Processor Pipelines" (the register file and FIFO properties).
+
+An advance that reaches the end of its word needs a walk operation on the next word. A retire or slide that moves the cumulative TSN by less than 256 becomes a sequence of such word operations. A move of 256 or more clears the context's four words and loads the cumulative TSN at once. Word operations are re-injected at W0 ahead of the input, and the operations that were in W0 and W1 behind the one that created them are cancelled and replayed after them. So every operation sees the effect of all operations that arrived before it, and the verdicts keep arrival order. Every operation carries its context's arm epoch, and W2 drops a word operation from an older epoch.
+
+Fragment assembler
+------------------
+
+**Writer.** It pops a cell for every four payload beats and writes beat ``k`` of a chunk to word ``k mod 4`` of its ``k / 4``-th cell. When no cell is free, the rest of the chunk is discarded, the cells it took are returned and the record goes on with ``stored`` clear (counted in ``BUFFER_FULL``). A truncated chunk's cells are returned and its record goes no further. Records of other kinds become window operations unchanged.
+
+**Results.** The assembler applies results strictly in order, and an advance only after every verdict ahead of it has been stored and linked. Per context it keeps in flops the next expected TSN (low 12 bits) with a gap flag, the parked list (head, tail, last inserted, parked cells) and the open message (first and last cell, SID, SSN, U). Every 12-bit comparison is between TSNs within 2,048 of each other, which the window guarantees except across a jump, where the jump flag decides.
+
+- A duplicate's cells are returned.
+- A new in-order chunk is committed at once. An out-of-order one is parked if the limits allow (interface document, storage limits), else returned. Its descriptor is written either way it is kept.
+- An advance commits parked chunks from the head while their TSN is at or below the new cumulative TSN (all of them after a jump). If the cumulative TSN then lies at or beyond the next expected TSN, the TSNs in between were passed without a chunk, so the gap flag is set and the next expected TSN becomes the cumulative TSN plus one.
+- An armed result discards the parked list and the open message and sends ``arm`` to the stream queues.
+
+**Commit.** A chunk follows a gap when the gap flag is set or its TSN is not the next expected TSN. The rules of the interface document then apply. Linking a fragment writes the link of the open message's last cell to the fragment's first cell. An E fragment sends the message to the stream queues.
+
+**Sweeper.** Every ``GAP_TIMEOUT`` cycles it visits the next context. It keeps two flag bits per context, cleared by any advance or commit. A context with parked chunks whose flags show two visits without an advance gets an ``OP_RETIRE`` to the TSN below its first parked chunk. A context with an open message and no commit over two visits has the message discarded.
+
+Stream queues
+-------------
+
+A stream is empty, ready (it holds messages and its head is known) or busy (its head message is leaving and more follow). These states are in flops for every stream of the built contexts. Enqueue reads the stream context, counts missing SSNs, links the message behind the tail (a link write of the tail's last cell) unless the stream is empty, and writes the context back. Dequeue picks a ready stream round-robin, reads its context and hands the head to the egress. A stream whose only message leaves becomes empty at once, so a later enqueue starts a new list and never links to a cell that is about to be freed. Otherwise the stream is busy until the egress returns the next head, which is then written. Operations on ``u_stream`` are pipelined, and one that reads a context that an operation ahead of it has not written yet takes the value from that operation.
+
+Egress engine
+-------------
+
+The egress takes the head message, reads the descriptor of each fragment for its length, flags and last cell, and reads the fragment's words in cell order, following the links. It reads only the words that hold data. The read data of the banks arrives exactly five cycles after each request: address register at the banks, macro access, Q register at each bank, a transport register and the bank-select register. The withdrawn 1024x64 macro read in 7.27 ns and the 512x64 reads in 6.42 ns, and the 0.85 ns gained pays for the 4:1 select within the same five cycles.
+
+A realigner after the bank-select register packs the fragments: an 8-byte carry and a byte rotate by the bytes already sent modulo 8. It lies outside the five-cycle read. An output FIFO absorbs ``out_ready``, and a read is issued only when the FIFO has room for its data. Once the last word of a message has been read, the message's chain is returned to the free list in one splice, and for a stream that still holds messages the link of the last cell gives the stream's next head.
+
+Registers and clock domains
+---------------------------
+
+``axi_slave`` runs on ``s_axi_aclk`` and ``csr`` on ``clk``. The two clocks are related, so the handoff needs no synchronizer on data: a request leaves ``axi_slave`` in a register that holds for one ``s_axi_aclk`` cycle (two core cycles), and ``csr`` acts on its rising edge once. The response returns the same way, held for two core cycles, so exactly one ``s_axi_aclk`` edge samples it. Every AXI output, ``irq`` included, comes from an ``s_axi_aclk`` register.
+
+Each domain has its own ``reset_sync`` (asynchronous assertion, synchronous release). Each domain sees the other's reset through a ``sync_level``, two plain flops that synchronize both edges, so no logic ever uses an asynchronous edge as data. ``axi_slave`` lowers its readies while the core is in reset or not ready and answers an access in flight with SLVERR. ``csr`` ignores the handoff while the AXI domain is in reset, and the handoff registers are cleared synchronously.
+
+Clocks, resets and test
+-----------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (SDC name)
+     - Port
+     - Period
+     - Domain
+   * - ``clk``
+     - ``clk``
+     - 8.55 ns
+     - everything but the AXI protocol logic
+   * - ``axi_clk``
+     - ``s_axi_aclk``
+     - 17.1 ns
+     - ``axi_slave``
+
+Modes are ``func`` and ``shift`` (scan shift, both clocks at 25 MHz). Every flop is a scan flop. There are eight chains: chains 0 to 6 hold core-domain flops and chain 7 the AXI-domain flops, so no chain mixes clocks. Scan ports stand in the RTL with outputs tied low until stitching. In ``shift``, ``scan_en`` and ``test_mode`` are 1, the clock gates are open through their test enable, reset synchronizers are bypassed and macro enables are held off. Clock gating uses the ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` on register groups of eight bits or more with a common enable. The gate enable of a context register is a registered decode, so the window's update result never drives a gate.
