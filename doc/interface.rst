@@ -237,8 +237,8 @@ The registers are 32 bits wide on the AXI4-Lite port at 12-bit byte addresses. A
    * - 0x01C
      - ``RESERVE``
      - RW
-     - 46
-     - bits 9 to 0: free cells kept for in-order chunks
+     - 47
+     - bits 9 to 0: free cells kept for in-order chunks. The link table never hands out its last free cell, so 47 keeps room for a 46-cell chunk
    * - 0x020
      - ``WALK_LIMIT``
      - RW
@@ -393,7 +393,7 @@ Resets
 The two clocks must run during either reset. A reset of one domain alone does the following:
 
 - Core reset alone: the AXI port keeps ``s_axi_awready`` and ``s_axi_arready`` low from at most four ``s_axi_aclk`` cycles after ``rst_n`` falls until the core is ready again. An access that was accepted before then completes with SLVERR (``2'b10``), and a read returns zero. A message that was leaving is cut without ``out_last``, and the DMA must discard it. Ingress beats up to the next ``in_first`` are dropped after reset.
-- AXI reset alone: the core never sees a half-made access. An access that had not completed when the reset came is lost without effect on the registers, and no response is sent. The register values and the counters are kept.
+- AXI reset alone: the core never sees a half-made access. An access that had not been handed to the core when the reset came is lost without effect. One that had been handed over takes effect, but no response is sent. The register values and the counters are kept.
 
 Where requests meet
 -------------------

@@ -222,6 +222,8 @@ Assembler to window (operations)
      - context and TSN (initial TSN for an arm, cumulative TSN ack for a retire)
    * - ``op_info``
      - ``chunk_info_t`` of a DATA operation, returned unchanged with its verdict
+   * - ``op_sweep``, ``op_epoch[1:0]``
+     - the retire comes from the sweeper, built for the context's arm epoch ``op_epoch``
 
 Window to assembler (results)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -247,6 +249,8 @@ Window to assembler (results)
      - verdict: the chunk was beyond the window
    * - ``res_info``
      - ``chunk_info_t`` of the verdict's operation
+   * - ``res_epoch[1:0]``
+     - armed: the context's new arm epoch
 
 The window gives exactly one verdict per DATA operation, and results leave in the order of the operations that caused them. For one operation the order is: armed (for a DATA chunk that arms its context), then advances of a slide, then the verdict, then the advance that the chunk itself causes. An operation that moves the cumulative TSN gives one advance with the final value, or several when it is split into word operations. The assembler never needs the intermediate values, only the order.
 
@@ -327,7 +331,7 @@ The window runs one operation per cycle in four stages. W0 drives the bitmap rea
 
 The word is bypassed from a three-entry queue of in-flight writes, because a read sampled on the edge of a write to the same address is undefined on this macro. The context state is bypassed from the two updates ahead. So back-to-back operations of one context never stall. This follows the bypass register file and the searchable pipeline FIFO in "Concurrency and Modularity Issues in Processor Pipelines" (the register file and FIFO properties).
 
-An advance that reaches the end of its word needs a walk operation on the next word. A retire or slide that moves the cumulative TSN by less than 256 becomes a sequence of such word operations. A move of 256 or more clears the context's four words and loads the cumulative TSN at once. Word operations are re-injected at W0 ahead of the input, and the operations that were in W0 and W1 behind the one that created them are cancelled and replayed after them. So every operation sees the effect of all operations that arrived before it, and the verdicts keep arrival order. Every operation carries its context's arm epoch, and W2 drops a word operation from an older epoch.
+An advance that reaches the end of its word needs a walk operation on the next word. A retire or slide that moves the cumulative TSN by less than 256 becomes a sequence of such word operations. A move of 256 or more clears the context's four words and loads the cumulative TSN at once. Word operations are re-injected at W0 ahead of the input, and the operations that were in W0 and W1 behind the one that created them are cancelled and replayed after them. So every operation sees the effect of all operations that arrived before it, and the verdicts keep arrival order. Every operation carries its context's arm epoch, and W2 drops a word operation from an older epoch. A sweeper retire carries the epoch of the last armed result that the assembler applied, and W2 drops it without a result when the context has been armed since. Otherwise a retire built from an old association's parked list could land in the new one.
 
 Fragment assembler
 ------------------
@@ -343,7 +347,7 @@ Fragment assembler
 
 **Commit.** A chunk follows a gap when the gap flag is set or its TSN is not the next expected TSN. The rules of the interface document then apply. Linking a fragment writes the link of the open message's last cell to the fragment's first cell. An E fragment sends the message to the stream queues.
 
-**Sweeper.** Every ``GAP_TIMEOUT`` cycles it visits the next context. It keeps two flag bits per context, cleared by any advance or commit. A context with parked chunks whose flags show two visits without an advance gets an ``OP_RETIRE`` to the TSN below its first parked chunk. A context with an open message and no commit over two visits has the message discarded.
+**Sweeper.** Every ``GAP_TIMEOUT`` cycles it visits the next context. It keeps two flag bits per context, cleared by any advance or commit. A context with parked chunks whose flags show two visits without an advance gets an ``OP_RETIRE`` to the TSN below its first parked chunk, tagged with the context's arm epoch. A context with an open message and no commit over two visits has the message discarded.
 
 Stream queues
 -------------

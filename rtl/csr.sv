@@ -182,7 +182,7 @@ module csr #(
 
   always_ff @(posedge reserve_clk or negedge rst_n) begin
     if (!rst_n) begin
-      reserve <= 10'd46;
+      reserve <= 10'd47;
     end else begin
       reserve <= req_wdata[9:0];
     end

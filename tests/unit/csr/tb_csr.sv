@@ -189,10 +189,10 @@ module tb_csr;
     check_register(ADDR_IRQ_ENABLE, 32'd0);
     check_register(ADDR_GAP_TIMEOUT, 32'h0001_0000);
     check_register(ADDR_PARK_LIMIT, 32'd128);
-    check_register(ADDR_RESERVE, 32'd46);
+    check_register(ADDR_RESERVE, 32'd47);
     check_register(ADDR_WALK_LIMIT, 32'd16);
     check_register(ADDR_NUM_CTX, 32'(NUM_CTX));
-    if (gap_timeout !== 24'h01_0000 || park_limit !== 10'd128 || reserve !== 10'd46 || walk_limit !== 8'd16) begin
+    if (gap_timeout !== 24'h01_0000 || park_limit !== 10'd128 || reserve !== 10'd47 || walk_limit !== 8'd16) begin
       error("configuration outputs differ from their reset values");
     end
 
