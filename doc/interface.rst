@@ -91,7 +91,7 @@ Each chunk starts with type, flags and a 16-bit length that counts the chunk hea
 
 A packet is malformed, and counted in ``MALFORMED``, when it is shorter than its common header, or a chunk's length is below the minimum of its type. The parser stops at the first such chunk and drops the rest of the packet. A chunk whose length runs past the end of the packet is truncated. A truncated DATA chunk is counted in ``TRUNCATED`` and leaves no trace in its context, so a later intact copy of the same TSN is delivered. A truncated chunk of another type is dropped. Both count the packet in ``MALFORMED``. Fewer than four bytes after the last chunk are ignored.
 
-A packet whose context is ``NUM_CTX`` or more is dropped whole and counted in ``BAD_CONTEXT``.
+A packet whose context is ``NUM_CTX`` or more is dropped whole and counted in ``BAD_CONTEXT``. An ``in_first`` that arrives while a packet is still open ends that packet as if its last beat had come before. ``OTHER_CHUNKS``, ``NO_STORE`` and the chunk counters count complete chunks only, so a truncated chunk counts in ``MALFORMED`` alone, and in ``TRUNCATED`` too when it is a DATA chunk.
 
 A DATA chunk with no user data (length 16), a SID of 8 or more, or more than 2,047 bytes of user data is counted in ``NO_STORE``. Its TSN is still marked as seen, so it is never taken for a hole, but its message cannot be completed.
 
@@ -439,7 +439,7 @@ These are the specification's figures. The testbench measures each and fails whe
      - from a read request to the registered data out of the bank select, whatever the writes to the same bank
    * - Ingress rate, chunks of 40 bytes or more
      - one beat per cycle, at least 7,400 Mb/s
-     - DATA chunks with at least 24 bytes of user data, ``out_ready`` high
+     - DATA chunks with at least 24 bytes of user data, messages spread over four or more streams, ``out_ready`` high. One stream alone delivers a message about every 12 cycles, because its next head is known only when the leaving message's last link has been read
    * - Ingress rate, 20-byte chunks
      - at least one chunk per four cycles, at least 4,600 Mb/s
      - single-chunk messages with 4 bytes of user data bundled in full packets, ``out_ready`` high

@@ -388,3 +388,5 @@ Clocks, resets and test
      - ``axi_slave``
 
 Modes are ``func`` and ``shift`` (scan shift, both clocks at 25 MHz). Every flop is a scan flop. There are eight chains: chains 0 to 6 hold core-domain flops and chain 7 the AXI-domain flops, so no chain mixes clocks. Scan ports stand in the RTL with outputs tied low until stitching. In ``shift``, ``scan_en`` and ``test_mode`` are 1, the clock gates are open through their test enable, reset synchronizers are bypassed and macro enables are held off. Clock gating uses the ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` on register groups of eight bits or more with a common enable. The gate enable of a context register is a registered decode, so the window's update result never drives a gate.
+
+.. include:: ../model/README.rst

@@ -449,7 +449,8 @@ module biarritz_seq
     .out_data           (out_data),
     .out_keep           (out_keep),
     .out_first          (out_first),
-    .out_last           (out_last)
+    .out_last           (out_last),
+    .ev_message_out     ()
   );
 
   chunk_buffer u_buffer (

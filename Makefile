@@ -1,0 +1,38 @@
+# Biarritz-SEQ build, test and sign-off
+SHELL := /bin/bash
+.DEFAULT_GOAL := help
+
+CONFIG := signoff/biarritz_seq.toml
+SIGNOFF_JOBS ?= 8
+UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
+
+help:
+	@echo "make ci        checks run on every landing"
+	@echo "make bench     lock, design and testbench checks"
+	@echo "make unit      unit testbenches"
+	@echo "make model     Murphi models (outside CI)"
+	@echo "make place     flow through global placement"
+	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
+
+include flow/flow.mk
+
+# function checks
+lock:
+	signoff lock
+
+bench:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+
+mutants:
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
+
+unit:
+	@set -e; for test in $(UNIT_TESTS) tests/chunk_buffer/run.sh; do \
+	  echo "== $$test"; bash $$test; \
+	done
+
+model:
+	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
+	bash model/run.sh
+
+.PHONY: help lock bench mutants unit model
