@@ -168,6 +168,8 @@ A chunk is committed when the cumulative TSN passes it, in TSN order per context
 - a middle or E fragment joins the open message. If there is no open message, or a gap lies between it and the previous commit, the fragment and the open message are discarded and counted in ``BROKEN`` (once per discarded message or lone fragment).
 - an E fragment completes the message, which is queued on its stream and counted in ``MESSAGES``.
 
+The fragments of one message carry equal SID, SSN and U flag, as SCTP requires. The block does not check this. It queues a message by the values of its E fragment, and the header beat holds those of its B fragment.
+
 Each stream (context and SID) delivers its messages in commit order, which is SSN order. The order between different streams is free: the block serves ready streams round-robin, and a checker must compare each stream's sequence on its own. When an ordered message is queued, its SSN is compared with the stream's expected SSN. If the stream has an expected SSN and ``d = ssn - expected`` (modulo 2\ :sup:`16`) lies in 1 to 32,767, ``d`` is added to ``MISSING_MESSAGES``. The expected SSN then becomes ``ssn + 1``. Unordered messages (U set) are not checked. A stream has no expected SSN after reset or after its context is armed, so its first ordered message sets it without a count.
 
 Arming a context (by INIT, INIT ACK, an unarmed context's first DATA chunk, or a restart) discards its parked chunks and its open message, each counted in ``ARM_DISCARDS``, and clears its window. Messages already queued are still delivered.

@@ -223,7 +223,7 @@ Assembler to window (operations)
    * - ``op_info``
      - ``chunk_info_t`` of a DATA operation, returned unchanged with its verdict
    * - ``op_sweep``, ``op_epoch[1:0]``
-     - the retire comes from the sweeper, built for the context's arm epoch ``op_epoch``
+     - the retire comes from the sweeper, built for the context's arm epoch ``op_epoch``. Only its low 12 TSN bits are given, and the window extends them from its cumulative TSN, ``x = cum + ((op_tsn[11:0] - cum[11:0]) mod 4096)``, since the parked chunks lie within 256 above it
 
 Window to assembler (results)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -338,7 +338,7 @@ Fragment assembler
 
 **Writer.** It pops a cell for every four payload beats and writes beat ``k`` of a chunk to word ``k mod 4`` of its ``k / 4``-th cell. When no cell is free, the rest of the chunk is discarded, the cells it took are returned and the record goes on with ``stored`` clear (counted in ``BUFFER_FULL``). A truncated chunk's cells are returned and its record goes no further. Records of other kinds become window operations unchanged.
 
-**Results.** The assembler applies results strictly in order, and an advance only after every verdict ahead of it has been stored and linked. Per context it keeps in flops the next expected TSN (low 12 bits) with a gap flag, the parked list (head, tail, last inserted, parked cells) and the open message (first and last cell, SID, SSN, U). Every 12-bit comparison is between TSNs within 2,048 of each other, which the window guarantees except across a jump, where the jump flag decides.
+**Results.** The assembler applies results strictly in order, and an advance only after every verdict ahead of it has been stored and linked. Per context it keeps in flops the next expected TSN (low 12 bits) with a gap flag, the parked list (head, tail, last inserted, parked cells) and the open message (first and last cell, cell count). The TSNs of parked chunks are read from their descriptors when needed, and a message is queued with the SID, SSN and U flag of the E fragment that completes it. Flops per context are what the parameter ``NUM_ASSOC`` scales, so they are kept to what the commit rules need. Every 12-bit comparison is between TSNs within 2,048 of each other, which the window guarantees except across a jump, where the jump flag decides.
 
 - A duplicate's cells are returned.
 - A new in-order chunk is committed at once. An out-of-order one is parked if the limits allow (interface document, storage limits), else returned. Its descriptor is written either way it is kept.
