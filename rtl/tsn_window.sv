@@ -5,7 +5,8 @@
 // stages: W0 reads the bitmap word, W1 reads the context and does the TSN compares, W2 updates word
 // and context in one cycle through the bypasses, and W3 writes both back. A move that spans words
 // goes round again as word operations injected at W0, and the younger operations that it cancels in
-// W0 and W1 wait in a replay queue and follow it.
+// W0 and W1 wait in a replay queue and follow it. The chunk info of a DATA operation skips the
+// pipeline and waits in a small queue, because verdicts leave in the order DATA operations arrive.
 module tsn_window
   import biarritz_pkg::*;
 #(
@@ -44,6 +45,10 @@ module tsn_window
   localparam int REPLAY_DEPTH = 3;
   localparam int RESULT_DEPTH = 4;
 
+  // An operation is taken only with W0 to W2 holding at most three and the result queue and
+  // staging at most two entries, so no more than six verdicts are ever owed.
+  localparam int INFO_DEPTH = 6;
+
   typedef enum logic [2:0] {
     STEP_DATA   = 3'd0,
     STEP_RETIRE = 3'd1,
@@ -54,7 +59,8 @@ module tsn_window
 
   // operation as it travels the pipeline
   // A walk or clear with pending set carries a DATA chunk that is issued again after the last word.
-  // The target of such a walk is tsn - 256, which W1 derives.
+  // The target of such a walk is tsn - 256, which W1 derives. A retire with epoch_check set is a
+  // sweeper retire, and only its low 12 TSN bits are valid until W2 turns it into word operations.
   typedef struct packed {
     step_kind_t  kind;
     logic [5:0]  ctx;
@@ -64,7 +70,6 @@ module tsn_window
     logic        epoch_check;
     logic        pending;
     logic        slide;
-    chunk_info_t info;
   } step_t;
 
   typedef struct packed {
@@ -76,7 +81,7 @@ module tsn_window
   // context seen from one operation, distance = target - cum
   typedef struct packed {
     context_t    state;
-    logic [31:0] cum_next;
+    logic [31:0] target;
     logic        zero;
     logic        one;
     logic        forward;
@@ -101,30 +106,38 @@ module tsn_window
     logic [31:0] tsn;
     logic        jump;
     logic        slide;
-    chunk_info_t info;
     logic [1:0]  epoch;
   } result_t;
 
-  // The compares against cum + 1 are written against target - 1 instead, so no increment of cum
-  // lies on the way to the W2 decisions.
-  function automatic view_t make_view(input logic [31:0] target, input logic [31:0] tsn_before,
-                                      input logic [25:0] block_before, input context_t state);
+  // A sweeper target is extended from the cumulative TSN to the one TSN at or up to 4095 above it
+  // with the same low 12 bits, so its distance is a 12-bit difference.
+  // same_block (target in the block of cum + 1) is only read for a forward distance. It is taken
+  // from the distance and the low six bits, because the upper target bits of a sweeper retire are
+  // only known after the extension.
+  function automatic view_t make_view(input logic [31:0] target, input logic sweep,
+                                      input context_t state);
+    logic [11:0] offset;
     logic [31:0] distance;
-    logic        block_end;
+    logic [5:0]  next_bits;
     view_t       view;
-    distance = target - state.cum;
-    block_end = state.cum[5:0] == 6'd63;
+    offset = target[11:0] - state.cum[11:0];
+    distance = sweep ? {20'd0, offset} : target - state.cum;
+    next_bits = state.cum[5:0] + 6'd1;
     view.state = state;
-    view.cum_next = state.cum + 32'd1;
+    view.target = target;
+    if (sweep) begin
+      view.target[31:12] = state.cum[31:12] + 20'(target[11:0] < state.cum[11:0]);
+    end
     view.zero = distance == 32'd0;
-    view.one = tsn_before == state.cum;
+    view.one = distance == 32'd1;
     view.forward = !view.zero && !distance[31];
     view.in_window = view.forward && (distance[31:8] == 24'd0 || distance == 32'd256);
     view.jump = !distance[31] && distance[30:8] != 23'd0;
     view.jump_slide = !distance[31] && distance[30:9] != 22'd0;
     view.restart = distance[31] && (distance[30:16] != 15'h7fff || distance[15:0] == 16'd0);
-    view.same_block = block_end ? block_before == state.cum[31:6] : target[31:6] == state.cum[31:6];
-    view.same_word = target[7:6] == state.cum[7:6] + 2'(block_end);
+    view.same_block = (distance[31:7] == 25'd0 && (!distance[6] || distance[5:0] == 6'd0))
+                   && target[5:0] >= next_bits;
+    view.same_word = target[7:6] == state.cum[7:6] + 2'(state.cum[5:0] == 6'd63);
     return view;
   endfunction
 
@@ -205,10 +218,6 @@ module tsn_window
   logic [31:0] w1_target;
   context_t    w1_table_state;
   context_t    w1_state;
-  logic [31:0] w2_target;
-  logic [31:0] w2_tsn_before;
-  logic [31:0] w2_tsn_window;
-  logic [25:0] w2_block_before;
   view_t       w2_view;
   logic        w2_match_context;
   logic        w2_match_w3;
@@ -242,10 +251,13 @@ module tsn_window
 
   // W2 outcome
   view_t       view;
+  logic [31:0] cum_next;
+  logic [31:0] tsn_before;
+  logic [31:0] tsn_window;
   logic [63:0] word;
-  pass_t       data_pass;
   pass_t       goal_pass;
   pass_t       set_pass;
+  pass_t       walk_pass;
   context_t    next_state;
   logic        next_write;
   logic [63:0] next_bits;
@@ -265,6 +277,10 @@ module tsn_window
   logic [1:0]  result_write;
   logic [1:0]  result_read;
   logic        result_pop;
+
+  chunk_info_t info_entry [INFO_DEPTH];
+  logic [2:0]  info_write;
+  logic [2:0]  info_read;
 
   logic        w0_clk;
   logic        w1_clk;
@@ -316,7 +332,6 @@ module tsn_window
     input_step.tsn = op_tsn;
     input_step.epoch = op_epoch;
     input_step.epoch_check = op_kind == OP_RETIRE && op_sweep;
-    input_step.info = op_info;
   end
 
   // W0 and the replay queue
@@ -500,10 +515,6 @@ module tsn_window
     if (!rst_n) begin
       w2_step <= '0;
       w2_valid <= 1'b0;
-      w2_target <= '0;
-      w2_tsn_before <= '0;
-      w2_tsn_window <= '0;
-      w2_block_before <= '0;
       w2_view <= '0;
       w2_match_context <= 1'b0;
       w2_match_w3 <= 1'b0;
@@ -512,11 +523,7 @@ module tsn_window
     end else begin
       w2_step <= w1_step;
       w2_valid <= w1_valid && !spawn;
-      w2_target <= w1_target;
-      w2_tsn_before <= w1_step.tsn - 32'd1;
-      w2_tsn_window <= w1_step.tsn - 32'd256;
-      w2_block_before <= w1_target[31:6] - 26'd1;
-      w2_view <= make_view(w1_target, w1_step.tsn - 32'd1, w1_target[31:6] - 26'd1, w1_state);
+      w2_view <= make_view(w1_target, w1_step.kind == STEP_RETIRE && w1_step.epoch_check, w1_state);
       w2_match_context <= w2_valid && w2_step.ctx == w1_step.ctx;
       w2_match_w3 <= w2_valid && {w2_step.ctx, w2_step.word} == {w1_step.ctx, w1_step.word};
       w2_match_written1 <= w3_valid && w3_write && {w3_ctx, w3_word} == {w1_step.ctx, w1_step.word};
@@ -529,7 +536,11 @@ module tsn_window
   // Only the update just ahead can be the same context without a registered compare, so its
   // distance is worked out here and every other case comes from W1.
   always_comb begin
-    view = w2_match_context ? make_view(w2_target, w2_tsn_before, w2_block_before, w3_state) : w2_view;
+    if (w2_match_context) begin
+      view = make_view(w2_view.target, w2_step.kind == STEP_RETIRE && w2_step.epoch_check, w3_state);
+    end else begin
+      view = w2_view;
+    end
     if (w2_match_w3 && w3_write) begin
       word = w3_bits;
     end else if (w2_match_written1) begin
@@ -543,15 +554,32 @@ module tsn_window
     end
   end
 
-  // word passes
-  assign data_pass = pass_word(word, one_hot(w2_step.tsn[5:0]), w2_step.tsn[5:0]);
-  assign goal_pass = pass_word(word, up_to(w2_target[5:0]), view.cum_next[5:0]);
-  assign set_pass = pass_word(word, 64'd0, view.cum_next[5:0]);
+  assign cum_next = view.state.cum + 32'd1;
+  assign tsn_before = w2_step.tsn - 32'd1;
+  assign tsn_window = w2_step.tsn - 32'd256;
+
+  // walk over the word above cum
+  // Up to the target when it lies ahead (the whole word when the target is in a later block), then
+  // over seen TSNs. Both passes start from masks that do not wait for the distance, which only
+  // picks one at the end. An in-order chunk is a target of cum + 1, so it takes goal_pass directly.
+  assign goal_pass = pass_word(word, up_to(view.target[5:0]), cum_next[5:0]);
+  assign set_pass = pass_word(word, 64'd0, cum_next[5:0]);
+
+  always_comb begin
+    if (!view.forward) begin
+      walk_pass = set_pass;
+    end else if (view.same_block) begin
+      walk_pass = goal_pass;
+    end else begin
+      walk_pass.bits = word & below(cum_next[5:0]);
+      walk_pass.last = 6'd63;
+      walk_pass.at_end = 1'b1;
+    end
+  end
 
   // W2 update
   always_comb begin
-    pass_t walk_pass;
-    logic  epoch_ok;
+    logic epoch_ok;
 
     next_state = view.state;
     next_write = 1'b0;
@@ -569,27 +597,16 @@ module tsn_window
     saw_arm = 1'b0;
     epoch_ok = !w2_step.epoch_check || w2_step.epoch == view.state.epoch;
 
-    // walk over the word above cum: up to the target when it lies ahead, then over seen TSNs
-    if (!view.forward) begin
-      walk_pass = set_pass;
-    end else if (view.same_block) begin
-      walk_pass = goal_pass;
-    end else begin
-      walk_pass.bits = word & below(view.cum_next[5:0]);
-      walk_pass.last = 6'd63;
-      walk_pass.at_end = 1'b1;
-    end
-
     if (w2_valid) begin
       case (w2_step.kind)
         STEP_DATA: begin
           if (!view.state.armed || view.restart) begin
             next_state.armed = 1'b1;
             next_state.epoch = view.state.epoch + 2'd1;
-            next_state.cum = w2_tsn_before;
+            next_state.cum = tsn_before;
             push_first = 1'b1;
             first_result.kind = RES_ARMED;
-            first_result.tsn = w2_tsn_before;
+            first_result.tsn = tsn_before;
             first_result.epoch = next_state.epoch;
             saw_arm = 1'b1;
             spawn = 1'b1;
@@ -604,7 +621,6 @@ module tsn_window
             first_result.verdict = VERDICT_DUPLICATE;
             first_result.tsn = w2_step.tsn;
             first_result.slide = w2_step.slide;
-            first_result.info = w2_step.info;
             saw_duplicate = 1'b1;
           end else if (!view.in_window) begin
             spawn = 1'b1;
@@ -613,16 +629,16 @@ module tsn_window
             spawn_step.slide = 1'b1;
             saw_slide = 1'b1;
             if (view.jump_slide) begin
-              next_state.cum = w2_tsn_window;
+              next_state.cum = tsn_window;
               push_first = 1'b1;
               first_result.kind = RES_ADVANCE;
-              first_result.tsn = w2_tsn_window;
+              first_result.tsn = tsn_window;
               first_result.jump = 1'b1;
               spawn_step.kind = STEP_CLEAR;
               spawn_step.word = 2'd0;
             end else begin
               spawn_step.kind = STEP_WALK;
-              spawn_step.word = view.cum_next[7:6];
+              spawn_step.word = cum_next[7:6];
             end
           end else if (word[w2_step.tsn[5:0]]) begin
             push_first = 1'b1;
@@ -630,21 +646,19 @@ module tsn_window
             first_result.verdict = VERDICT_DUPLICATE;
             first_result.tsn = w2_step.tsn;
             first_result.slide = w2_step.slide;
-            first_result.info = w2_step.info;
             saw_duplicate = 1'b1;
           end else if (view.one) begin
-            next_state.cum = {w2_step.tsn[31:6], data_pass.last};
+            next_state.cum = {w2_step.tsn[31:6], goal_pass.last};
             next_write = 1'b1;
-            next_bits = data_pass.bits;
+            next_bits = goal_pass.bits;
             push_first = 1'b1;
             first_result.kind = RES_VERDICT;
             first_result.verdict = VERDICT_IN_ORDER;
             first_result.tsn = w2_step.tsn;
             first_result.slide = w2_step.slide;
-            first_result.info = w2_step.info;
             push_second = 1'b1;
             second_tsn = next_state.cum;
-            if (data_pass.at_end) begin
+            if (goal_pass.at_end) begin
               spawn = 1'b1;
               spawn_step.kind = STEP_WALK;
               spawn_step.word = w2_step.tsn[7:6] + 2'd1;
@@ -660,26 +674,26 @@ module tsn_window
             first_result.verdict = VERDICT_OUT_OF_ORDER;
             first_result.tsn = w2_step.tsn;
             first_result.slide = w2_step.slide;
-            first_result.info = w2_step.info;
           end
         end
 
         STEP_RETIRE: begin
+          spawn_step.tsn = view.target;
           spawn_step.epoch = view.state.epoch;
           spawn_step.pending = 1'b0;
           if (!epoch_ok || !view.state.armed || !view.forward) begin
             // older ack, an unarmed context or a sweeper retire from before an arm
           end else if (view.jump) begin
-            next_state.cum = w2_target;
+            next_state.cum = view.target;
             push_first = 1'b1;
             first_result.kind = RES_ADVANCE;
-            first_result.tsn = w2_target;
+            first_result.tsn = view.target;
             first_result.jump = 1'b1;
             spawn = 1'b1;
             spawn_step.kind = STEP_CLEAR;
             spawn_step.word = 2'd0;
           end else if (view.same_word) begin
-            next_state.cum = {view.cum_next[31:6], walk_pass.last};
+            next_state.cum = {cum_next[31:6], walk_pass.last};
             next_write = 1'b1;
             next_bits = walk_pass.bits;
             push_first = 1'b1;
@@ -693,17 +707,17 @@ module tsn_window
           end else begin
             spawn = 1'b1;
             spawn_step.kind = STEP_WALK;
-            spawn_step.word = view.cum_next[7:6];
+            spawn_step.word = cum_next[7:6];
           end
         end
 
         STEP_ARM: begin
           next_state.armed = 1'b1;
           next_state.epoch = view.state.epoch + 2'd1;
-          next_state.cum = w2_tsn_before;
+          next_state.cum = tsn_before;
           push_first = 1'b1;
           first_result.kind = RES_ARMED;
-          first_result.tsn = w2_tsn_before;
+          first_result.tsn = tsn_before;
           first_result.epoch = next_state.epoch;
           saw_arm = 1'b1;
           spawn = 1'b1;
@@ -715,8 +729,8 @@ module tsn_window
 
         STEP_WALK: begin
           if (epoch_ok) begin
-            if (view.forward || word[view.cum_next[5:0]]) begin
-              next_state.cum = {view.cum_next[31:6], walk_pass.last};
+            if (view.forward || word[cum_next[5:0]]) begin
+              next_state.cum = {cum_next[31:6], walk_pass.last};
               next_write = 1'b1;
               next_bits = walk_pass.bits;
               push_first = 1'b1;
@@ -913,7 +927,44 @@ module tsn_window
   assign res_tsn = result_entry[result_read].tsn;
   assign res_jump = result_entry[result_read].jump;
   assign res_slide = result_entry[result_read].slide;
-  assign res_info = result_entry[result_read].info;
   assign res_epoch = result_entry[result_read].epoch;
+
+  // chunk info queue
+  // It is written on every DATA operation taken and read by every verdict, so res_info is only
+  // meaningful with a verdict.
+  for (genvar e = 0; e < INFO_DEPTH; e++) begin : g_info
+    logic entry_clk;
+
+    clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (input_fire && op_kind == OP_DATA && info_write == 3'(e)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        info_entry[e] <= '0;
+      end else begin
+        info_entry[e] <= op_info;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      info_write <= '0;
+      info_read <= '0;
+    end else begin
+      if (input_fire && op_kind == OP_DATA) begin
+        info_write <= (info_write == 3'(INFO_DEPTH - 1)) ? 3'd0 : info_write + 3'd1;
+      end
+      if (result_pop && res_kind == RES_VERDICT) begin
+        info_read <= (info_read == 3'(INFO_DEPTH - 1)) ? 3'd0 : info_read + 3'd1;
+      end
+    end
+  end
+
+  assign res_info = info_entry[info_read];
 
 endmodule

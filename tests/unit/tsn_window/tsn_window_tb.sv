@@ -2,7 +2,7 @@
 module tsn_window_tb;
   import biarritz_pkg::*;
 
-  localparam int NUM_CTX = 48;
+  localparam int NUM_CTX = 32;
   localparam int RANDOM_OPS = 24000;
 
   logic        clk = 1'b0;
@@ -110,6 +110,8 @@ module tsn_window_tb;
   int spawn_with_input = 0;
   int replay_full = 0;
   int stall_cycles = 0;
+  int info_owed = 0;
+  int info_owed_max = 0;
   int ready_percent = 100;
   int gap_percent = 0;
 
@@ -321,6 +323,11 @@ module tsn_window_tb;
     if (dut.stall && dut.w2_valid) begin
       stall_cycles++;
     end
+    info_owed = info_owed + int'(op_valid && op_ready && op_kind == OP_DATA)
+              - int'(res_valid && res_ready && res_kind == RES_VERDICT);
+    if (info_owed > info_owed_max) begin
+      info_owed_max = info_owed;
+    end
   end
 
   // A port A read of the word that port B writes on the same edge is undefined on the macro. The
@@ -349,6 +356,9 @@ module tsn_window_tb;
     op_kind = op.kind;
     op_ctx = 6'(op.ctx);
     op_tsn = op.tsn;
+    if (op.sweep) begin
+      op_tsn[31:12] = 20'($urandom);
+    end
     op_sweep = op.sweep;
     op_epoch = op.epoch;
     op_info = info;
@@ -541,6 +551,33 @@ module tsn_window_tb;
     data(15, 32'd82);
     arm(15, 32'd90);
     data(15, 32'd90);
+
+    // sweeper retires rebuilt from 12 bits: across a 4096 boundary, by nothing, by a jump, across
+    // the wrap
+    arm(16, 32'h00000ff0);
+    data(16, 32'h00001003);
+    sweep(16, 32'h00001002, model_epoch[16]);
+    sweep(16, 32'h00001003, model_epoch[16]);
+    sweep(16, 32'h00001003 + 32'd4000, model_epoch[16]);
+    data(16, 32'h00001003 + 32'd4001);
+    arm(17, 32'hfffffff0);
+    data(17, 32'h00000005);
+    sweep(17, 32'h00000004, model_epoch[17]);
+    data(17, 32'h00000006);
+
+    // sweeper retire of 4095 right behind a move, which the stale cumulative TSN reads as nothing
+    for (int gap = 0; gap < 4; gap++) begin
+      arm(18, 32'd101);
+      data(18, 32'd101);
+      idle(gap);
+      sweep(18, 32'd101 + 32'd4095, model_epoch[18]);
+      data(18, 32'd101 + 32'd4096);
+      arm(19, 32'd1000);
+      data(19, 32'd1300);
+      idle(gap);
+      sweep(19, 32'd1044 + 32'd4095, model_epoch[19]);
+      data(19, 32'd1044 + 32'd4096);
+    end
   endtask
 
   // random operations on a few contexts, so that neighbours collide often
@@ -567,8 +604,12 @@ module tsn_window_tb;
         offset = -32'($urandom_range(300));
       end else if (pick < 950) begin
         op.kind = OP_RETIRE;
-        offset = ($urandom_range(9) == 0) ? 32'($urandom_range(5000)) - 32'd100 : 32'($urandom_range(140));
         op.sweep = $urandom_range(3) == 0;
+        if (op.sweep) begin
+          offset = ($urandom_range(9) == 0) ? 32'($urandom_range(4095)) : 32'($urandom_range(140));
+        end else begin
+          offset = ($urandom_range(9) == 0) ? 32'($urandom_range(5000)) - 32'd100 : 32'($urandom_range(140));
+        end
         if (op.sweep && $urandom_range(3) == 0) begin
           op.epoch = model_epoch[c] + 2'($urandom_range(2) + 1);
         end
@@ -654,8 +695,8 @@ module tsn_window_tb;
     end
 
     $display("%0d operations, %0d results, %0d errors", accepted, results, errors);
-    $display("%0d word operations (%0d with an input taken), %0d cycles with three replayed, %0d stalled cycles, %0d read-write collisions",
-             word_ops, spawn_with_input, replay_full, stall_cycles, collisions);
+    $display("%0d word operations (%0d with an input taken), %0d cycles with three replayed, %0d stalled cycles, %0d read-write collisions, at most %0d verdicts owed",
+             word_ops, spawn_with_input, replay_full, stall_cycles, collisions, info_owed_max);
     if (errors == 0 && expected.size() == 0) begin
       $display("PASS");
     end else begin
