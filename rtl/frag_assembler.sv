@@ -2,6 +2,7 @@
 // Window results are applied one at a time in order: a context's record is read into a working register, and a short
 // sequence then stores or parks the chunk, commits parked chunks on an advance and links fragments into messages.
 // The working register is written back while the next result loads, and the sweeper's visits take the same path.
+// Parked chunks keep their TSNs only in their descriptors, and the steps that need one read it back.
 module frag_assembler
   import biarritz_pkg::*;
 #(
@@ -107,27 +108,18 @@ module frag_assembler
   localparam int EV_GAP_TIMEOUT = 6;
   localparam int EV_MESSAGE = 7;
 
+  // A list is parked while parked_cells is nonzero and a message is open while open_cells is nonzero.
   typedef struct packed {
-    logic [31:0] cum;
     logic [1:0]  epoch;
     logic [11:0] next_tsn;
     logic        gap;
-    logic        parked;
     logic [8:0]  head;
-    logic [11:0] head_tsn;
     logic [8:0]  tail;
-    logic [11:0] tail_tsn;
     logic [8:0]  last_ins;
-    logic [11:0] last_tsn;
-    logic        last_ins_valid;
     logic [9:0]  parked_cells;
-    logic        open;
     logic [8:0]  open_first;
     logic [8:0]  open_last;
     logic [9:0]  open_cells;
-    logic [2:0]  open_sid;
-    logic [15:0] open_ssn;
-    logic        open_unordered;
     logic [1:0]  advance_quiet;
     logic [1:0]  commit_quiet;
   } context_t;
@@ -155,22 +147,31 @@ module frag_assembler
   typedef enum logic [4:0] {
     S_IDLE,
     S_DISPATCH,
+    S_PARK_READ,
+    S_PARK_WAIT,
+    S_APPEND,
+    S_HEAD_INSERT,
     S_LINK_PRED,
-    S_WALK_READ_CUR,
-    S_WALK_WAIT_CUR,
     S_WALK_READ_NEXT,
     S_WALK_WAIT_NEXT,
     S_INSERT,
     S_WALK_DROP,
-    S_ADV_CHECK,
     S_ADV_READ,
     S_ADV_WAIT,
     S_COMMIT,
     S_ADV_END,
     S_ARM_READ,
     S_ARM_WAIT,
-    S_ARM_END
+    S_ARM_END,
+    S_SWEEP_READ,
+    S_SWEEP_WAIT
   } state_t;
+
+  typedef enum logic [1:0] {
+    PARK_TAIL,
+    PARK_LAST,
+    PARK_HEAD
+  } park_step_t;
 
   // a > b within 2,048 of each other
   function automatic logic tsn_after(input logic [11:0] a, input logic [11:0] b);
@@ -258,7 +259,7 @@ module frag_assembler
 
   logic        sweep_op_valid;
   logic [5:0]  sweep_op_ctx;
-  logic [31:0] sweep_op_tsn;
+  logic [11:0] sweep_op_tsn;
   logic [1:0]  sweep_op_epoch;
   logic        sweep_op_clk;
   logic        sweep_op_load;
@@ -410,7 +411,7 @@ module frag_assembler
   assign op_valid = sweep_op_valid || writer_op_valid;
   assign op_kind = sweep_op_valid ? OP_RETIRE : writer_op_kind;
   assign op_ctx = sweep_op_valid ? sweep_op_ctx : writer_op_ctx;
-  assign op_tsn = sweep_op_valid ? sweep_op_tsn : writer_op_tsn;
+  assign op_tsn = sweep_op_valid ? {20'd0, sweep_op_tsn} : writer_op_tsn;
   assign op_info = sweep_op_valid ? '0 : writer_op_info;
   assign op_sweep = sweep_op_valid;
   assign op_epoch = sweep_op_valid ? sweep_op_epoch : 2'd0;
@@ -436,11 +437,13 @@ module frag_assembler
   context_t    work;
   context_t    work_next;
   logic        work_clk;
+  logic        work_parked;
+  logic        work_open;
 
   logic        job_visit;
   res_kind_t   job_kind;
   verdict_t    job_verdict;
-  logic [31:0] job_tsn;
+  logic [11:0] job_tsn;
   logic        job_jump;
   logic [1:0]  job_epoch;
   logic        job_far;
@@ -459,6 +462,9 @@ module frag_assembler
   logic [8:0]  walk_succ_next;
   logic        walk_succ_valid_next;
   logic [7:0]  walk_steps_next;
+  park_step_t  park_step;
+  park_step_t  park_step_next;
+  logic [8:0]  park_node;
 
   logic        desc_req;
   logic        desc_req_write;
@@ -490,9 +496,6 @@ module frag_assembler
   logic        queue_unordered;
   logic [8:0]  queue_first;
   logic [8:0]  queue_last;
-  logic [2:0]  queue_sid_next;
-  logic [15:0] queue_ssn_next;
-  logic        queue_unordered_next;
   logic [8:0]  queue_first_next;
   logic [8:0]  queue_last_next;
   logic        queue_clk;
@@ -502,7 +505,7 @@ module frag_assembler
   logic [8:0]  link_next_next;
   logic        link_clk;
 
-  logic [31:0] sweep_tsn_next;
+  logic [11:0] sweep_tsn_next;
   logic [NUM_EVENTS-1:0] event_one;
   logic [NUM_EVENTS-1:0] event_two;
 
@@ -513,8 +516,11 @@ module frag_assembler
   logic        commit_ok;
   logic        commit_now;
 
+  assign work_parked = work.parked_cells != 10'd0;
+  assign work_open = work.open_cells != 10'd0;
+
   assign commit_gap = work.gap || (chunk.tsn != work.next_tsn);
-  assign commit_join = !chunk.first_frag && work.open && !commit_gap;
+  assign commit_join = !chunk.first_frag && work_open && !commit_gap;
   assign commit_enqueue = chunk.last_frag && (chunk.first_frag || commit_join);
   assign commit_ok = free_room2 && !(commit_join && link_wr_valid) && !(commit_enqueue && queue_valid);
   assign commit_now = ((state == S_COMMIT) && commit_ok)
@@ -640,7 +646,7 @@ module frag_assembler
       job_visit <= take_visit;
       job_kind <= res_kind;
       job_verdict <= res_verdict;
-      job_tsn <= res_tsn;
+      job_tsn <= res_tsn[11:0];
       job_jump <= res_jump;
       job_epoch <= res_epoch;
     end
@@ -683,6 +689,15 @@ module frag_assembler
     walk_succ <= walk_succ_next;
     walk_succ_valid <= walk_succ_valid_next;
     walk_steps <= walk_steps_next;
+    park_step <= park_step_next;
+  end
+
+  always_comb begin
+    case (park_step)
+      PARK_TAIL: park_node = work.tail;
+      PARK_LAST: park_node = work.last_ins;
+      default:   park_node = work.head;
+    endcase
   end
 
   // descriptor port, egress first
@@ -719,12 +734,11 @@ module frag_assembler
   always_comb begin
     logic [10:0] parked_after;
     logic        limits_ok;
-    logic        walk_from_last;
+    logic        chunk_above;
     logic [1:0]  advance_quiet_next;
     logic [1:0]  commit_quiet_next;
     logic        sweep_retire;
     logic        sweep_discard;
-    logic [31:0] cum_distance;
 
     state_next = state;
     done = 1'b0;
@@ -735,6 +749,7 @@ module frag_assembler
     walk_succ_next = walk_succ;
     walk_succ_valid_next = walk_succ_valid;
     walk_steps_next = walk_steps;
+    park_step_next = park_step;
 
     desc_req = 1'b0;
     desc_req_write = 1'b0;
@@ -749,9 +764,6 @@ module frag_assembler
 
     queue_load = 1'b0;
     queue_load_arm = 1'b0;
-    queue_sid_next = chunk.sid;
-    queue_ssn_next = chunk.ssn;
-    queue_unordered_next = chunk.unordered;
     queue_first_next = chunk.first_cell;
     queue_last_next = chunk.last_cell;
 
@@ -760,21 +772,20 @@ module frag_assembler
     link_next_next = chunk.first_cell;
 
     sweep_op_load = 1'b0;
-    sweep_tsn_next = work.cum + 32'({work.head_tsn - work.cum[11:0] - 12'd1});
+    sweep_tsn_next = desc_data.tsn_low - 12'd1;
 
     event_one = '0;
     event_two = '0;
 
     parked_after = {1'b0, work.parked_cells} + {1'b0, chunk.cells};
     limits_ok = (parked_after <= {1'b0, park_limit}) && (free_count >= reserve);
-    walk_from_last = work.last_ins_valid && tsn_after(chunk.tsn, work.last_tsn);
+    chunk_above = tsn_after(chunk.tsn, desc_data.tsn_low);
     advance_quiet_next = (work.advance_quiet == 2'd2) ? 2'd2 : work.advance_quiet + 2'd1;
     commit_quiet_next = (work.commit_quiet == 2'd2) ? 2'd2 : work.commit_quiet + 2'd1;
     // A visit skips its retire while the last one still waits for the window, because waiting here could
     // hold the results that the window is waiting to hand over. The count stays at two, so the next visit retries.
-    sweep_retire = work.parked && (advance_quiet_next == 2'd2) && !sweep_op_valid;
-    sweep_discard = work.open && (commit_quiet_next == 2'd2);
-    cum_distance = job_tsn - work.cum;
+    sweep_retire = work_parked && (advance_quiet_next == 2'd2) && !sweep_op_valid;
+    sweep_discard = work_open && (commit_quiet_next == 2'd2);
 
     case (state)
       S_IDLE: begin
@@ -789,40 +800,42 @@ module frag_assembler
           if (!sweep_discard || free_room1) begin
             work_next.advance_quiet = advance_quiet_next;
             work_next.commit_quiet = commit_quiet_next;
-            if (sweep_retire) begin
-              sweep_op_load = 1'b1;
-              event_one[EV_GAP_TIMEOUT] = 1'b1;
-            end
             if (sweep_discard) begin
               push_b = 1'b1;
-              work_next.open = 1'b0;
-              event_two[EV_GAP_TIMEOUT] = sweep_retire;
+              work_next.open_cells = '0;
               event_one[EV_GAP_TIMEOUT] = 1'b1;
             end
-            done = 1'b1;
+            if (sweep_retire) begin
+              desc_req = 1'b1;
+              desc_req_addr = work.head;
+              state_next = desc_grant ? S_SWEEP_WAIT : S_SWEEP_READ;
+            end else begin
+              done = 1'b1;
+            end
           end
         end else begin
           case (job_kind)
             RES_ADVANCE: begin
-              // Only a jump can move the cumulative TSN far enough to fool the 12-bit compare.
-              job_far_next = job_jump && (cum_distance[31:11] != 21'd0);
-              if (job_jump) begin
-                state_next = S_ADV_CHECK;
-              end else if (work.parked && !tsn_after(work.head_tsn, job_tsn[11:0])) begin
-                state_next = S_ADV_READ;
+              // Every advance leaves next_tsn at the cumulative TSN plus one, so a jump's length is known modulo
+              // 4,096. Only a jump of exactly 256 can end on a committed chunk, and every other length sets the gap.
+              // A jump of 256 plus a multiple of 4,096 looks the same and is judged by the 12-bit compare alone.
+              job_far_next = job_jump && (job_tsn != work.next_tsn + 12'd255);
+              if (work_parked) begin
+                desc_req = 1'b1;
+                desc_req_addr = work.head;
+                state_next = desc_grant ? S_ADV_WAIT : S_ADV_READ;
               end else begin
-                if (!tsn_after(work.next_tsn, job_tsn[11:0])) begin
+                if (job_far_next || !tsn_after(work.next_tsn, job_tsn)) begin
                   work_next.gap = 1'b1;
-                  work_next.next_tsn = job_tsn[11:0] + 12'd1;
+                  work_next.next_tsn = job_tsn + 12'd1;
                 end
-                work_next.cum = job_tsn;
                 work_next.advance_quiet = 2'd0;
                 done = 1'b1;
               end
             end
 
             RES_ARMED: begin
-              state_next = work.parked ? S_ARM_READ : S_ARM_END;
+              state_next = work_parked ? S_ARM_READ : S_ARM_END;
             end
 
             default: begin
@@ -848,54 +861,22 @@ module frag_assembler
                       event_one[EV_PARK_DROP] = 1'b1;
                       done = 1'b1;
                     end
-                  end else if (!work.parked) begin
+                  end else if (!work_parked) begin
                     desc_req = 1'b1;
                     desc_req_write = 1'b1;
                     if (desc_grant) begin
-                      work_next.parked = 1'b1;
                       work_next.head = chunk.first_cell;
-                      work_next.head_tsn = chunk.tsn;
                       work_next.tail = chunk.first_cell;
-                      work_next.tail_tsn = chunk.tsn;
                       work_next.last_ins = chunk.first_cell;
-                      work_next.last_tsn = chunk.tsn;
-                      work_next.last_ins_valid = 1'b1;
                       work_next.parked_cells = chunk.cells;
                       event_one[EV_PARKED] = 1'b1;
                       done = 1'b1;
                     end
-                  end else if (tsn_after(chunk.tsn, work.tail_tsn)) begin
-                    desc_req = 1'b1;
-                    desc_req_write = 1'b1;
-                    if (desc_grant) begin
-                      walk_cur_next = work.tail;
-                      work_next.tail = chunk.first_cell;
-                      work_next.tail_tsn = chunk.tsn;
-                      work_next.last_ins = chunk.first_cell;
-                      work_next.last_tsn = chunk.tsn;
-                      work_next.last_ins_valid = 1'b1;
-                      work_next.parked_cells = parked_after[9:0];
-                      event_one[EV_PARKED] = 1'b1;
-                      state_next = S_LINK_PRED;
-                    end
-                  end else if (tsn_after(work.head_tsn, chunk.tsn)) begin
-                    desc_req = 1'b1;
-                    desc_req_write = 1'b1;
-                    desc_req_wdata = chunk_desc(chunk, work.head, 1'b1);
-                    if (desc_grant) begin
-                      work_next.head = chunk.first_cell;
-                      work_next.head_tsn = chunk.tsn;
-                      work_next.last_ins = chunk.first_cell;
-                      work_next.last_tsn = chunk.tsn;
-                      work_next.last_ins_valid = 1'b1;
-                      work_next.parked_cells = parked_after[9:0];
-                      event_one[EV_PARKED] = 1'b1;
-                      done = 1'b1;
-                    end
                   end else begin
-                    walk_cur_next = walk_from_last ? work.last_ins : work.head;
-                    walk_steps_next = '0;
-                    state_next = S_WALK_READ_CUR;
+                    desc_req = 1'b1;
+                    desc_req_addr = work.tail;
+                    park_step_next = PARK_TAIL;
+                    state_next = desc_grant ? S_PARK_WAIT : S_PARK_READ;
                   end
                 end
 
@@ -913,6 +894,85 @@ module frag_assembler
         end
       end
 
+      // place in the parked list
+      // Tail, last inserted and head are read in turn, and each step is skipped when it names a chunk
+      // already read. TSNs in one list are distinct, so "not above" means below.
+      S_PARK_READ: begin
+        desc_req = 1'b1;
+        desc_req_addr = park_node;
+        if (desc_grant) begin
+          state_next = S_PARK_WAIT;
+        end
+      end
+
+      S_PARK_WAIT: begin
+        if (own_data_valid) begin
+          walk_steps_next = '0;
+          walk_cur_next = park_node;
+          walk_succ_next = desc_data.park_next;
+          walk_succ_valid_next = desc_data.park_next_valid;
+          case (park_step)
+            PARK_TAIL: begin
+              if (chunk_above) begin
+                state_next = S_APPEND;
+              end else if (work.last_ins != work.tail) begin
+                park_step_next = PARK_LAST;
+                state_next = S_PARK_READ;
+              end else if (work.head != work.tail) begin
+                park_step_next = PARK_HEAD;
+                state_next = S_PARK_READ;
+              end else begin
+                state_next = S_HEAD_INSERT;
+              end
+            end
+
+            PARK_LAST: begin
+              if (chunk_above) begin
+                state_next = desc_data.park_next_valid ? S_WALK_READ_NEXT : S_INSERT;
+              end else if (work.last_ins == work.head) begin
+                state_next = S_HEAD_INSERT;
+              end else begin
+                park_step_next = PARK_HEAD;
+                state_next = S_PARK_READ;
+              end
+            end
+
+            default: begin
+              if (!chunk_above) begin
+                state_next = S_HEAD_INSERT;
+              end else begin
+                state_next = desc_data.park_next_valid ? S_WALK_READ_NEXT : S_INSERT;
+              end
+            end
+          endcase
+        end
+      end
+
+      S_APPEND: begin
+        desc_req = 1'b1;
+        desc_req_write = 1'b1;
+        if (desc_grant) begin
+          work_next.tail = chunk.first_cell;
+          work_next.last_ins = chunk.first_cell;
+          work_next.parked_cells = parked_after[9:0];
+          event_one[EV_PARKED] = 1'b1;
+          state_next = S_LINK_PRED;
+        end
+      end
+
+      S_HEAD_INSERT: begin
+        desc_req = 1'b1;
+        desc_req_write = 1'b1;
+        desc_req_wdata = chunk_desc(chunk, work.head, 1'b1);
+        if (desc_grant) begin
+          work_next.head = chunk.first_cell;
+          work_next.last_ins = chunk.first_cell;
+          work_next.parked_cells = parked_after[9:0];
+          event_one[EV_PARKED] = 1'b1;
+          done = 1'b1;
+        end
+      end
+
       // park_next of the chunk ahead of the new one
       S_LINK_PRED: begin
         desc_req = 1'b1;
@@ -926,22 +986,6 @@ module frag_assembler
       end
 
       // insertion search
-      S_WALK_READ_CUR: begin
-        desc_req = 1'b1;
-        desc_req_addr = walk_cur;
-        if (desc_grant) begin
-          state_next = S_WALK_WAIT_CUR;
-        end
-      end
-
-      S_WALK_WAIT_CUR: begin
-        if (own_data_valid) begin
-          walk_succ_next = desc_data.park_next;
-          walk_succ_valid_next = desc_data.park_next_valid;
-          state_next = desc_data.park_next_valid ? S_WALK_READ_NEXT : S_INSERT;
-        end
-      end
-
       S_WALK_READ_NEXT: begin
         desc_req = 1'b1;
         desc_req_addr = walk_succ;
@@ -972,12 +1016,9 @@ module frag_assembler
         desc_req_wdata = chunk_desc(chunk, walk_succ, walk_succ_valid);
         if (desc_grant) begin
           work_next.last_ins = chunk.first_cell;
-          work_next.last_tsn = chunk.tsn;
-          work_next.last_ins_valid = 1'b1;
           work_next.parked_cells = parked_after[9:0];
           if (!walk_succ_valid) begin
             work_next.tail = chunk.first_cell;
-            work_next.tail_tsn = chunk.tsn;
           end
           event_one[EV_PARKED] = 1'b1;
           state_next = S_LINK_PRED;
@@ -993,10 +1034,6 @@ module frag_assembler
       end
 
       // advance
-      S_ADV_CHECK: begin
-        state_next = work.parked ? S_ADV_READ : S_ADV_END;
-      end
-
       S_ADV_READ: begin
         desc_req = 1'b1;
         desc_req_addr = work.head;
@@ -1005,18 +1042,17 @@ module frag_assembler
         end
       end
 
+      // A committed last inserted chunk is replaced by the new head, since a search from either starts alike.
       S_ADV_WAIT: begin
         if (own_data_valid) begin
-          if (job_jump || !tsn_after(desc_data.tsn_low, job_tsn[11:0])) begin
+          if (job_jump || !tsn_after(desc_data.tsn_low, job_tsn)) begin
             work_next.head = desc_data.park_next;
-            work_next.parked = desc_data.park_next_valid;
             work_next.parked_cells = work.parked_cells - chunk_cells(desc_data.length, desc_data.first_frag);
             if (work.last_ins == work.head) begin
-              work_next.last_ins_valid = 1'b0;
+              work_next.last_ins = desc_data.park_next;
             end
             state_next = S_COMMIT;
           end else begin
-            work_next.head_tsn = desc_data.tsn_low;
             state_next = S_ADV_END;
           end
         end
@@ -1027,11 +1063,10 @@ module frag_assembler
       end
 
       S_ADV_END: begin
-        if (job_far || !tsn_after(work.next_tsn, job_tsn[11:0])) begin
+        if (job_far || !tsn_after(work.next_tsn, job_tsn)) begin
           work_next.gap = 1'b1;
-          work_next.next_tsn = job_tsn[11:0] + 12'd1;
+          work_next.next_tsn = job_tsn + 12'd1;
         end
-        work_next.cum = job_tsn;
         work_next.advance_quiet = 2'd0;
         done = 1'b1;
       end
@@ -1052,23 +1087,38 @@ module frag_assembler
                            cells: chunk_cells(desc_data.length, desc_data.first_frag)};
           event_one[EV_ARM_DISCARD] = 1'b1;
           work_next.head = desc_data.park_next;
-          work_next.parked = desc_data.park_next_valid;
           state_next = desc_data.park_next_valid ? S_ARM_READ : S_ARM_END;
         end
       end
 
       S_ARM_END: begin
         if (free_room1 && !queue_valid) begin
-          if (work.open) begin
+          if (work_open) begin
             push_b = 1'b1;
             event_one[EV_ARM_DISCARD] = 1'b1;
           end
           queue_load = 1'b1;
           queue_load_arm = 1'b1;
           work_next = '0;
-          work_next.cum = job_tsn;
           work_next.epoch = job_epoch;
-          work_next.next_tsn = job_tsn[11:0] + 12'd1;
+          work_next.next_tsn = job_tsn + 12'd1;
+          done = 1'b1;
+        end
+      end
+
+      // sweeper retire to the TSN below the head
+      S_SWEEP_READ: begin
+        desc_req = 1'b1;
+        desc_req_addr = work.head;
+        if (desc_grant) begin
+          state_next = S_SWEEP_WAIT;
+        end
+      end
+
+      S_SWEEP_WAIT: begin
+        if (own_data_valid) begin
+          sweep_op_load = 1'b1;
+          event_one[EV_GAP_TIMEOUT] = 1'b1;
           done = 1'b1;
         end
       end
@@ -1081,34 +1131,26 @@ module frag_assembler
     // commit, at once for an in-order verdict or from the head of the parked list
     if (commit_now) begin
       if (chunk.first_frag) begin
-        if (work.open) begin
+        if (work_open) begin
           push_b = 1'b1;
           event_one[EV_BROKEN] = 1'b1;
         end
-        work_next.open = !chunk.last_frag;
         work_next.open_first = chunk.first_cell;
         work_next.open_last = chunk.last_cell;
-        work_next.open_cells = chunk.cells;
-        work_next.open_sid = chunk.sid;
-        work_next.open_ssn = chunk.ssn;
-        work_next.open_unordered = chunk.unordered;
+        work_next.open_cells = chunk.last_frag ? 10'd0 : chunk.cells;
       end else if (commit_join) begin
         link_load = 1'b1;
-        work_next.open = !chunk.last_frag;
         work_next.open_last = chunk.last_cell;
-        work_next.open_cells = work.open_cells + chunk.cells;
-        queue_sid_next = work.open_sid;
-        queue_ssn_next = work.open_ssn;
-        queue_unordered_next = work.open_unordered;
+        work_next.open_cells = chunk.last_frag ? 10'd0 : work.open_cells + chunk.cells;
         queue_first_next = work.open_first;
       end else begin
         push_a = 1'b1;
         event_one[EV_BROKEN] = 1'b1;
-        if (work.open) begin
+        if (work_open) begin
           push_b = 1'b1;
           event_two[EV_BROKEN] = 1'b1;
         end
-        work_next.open = 1'b0;
+        work_next.open_cells = '0;
       end
 
       if (commit_enqueue) begin
@@ -1122,7 +1164,7 @@ module frag_assembler
       work_next.commit_quiet = 2'd0;
 
       if (state == S_COMMIT) begin
-        state_next = work.parked ? S_ADV_READ : S_ADV_END;
+        state_next = work_parked ? S_ADV_READ : S_ADV_END;
       end
     end
 
@@ -1179,9 +1221,9 @@ module frag_assembler
   always_ff @(posedge queue_clk) begin
     queue_arm <= queue_load_arm;
     queue_ctx <= work_ctx;
-    queue_sid <= queue_sid_next;
-    queue_ssn <= queue_ssn_next;
-    queue_unordered <= queue_unordered_next;
+    queue_sid <= chunk.sid;
+    queue_ssn <= chunk.ssn;
+    queue_unordered <= chunk.unordered;
     queue_first <= queue_first_next;
     queue_last <= queue_last_next;
   end

@@ -277,9 +277,15 @@ module tb_frag_assembler;
     push_result(RES_ADVANCE, ctx, VERDICT_DUPLICATE, cum[ctx], (cum[ctx] - old) >= 256, '0);
   endfunction
 
-  function automatic void window_op(input op_kind_t kind, input int ctx, input logic [31:0] tsn,
+  function automatic void window_op(input op_kind_t kind, input int ctx, input logic [31:0] tsn_in,
                                     input chunk_info_t info, input bit sweep, input logic [1:0] op_epoch_in);
     logic [31:0] ahead;
+    logic [31:0] tsn;
+    tsn = tsn_in;
+    // sweeper retires give 12 bits, extended from the cumulative TSN
+    if (sweep) begin
+      tsn = cum[ctx] + 32'(tsn_in[11:0] - cum[ctx][11:0]);
+    end
     case (kind)
       OP_ARM: begin
         arm(ctx, tsn);
@@ -331,6 +337,9 @@ module tb_frag_assembler;
     if (op_valid && op_ready) begin
       if (op_sweep) begin
         sweeps.push_back('{ctx: op_ctx, tsn: op_tsn, epoch: op_epoch});
+        if (op_tsn[31:12] != 20'd0) begin
+          error("sweeper retire with TSN bits above 11 set");
+        end
       end else if (op_epoch != 2'd0) begin
         error("op_epoch set on an operation that is not a sweeper retire");
       end
@@ -420,9 +429,24 @@ module tb_frag_assembler;
   end
 
   // The assembler's own descriptor reads must only reach cells that hold a chunk.
+  int own_reads;
+
   always @(posedge clk) begin
-    if (dut.desc_fire && !dut.desc_req_write && cell_free[dut.desc_req_addr]) begin
-      error($sformatf("descriptor read of free cell %0d", dut.desc_req_addr));
+    if (dut.desc_fire && !dut.desc_req_write) begin
+      own_reads <= own_reads + 1;
+      if (cell_free[dut.desc_req_addr]) begin
+        error($sformatf("descriptor read of free cell %0d", dut.desc_req_addr));
+      end
+    end
+  end
+
+  // The parked list counts as empty when its cell count is zero, so the count must reach zero exactly
+  // when the last parked chunk is committed.
+  always @(posedge clk) begin
+    if ((dut.state.name() == "S_ADV_WAIT") && (dut.state_next.name() == "S_COMMIT")
+        && ((dut.work_next.parked_cells == 10'd0) == dut.desc_data.park_next_valid)) begin
+      error($sformatf("%0d parked cells left when the chunk at cell_id %0d is committed with park_next_valid %0d",
+                      dut.work_next.parked_cells, dut.work.head, dut.desc_data.park_next_valid));
     end
   end
 
@@ -673,6 +697,9 @@ module tb_frag_assembler;
     int start;
     int chunks;
     int fragment_ssn;
+    int reads_mark;
+    int park_order[8] = '{10, 6, 20, 15, 17, 12, 1, 3};
+    int park_ssns[10] = '{1, 3, 5, 6, 8, 10, 12, 15, 17, 20};
 
     fault_corrupt = $test$plusargs("corrupt");
     fault_leak = $test$plusargs("leak");
@@ -821,6 +848,20 @@ module tb_frag_assembler;
     expect_message(5, 1, 40);
     check_case("last_inserted_committed", '{5, 0, 0, 0, 0, 0, 0, 5}, 0, 0);
 
+    // every start of the parking search: a single entry, the tail, the last inserted chunk and the head,
+    // then a last inserted chunk that is committed at the head
+    send_record(REC_ARM, 2, 32'd3000);
+    foreach (park_order[index]) begin
+      send_data(2, 32'd3000 + 32'(park_order[index]), 0, park_order[index], 1, 1, 40);
+    end
+    send_record(REC_SACK, 2, 32'd3000);
+    send_record(REC_SACK, 2, 32'd3002);
+    send_data(2, 3005, 0, 5, 1, 1, 40);
+    send_data(2, 3008, 0, 8, 1, 1, 40);
+    send_record(REC_SACK, 2, 32'd3020);
+    foreach (park_ssns[index]) expect_message(2, 0, park_ssns[index]);
+    check_case("park_search", '{10, 0, 0, 0, 0, 0, 0, 10}, 1, 0);
+
     // a jump of exactly 256 ends on the last parked fragment, so the next fragment still joins
     park_limit = 10'd512;
     reserve = 10'd0;
@@ -841,6 +882,13 @@ module tb_frag_assembler;
     send_record(REC_SACK, 4, 32'd2258 + 32'd4096);
     send_data(4, 32'd2259 + 32'd4096, 6, 10, 0, 1, 8);
     check_case("far_jump", '{1, 0, 0, 0, 2, 0, 0, 0}, 0, 0);
+
+    // a jump of 4,352 is 256 in 12 bits, and the missing 6,357 still makes the middle fragment a gap
+    send_data(4, 6356, 6, 11, 1, 0, 8);
+    send_data(4, 6358, 6, 11, 0, 0, 8);
+    send_record(REC_SACK, 4, 32'd6356 + 32'd4352);
+    send_data(4, 32'd6356 + 32'd4353, 6, 11, 0, 1, 8);
+    check_case("jump_modulo", '{1, 0, 0, 0, 3, 0, 0, 0}, 0, 0);
 
     // buffer full: one cell_id can be popped, the chunk needs four
     steal_cells(2);
@@ -863,6 +911,22 @@ module tb_frag_assembler;
       error("sweeper did not retire context 7 up to 1001");
     end else if (sweeps[0].epoch != epoch[7]) begin
       error("sweeper retire carries the wrong epoch");
+    end
+
+    // sweeper retire across a multiple of 4,096, which the window extends from its own cumulative TSN
+    send_record(REC_ARM, 7, 32'h1234_5FFE);
+    send_data(7, 32'h1234_5FFE, 1, 1, 1, 1, 16);
+    send_data(7, 32'h1234_6000, 1, 3, 1, 1, 16);
+    send_data(7, 32'h1234_6001, 1, 4, 1, 1, 16);
+    settle(20 * NUM_CTX * 6);
+    expect_message(7, 1, 1);
+    expect_message(7, 1, 3);
+    expect_message(7, 1, 4);
+    check_case("sweeper_wrap", '{2, 0, 0, 0, 0, 0, 1, 3}, 1, 0);
+    if ((sweeps.size() < 2) || (sweeps[$].ctx != 6'd7) || (sweeps[$].tsn != 32'h0000_0FFF)) begin
+      error("sweeper did not retire context 7 up to 0xFFF in 12 bits");
+    end else if (cum[7] != 32'h1234_6001) begin
+      error($sformatf("window stand-in ended at cumulative TSN 0x%08x, expected 0x12346001", cum[7]));
     end
 
     // sweeper retire after a re-arm, from the model: the old association's retire must not land
@@ -893,6 +957,7 @@ module tb_frag_assembler;
     settle(20);
     start = cycle;
     stall_cycles = 0;
+    reads_mark = own_reads;
     for (int index = 0; index < chunks; index++) begin
       send_data(1, 32'd9000 + 32'(index), 4, index, 1, 1, 24, 1'b0, 1'b0, 1'b0, 1);
       expect_message(1, 4, index);
@@ -901,6 +966,9 @@ module tb_frag_assembler;
     settle(50);
     if (stall_cycles != 0) begin
       error($sformatf("line rate: items were held for %0d cycles", stall_cycles));
+    end
+    if (own_reads != reads_mark) begin
+      error($sformatf("line rate: in-order chunks caused %0d descriptor reads", own_reads - reads_mark));
     end
     $display("line rate: %0d chunks, last enqueue after %0d cycles", chunks, last_enqueue - start);
     if (last_enqueue - start > 5 * chunks + 40) begin
