@@ -1,0 +1,24 @@
+include = "signoff/biarritz_seq.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/flow/results/ihp-sg13g2/biarritz_seq/base/1_2_yosys.v"
+odb = "build/flow/results/ihp-sg13g2/biarritz_seq/base/6_final.odb"
+gds = "build/flow/results/ihp-sg13g2/biarritz_seq/base/6_final.gds"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x16_c2_bm_bist"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
