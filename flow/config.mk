@@ -1,0 +1,54 @@
+# OpenROAD-flow-scripts configuration of biarritz_seq
+
+export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
+export HOOKS_DIR := $(PROJECT_DIR)/flow
+
+export DESIGN_NAME = biarritz_seq
+export DESIGN_NICKNAME = biarritz_seq
+export PLATFORM = ihp-sg13g2
+
+# Runs repeat exactly only with a fixed thread count.
+export NUM_CORES = 8
+
+# design
+export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/biarritz_pkg.sv \
+  $(filter-out %/biarritz_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
+export VERILOG_TOP_PARAMS = NUM_ASSOC 24
+export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
+
+# The flow unsets SDC_FILE from the clock tree on, so the hooks read this one.
+export BIARRITZ_SDC = $(SDC_FILE)
+
+# SRAM views from flow/setup.sh, in both corners
+include $(WORK_HOME)/macros.mk
+export CORNERS = slow fast
+
+# synthesis, mapped against the slow corner
+export LIB_FILES = $(SLOW_LIB_FILES)
+export SYNTH_HDL_FRONTEND = slang
+export ABC_AREA = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8550
+export REMOVE_ABC_BUFFERS = 1
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/floorplan.tcl
+export CORE_UTILIZATION_TARGET = 56
+export CORE_ASPECT_TARGET = 1.6
+export MAKE_TRACKS = $(HOOKS_DIR)/tracks.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+export MACRO_PLACEMENT_TCL = $(HOOKS_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(HOOKS_DIR)/pins.tcl
+export PDN_TCL = $(HOOKS_DIR)/pdn.tcl
+
+# placement
+export PLACE_DENSITY = 0.60
+export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
+export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
+
+# Clock tree. The kit's fanout limit of 8 binds the tree's leaves too.
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 0.03
