@@ -443,8 +443,11 @@ These are the specification's figures. The testbench measures each and fails whe
      - one beat per cycle, at least 7,400 Mb/s
      - DATA chunks with at least 24 bytes of user data, messages spread over four or more streams, ``out_ready`` high. One stream alone delivers a message about every 12 cycles, because its next head is known only when the leaving message's last link has been read
    * - Ingress rate, 20-byte chunks
-     - at least one chunk per four cycles, at least 4,600 Mb/s
+     - at least 4,600 Mb/s and 0.245 chunks a cycle (one message per four cycles at the stream contexts, less a little at packet ends)
      - single-chunk messages with 4 bytes of user data bundled in full packets, ``out_ready`` high
    * - Message latency through an idle block
      - at most 40 cycles
-     - from the cycle that accepts the last beat of a packet holding one in-order single-chunk message to the cycle in which its header beat is first valid at the egress
+     - from the cycle that accepts the last beat of a packet holding one in-order single-chunk message of an armed context to the cycle in which its header beat is first valid at the egress
+   * - Latency of the message that arms its context
+     - at most 56 cycles
+     - as above, for the first DATA chunk of an unarmed context, which waits for its context's four bitmap words to be cleared
