@@ -13,7 +13,7 @@ export NUM_CORES = 8
 # design
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/biarritz_pkg.sv \
   $(filter-out %/biarritz_pkg.sv,$(sort $(wildcard $(PROJECT_DIR)/rtl/*.sv)))
-export VERILOG_TOP_PARAMS = NUM_ASSOC 24
+export VERILOG_TOP_PARAMS = NUM_ASSOC 16
 export SDC_FILE = $(PROJECT_DIR)/constraints/flow.sdc
 
 # The flow unsets SDC_FILE from the clock tree on, so the hooks read this one.
