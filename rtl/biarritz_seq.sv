@@ -72,16 +72,31 @@ module biarritz_seq
   );
 
   // memory initialisation
+  // Every unit gets its own copy of core_ready, placed near its loads. One flop for all of them
+  // ended up driving the assembler from across the block.
   logic window_init_done;
   logic links_init_done;
   logic queues_init_done;
-  logic core_ready;
+  logic core_ready_parser;
+  logic core_ready_assembler;
+  logic core_ready_egress;
+  logic core_ready_axi;
+  logic core_ready_csr;
 
+  (* keep *)
   always_ff @(posedge clk or negedge core_rst_n) begin
     if (!core_rst_n) begin
-      core_ready <= 1'b0;
+      core_ready_parser <= 1'b0;
+      core_ready_assembler <= 1'b0;
+      core_ready_egress <= 1'b0;
+      core_ready_axi <= 1'b0;
+      core_ready_csr <= 1'b0;
     end else begin
-      core_ready <= window_init_done & links_init_done & queues_init_done;
+      core_ready_parser <= window_init_done & links_init_done & queues_init_done;
+      core_ready_assembler <= window_init_done & links_init_done & queues_init_done;
+      core_ready_egress <= window_init_done & links_init_done & queues_init_done;
+      core_ready_axi <= window_init_done & links_init_done & queues_init_done;
+      core_ready_csr <= window_init_done & links_init_done & queues_init_done;
     end
   end
 
@@ -205,7 +220,7 @@ module biarritz_seq
     .clk            (clk),
     .rst_n          (core_rst_n),
     .test_mode      (test_mode),
-    .core_ready     (core_ready),
+    .core_ready     (core_ready_parser),
     .in_valid       (in_valid),
     .in_ready       (in_ready),
     .in_data        (in_data),
@@ -266,7 +281,7 @@ module biarritz_seq
     .clk                (clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .core_ready         (core_ready),
+    .core_ready         (core_ready_assembler),
     .item_valid         (item_valid),
     .item_ready         (item_ready),
     .item_beat          (item_beat),
@@ -413,7 +428,7 @@ module biarritz_seq
     .clk                (clk),
     .rst_n              (core_rst_n),
     .test_mode          (test_mode),
-    .core_ready         (core_ready),
+    .core_ready         (core_ready_egress),
     .deq_valid          (deq_valid),
     .deq_ready          (deq_ready),
     .deq_ctx            (deq_ctx),
@@ -473,7 +488,7 @@ module biarritz_seq
     .s_axi_aclk     (s_axi_aclk),
     .axi_rst_n      (axi_rst_n),
     .test_mode      (test_mode),
-    .core_ready_raw (core_ready),
+    .core_ready_raw (core_ready_axi),
     .s_axi_awvalid  (s_axi_awvalid),
     .s_axi_awready  (s_axi_awready),
     .s_axi_awaddr   (s_axi_awaddr),
@@ -517,7 +532,7 @@ module biarritz_seq
     .rsp_valid   (rsp_valid),
     .rsp_rdata   (rsp_rdata),
     .irq_level   (irq_level),
-    .core_ready  (core_ready),
+    .core_ready  (core_ready_csr),
     .free_count  (free_count),
     .gap_timeout (gap_timeout),
     .park_limit  (park_limit),

@@ -1,7 +1,8 @@
 // Holds the configuration, interrupt and counter registers in the core domain.
 // A request from axi_slave is acted on once, in the core cycle after req_valid rises, and the answer
 // goes back on rsp_valid for two core cycles. The 21 counters are 32 bits wide and wrap, and an event
-// that meets a clear is counted after the clear.
+// that meets a clear is counted after the clear. Events, the missing-message amount and both clears
+// are registered at the inputs, so every counter and interrupt bit lags its event by one cycle.
 module csr #(
   parameter int NUM_CTX = 48
 ) (
@@ -60,12 +61,16 @@ module csr #(
   logic        rdata_clk;
 
   logic        counter_clear;
+  logic        counter_clear_seen;
+  logic [20:0] events_seen;
+  logic [15:0] missing_seen;
   logic [31:0] count [NUM_COUNTERS];
 
   logic [3:0]  irq_status;
   logic [3:0]  irq_enable;
   logic [3:0]  irq_events;
   logic [3:0]  irq_clear;
+  logic [3:0]  irq_clear_seen;
 
   logic        gap_timeout_clk;
   logic        park_limit_clk;
@@ -203,8 +208,25 @@ module csr #(
     end
   end
 
+  // event inputs
+  // The units sit across the block, so their event flops reach us over long wires. We register them
+  // here, with the clears beside them, to keep that wire off the counter adders.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      events_seen <= '0;
+      missing_seen <= '0;
+      irq_clear_seen <= '0;
+      counter_clear_seen <= 1'b0;
+    end else begin
+      events_seen <= events;
+      missing_seen <= missing_add;
+      irq_clear_seen <= irq_clear;
+      counter_clear_seen <= counter_clear;
+    end
+  end
+
   // interrupts, events win over clears
-  assign irq_events = {events[19], events[5], events[12], events[15]};
+  assign irq_events = {events_seen[19], events_seen[5], events_seen[12], events_seen[15]};
   assign irq_clear = (write_strobe && (word == WORD_IRQ_STATUS)) ? req_wdata[3:0] : 4'd0;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -213,7 +235,7 @@ module csr #(
       irq_enable <= '0;
       irq_level <= 1'b0;
     end else begin
-      irq_status <= (irq_status & ~irq_clear) | irq_events;
+      irq_status <= (irq_status & ~irq_clear_seen) | irq_events;
       if (write_strobe && (word == WORD_IRQ_ENABLE)) begin
         irq_enable <= req_wdata[3:0];
       end
@@ -222,8 +244,8 @@ module csr #(
   end
 
   // counters
-  // The clear is registered because it drives the enables of all 21 counter gates. It lands one
-  // cycle after the CONTROL write, which no later access can see.
+  // The clear is registered because it drives the enables of all 21 counter gates. It takes effect
+  // two cycles after the CONTROL write, which no later access can see.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       counter_clear <= 1'b0;
@@ -238,14 +260,14 @@ module csr #(
     logic        counter_clk;
 
     if (n == COUNTER_MISSING) begin : g_amount
-      assign addend = events[n] ? {16'd0, missing_add} : 32'd0;
+      assign addend = events_seen[n] ? {16'd0, missing_seen} : 32'd0;
     end else begin : g_pulse
-      assign addend = {31'd0, events[n]};
+      assign addend = {31'd0, events_seen[n]};
     end
 
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (events[n] || counter_clear),
+      .enable    (events_seen[n] || counter_clear_seen),
       .test_mode (test_mode),
       .gated_clk (counter_clk)
     );
@@ -253,7 +275,7 @@ module csr #(
     always_ff @(posedge counter_clk or negedge rst_n) begin
       if (!rst_n) begin
         value <= '0;
-      end else if (counter_clear) begin
+      end else if (counter_clear_seen) begin
         value <= addend;
       end else begin
         value <= value + addend;

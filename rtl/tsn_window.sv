@@ -4,9 +4,10 @@
 // TSNs above the cumulative TSN in two 256x32 macros. One operation a cycle flows through four
 // stages: W0 reads the bitmap word, W1 reads the context and does the TSN compares, W2 updates word
 // and context in one cycle through the bypasses, and W3 writes both back. A move that spans words
-// goes round again as word operations injected at W0, and the younger operations that it cancels in
-// W0 and W1 wait in a replay queue and follow it. The chunk info of a DATA operation skips the
-// pipeline and waits in a small queue, because verdicts leave in the order DATA operations arrive.
+// goes round again as word operations injected at W0 from W3, and the younger operations that it
+// cancels in W0 to W2 wait in a replay queue and follow it. The chunk info of a DATA operation
+// skips the pipeline and waits in a small queue, because verdicts leave in the order DATA
+// operations arrive.
 module tsn_window
   import biarritz_pkg::*;
 #(
@@ -215,14 +216,26 @@ module tsn_window
   step_t       replay_next_step [REPLAY_DEPTH];
   logic        replay_next_valid [REPLAY_DEPTH];
 
+  logic [NUM_CTX-1:0] w1_ctx_hot;
+  logic        w1_merge_w3;
   logic [31:0] w1_target;
   context_t    w1_table_state;
   context_t    w1_state;
   view_t       w2_view;
-  logic        w2_match_context;
-  logic        w2_match_w3;
+  logic        w2_live;
+  logic [3:0]  w2_match_copy;
+  view_t       bypass_view;
   logic        w2_match_written1;
   logic        w2_match_written2;
+  logic        w1_hits_w3;
+  logic        w1_hits_written1;
+  logic        match_written1_next;
+  logic        match_written2_next;
+  logic [7:0]  pick_w3;
+  logic [7:0]  pick_written1;
+  logic [7:0]  pick_written2;
+  logic [7:0]  pick_hold;
+  logic [7:0]  pick_read;
 
   logic        w3_valid;
   logic [5:0]  w3_ctx;
@@ -230,6 +243,9 @@ module tsn_window
   logic        w3_write;
   logic [63:0] w3_bits;
   context_t    w3_state;
+  context_t    w3_near_state;
+  logic        w3_spawn;
+  step_t       w3_spawn_step;
   logic        written1_valid;
   logic [7:0]  written1_addr;
   logic        written1_write;
@@ -241,6 +257,7 @@ module tsn_window
 
   logic [31:0] bitmap_rdata_lo;
   logic [31:0] bitmap_rdata_hi;
+  logic [63:0] bitmap_read_word;
   logic [63:0] hold_word;
   logic        hold_valid;
   logic        hold_clk;
@@ -292,7 +309,7 @@ module tsn_window
   // W2 waits while the result queue cannot take two more
   assign stall = (result_count + 3'(stage_first_valid) + 3'(stage_second_valid)) > 3'(RESULT_DEPTH - 2);
   assign advance = !stall;
-  assign op_ready = init_done && advance && !replay_valid[0];
+  assign op_ready = init_done && advance && !replay_valid[0] && !w3_spawn;
   assign input_fire = op_valid && op_ready;
 
   // bitmap clear after reset
@@ -346,8 +363,8 @@ module tsn_window
     if (!rst_n) begin
       w0_step <= '0;
       w0_valid <= 1'b0;
-    end else if (spawn) begin
-      w0_step <= spawn_step;
+    end else if (w3_spawn) begin
+      w0_step <= w3_spawn_step;
       w0_valid <= 1'b1;
     end else if (replay_valid[0]) begin
       w0_step <= replay_step[0];
@@ -358,30 +375,32 @@ module tsn_window
     end
   end
 
-  // A word operation takes W0, and what was in W1 and W0 goes ahead of the queue. The input is taken
-  // only when the queue is empty, so an operation accepted in the same cycle goes to the back.
+  // The word operation is registered in W3 and takes W0 one cycle later, so that the W2 outcome
+  // never drives the W0 and replay multiplexers. In that cycle W2 holds a younger operation that
+  // saw stale state, so it is cancelled together with W1 and W0 and goes ahead of the queue. The
+  // input is held off for the cycle, and at most three operations are ever owed a place.
   always_comb begin
     step_t candidate_step [REPLAY_DEPTH + 3];
     logic  candidate_valid [REPLAY_DEPTH + 3];
     int    slot;
 
     slot = 0;
-    candidate_step[0] = w1_step;
-    candidate_valid[0] = w1_valid;
-    candidate_step[1] = w0_step;
-    candidate_valid[1] = w0_valid;
+    candidate_step[0] = w2_step;
+    candidate_valid[0] = w2_valid;
+    candidate_step[1] = w1_step;
+    candidate_valid[1] = w1_valid;
+    candidate_step[2] = w0_step;
+    candidate_valid[2] = w0_valid;
     for (int i = 0; i < REPLAY_DEPTH; i++) begin
-      candidate_step[i + 2] = replay_step[i];
-      candidate_valid[i + 2] = replay_valid[i];
+      candidate_step[i + 3] = replay_step[i];
+      candidate_valid[i + 3] = replay_valid[i];
     end
-    candidate_step[REPLAY_DEPTH + 2] = input_step;
-    candidate_valid[REPLAY_DEPTH + 2] = input_fire;
 
     for (int i = 0; i < REPLAY_DEPTH; i++) begin
       replay_next_step[i] = '0;
       replay_next_valid[i] = 1'b0;
     end
-    if (spawn) begin
+    if (w3_spawn) begin
       for (int i = 0; i < REPLAY_DEPTH + 3; i++) begin
         if (candidate_valid[i] && slot < REPLAY_DEPTH) begin
           replay_next_step[slot] = candidate_step[i];
@@ -399,7 +418,7 @@ module tsn_window
 
   clock_gate u_replay_gate (
     .clk       (clk),
-    .enable    (advance && (w0_valid || w1_valid || replay_valid[0] || op_valid)),
+    .enable    (advance && (w3_spawn || replay_valid[0])),
     .test_mode (test_mode),
     .gated_clk (replay_clk)
   );
@@ -450,6 +469,8 @@ module tsn_window
     .wdata        (bitmap_wdata[63:32])
   );
 
+  assign bitmap_read_word = {bitmap_rdata_hi, bitmap_rdata_lo};
+
   clock_gate u_hold_gate (
     .clk       (clk),
     .enable    (stall && !hold_valid),
@@ -461,7 +482,7 @@ module tsn_window
     if (!rst_n) begin
       hold_word <= '0;
     end else begin
-      hold_word <= {bitmap_rdata_hi, bitmap_rdata_lo};
+      hold_word <= bitmap_read_word;
     end
   end
 
@@ -475,14 +496,13 @@ module tsn_window
 
   // W1 context read
   // The W3 entry is written at the end of this cycle, so it is taken here in place of the flops.
+  // Both selects are decoded in W0 to keep the compare off the context mux.
   always_comb begin
     w1_table_state = '0;
     for (int i = 0; i < NUM_CTX; i++) begin
-      if (w1_step.ctx == 6'(i)) begin
-        w1_table_state = ctx_state[i];
-      end
+      w1_table_state = w1_table_state | (ctx_state[i] & {$bits(context_t){w1_ctx_hot[i]}});
     end
-    w1_state = (w3_valid && w3_ctx == w1_step.ctx) ? w3_state : w1_table_state;
+    w1_state = w1_merge_w3 ? w3_state : w1_table_state;
     w1_target = (w1_step.kind == STEP_WALK && w1_step.pending) ? w1_step.tsn - 32'd256 : w1_step.tsn;
   end
 
@@ -497,9 +517,15 @@ module tsn_window
     if (!rst_n) begin
       w1_step <= '0;
       w1_valid <= 1'b0;
+      w1_ctx_hot <= '0;
+      w1_merge_w3 <= 1'b0;
     end else begin
       w1_step <= w0_step;
-      w1_valid <= w0_valid && !spawn;
+      w1_valid <= w0_valid && !w3_spawn;
+      for (int i = 0; i < NUM_CTX; i++) begin
+        w1_ctx_hot[i] <= w0_step.ctx == 6'(i);
+      end
+      w1_merge_w3 <= w2_live && w2_step.ctx == w0_step.ctx;
     end
   end
 
@@ -511,46 +537,92 @@ module tsn_window
     .gated_clk (w2_clk)
   );
 
+  assign w1_hits_w3 = w3_valid && w3_write && {w3_ctx, w3_word} == {w1_step.ctx, w1_step.word};
+  assign w1_hits_written1 = written1_valid && written1_write
+                         && written1_addr == {w1_step.ctx, w1_step.word};
+
   always_ff @(posedge w2_clk or negedge rst_n) begin
     if (!rst_n) begin
       w2_step <= '0;
       w2_valid <= 1'b0;
       w2_view <= '0;
-      w2_match_context <= 1'b0;
-      w2_match_w3 <= 1'b0;
       w2_match_written1 <= 1'b0;
       w2_match_written2 <= 1'b0;
     end else begin
       w2_step <= w1_step;
-      w2_valid <= w1_valid && !spawn;
+      w2_valid <= w1_valid && !w3_spawn;
       w2_view <= make_view(w1_target, w1_step.kind == STEP_RETIRE && w1_step.epoch_check, w1_state);
-      w2_match_context <= w2_valid && w2_step.ctx == w1_step.ctx;
-      w2_match_w3 <= w2_valid && {w2_step.ctx, w2_step.word} == {w1_step.ctx, w1_step.word};
-      w2_match_written1 <= w3_valid && w3_write && {w3_ctx, w3_word} == {w1_step.ctx, w1_step.word};
-      w2_match_written2 <= written1_valid && written1_write
-                        && written1_addr == {w1_step.ctx, w1_step.word};
+      w2_match_written1 <= w1_hits_w3;
+      w2_match_written2 <= w1_hits_written1;
+    end
+  end
+
+  // The bypass select drives every bit of the view, so it is split over four kept copies.
+  for (genvar k = 0; k < 4; k++) begin : g_match_copy
+    (* keep *)
+    always_ff @(posedge w2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        w2_match_copy[k] <= 1'b0;
+      end else begin
+        w2_match_copy[k] <= w2_live && w2_step.ctx == w1_step.ctx;
+      end
+    end
+  end
+
+  // word source selects, one copy per byte
+  // Every select drives 64 multiplexer bits, so each byte gets its own flop to keep the placer
+  // from building a buffer chain. The keep attribute stops synthesis from merging the copies.
+  assign match_written1_next = advance ? w1_hits_w3 : w2_match_written1;
+  assign match_written2_next = advance ? w1_hits_written1 : w2_match_written2;
+
+  for (genvar b = 0; b < 8; b++) begin : g_pick
+    (* keep *)
+    always_ff @(posedge w2_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_w3[b] <= 1'b0;
+      end else begin
+        pick_w3[b] <= w2_live && next_write
+                   && {w2_step.ctx, w2_step.word} == {w1_step.ctx, w1_step.word};
+      end
+    end
+
+    (* keep *)
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        pick_written1[b] <= 1'b0;
+        pick_written2[b] <= 1'b0;
+        pick_hold[b] <= 1'b0;
+        pick_read[b] <= 1'b0;
+      end else begin
+        pick_written1[b] <= match_written1_next;
+        pick_written2[b] <= !match_written1_next && match_written2_next;
+        pick_hold[b] <= !match_written1_next && !match_written2_next && stall;
+        pick_read[b] <= !match_written1_next && !match_written2_next && !stall;
+      end
     end
   end
 
   // W2 bypass
+  assign w2_live = w2_valid && !w3_spawn;
+
   // Only the update just ahead can be the same context without a registered compare, so its
   // distance is worked out here and every other case comes from W1.
+  assign bypass_view = make_view(w2_view.target, w2_step.kind == STEP_RETIRE && w2_step.epoch_check,
+                                 w3_near_state);
+
   always_comb begin
-    if (w2_match_context) begin
-      view = make_view(w2_view.target, w2_step.kind == STEP_RETIRE && w2_step.epoch_check, w3_state);
-    end else begin
-      view = w2_view;
+    for (int i = 0; i < $bits(view_t); i++) begin
+      view[i] = w2_match_copy[i * 4 / $bits(view_t)] ? bypass_view[i] : w2_view[i];
     end
-    if (w2_match_w3 && w3_write) begin
-      word = w3_bits;
-    end else if (w2_match_written1) begin
-      word = written1_bits;
-    end else if (w2_match_written2) begin
-      word = written2_bits;
-    end else if (hold_valid) begin
-      word = hold_word;
-    end else begin
-      word = {bitmap_rdata_hi, bitmap_rdata_lo};
+    for (int b = 0; b < 8; b++) begin
+      if (pick_w3[b]) begin
+        word[8 * b +: 8] = w3_bits[8 * b +: 8];
+      end else begin
+        word[8 * b +: 8] = (written1_bits[8 * b +: 8] & {8{pick_written1[b]}})
+                         | (written2_bits[8 * b +: 8] & {8{pick_written2[b]}})
+                         | (hold_word[8 * b +: 8] & {8{pick_hold[b]}})
+                         | (bitmap_read_word[8 * b +: 8] & {8{pick_read[b]}});
+      end
     end
   end
 
@@ -781,6 +853,7 @@ module tsn_window
     .gated_clk (w3_clk)
   );
 
+  (* keep *)
   always_ff @(posedge w3_clk or negedge rst_n) begin
     if (!rst_n) begin
       w3_valid <= 1'b0;
@@ -789,6 +862,8 @@ module tsn_window
       w3_write <= 1'b0;
       w3_bits <= '0;
       w3_state <= '0;
+      w3_spawn <= 1'b0;
+      w3_spawn_step <= '0;
       written1_valid <= 1'b0;
       written1_addr <= '0;
       written1_write <= 1'b0;
@@ -796,20 +871,32 @@ module tsn_window
       written2_bits <= '0;
       ctx_select <= '0;
     end else begin
-      w3_valid <= w2_valid;
+      w3_valid <= w2_live;
       w3_ctx <= w2_step.ctx;
       w3_word <= w2_step.word;
-      w3_write <= w2_valid && next_write;
+      w3_write <= w2_live && next_write;
       w3_bits <= next_bits;
       w3_state <= next_state;
+      w3_spawn <= w2_live && spawn;
+      w3_spawn_step <= spawn_step;
       written1_valid <= w3_valid;
       written1_addr <= {w3_ctx, w3_word};
       written1_write <= w3_write;
       written1_bits <= w3_bits;
       written2_bits <= written1_bits;
       for (int i = 0; i < NUM_CTX; i++) begin
-        ctx_select[i] <= w2_valid && w2_step.ctx == 6'(i);
+        ctx_select[i] <= w2_live && w2_step.ctx == 6'(i);
       end
+    end
+  end
+
+  // W3 state copy for the W2 bypass, placed beside the update logic rather than the context flops
+  (* keep *)
+  always_ff @(posedge w3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      w3_near_state <= '0;
+    end else begin
+      w3_near_state <= next_state;
     end
   end
 
@@ -839,7 +926,7 @@ module tsn_window
   // result staging
   clock_gate u_stage_gate (
     .clk       (clk),
-    .enable    (advance && w2_valid),
+    .enable    (advance && w2_live),
     .test_mode (test_mode),
     .gated_clk (stage_clk)
   );
@@ -862,11 +949,11 @@ module tsn_window
       ev_slide <= 1'b0;
       ev_arm <= 1'b0;
     end else begin
-      stage_first_valid <= advance && w2_valid && push_first;
-      stage_second_valid <= advance && w2_valid && push_second;
-      ev_duplicate <= advance && w2_valid && saw_duplicate;
-      ev_slide <= advance && w2_valid && saw_slide;
-      ev_arm <= advance && w2_valid && saw_arm;
+      stage_first_valid <= advance && w2_live && push_first;
+      stage_second_valid <= advance && w2_live && push_second;
+      ev_duplicate <= advance && w2_live && saw_duplicate;
+      ev_slide <= advance && w2_live && saw_slide;
+      ev_arm <= advance && w2_live && saw_arm;
     end
   end
 

@@ -361,7 +361,7 @@ module tb_axi_slave;
         #1;
         bready = 1'b0;
       end
-      read_check(ADDR_RESERVE, 32'd46, OKAY);
+      read_check(ADDR_RESERVE, 32'd47, OKAY);
     join
     read_check(ADDR_RESERVE, 32'd33, OKAY);
     if (request_kinds.size() < 2 || request_kinds[0] !== 1'b0) begin

@@ -83,6 +83,8 @@ module tb_csr;
   int   event_cycle [6];
   logic request_seen = 1'b0;
   logic irq_meet_seen = 1'b0;
+  logic irq_before_seen = 1'b0;
+  logic buffer_full_last = 1'b0;
 
   task automatic error(input string message);
     $display("ERROR at %0t: %s", $time, message);
@@ -104,6 +106,10 @@ module tb_csr;
     if (dut.start && req_write && (req_addr == ADDR_IRQ_STATUS) && events[15]) begin
       irq_meet_seen = 1'b1;
     end
+    if (dut.start && req_write && (req_addr == ADDR_IRQ_STATUS) && buffer_full_last) begin
+      irq_before_seen = 1'b1;
+    end
+    buffer_full_last = events[12];
     if (rsp_valid) begin
       rsp_run++;
     end else begin
@@ -273,6 +279,23 @@ module tb_csr;
     check_register(ADDR_IRQ_STATUS, 32'h9);
     if (!irq_meet_seen) begin
       error("the BROKEN event missed the cycle of its clearing write");
+    end
+
+    // an event one cycle ahead of its clearing write is cleared
+    @(posedge axi_clk);
+    fork
+      write_register(ADDR_IRQ_STATUS, 32'h2);
+      begin
+        #11;
+        events[12] = 1'b1;
+        @(posedge clk);
+        #1;
+        events[12] = 1'b0;
+      end
+    join
+    check_register(ADDR_IRQ_STATUS, 32'h9);
+    if (!irq_before_seen) begin
+      error("the BUFFER_FULL event missed the cycle before its clearing write");
     end
 
     // events around a counter clear: those in or after the clear cycle count once
