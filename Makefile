@@ -26,6 +26,13 @@ bench:
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
+early: $(FLOW_RESULTS)/3_place.odb
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
+
+# Every landing: the function checks, the unit benches, and the flow through
+# global placement with its floorplan and constraint checks.
+ci: lock bench mutants unit place check-floorplan check-floorplan-selftest early
+
 unit:
 	@set -e; for test in $(UNIT_TESTS) tests/chunk_buffer/run.sh; do \
 	  echo "== $$test"; bash $$test; \
@@ -35,4 +42,4 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/run.sh
 
-.PHONY: help lock bench mutants unit model
+.PHONY: help lock bench mutants unit model early ci

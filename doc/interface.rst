@@ -25,7 +25,7 @@ Clocks, resets and sizes
      - in
      - AXI reset, active low, asserted asynchronously
 
-The parameter ``NUM_ASSOC`` sets the number of tracked associations. Each association has two directions, and each direction is one context, so ``NUM_CTX = 2 * NUM_ASSOC``. Contexts ``2a`` and ``2a + 1`` are the two directions of association ``a``. The delivered netlist is built with ``NUM_ASSOC = 24`` unless the README states otherwise.
+The parameter ``NUM_ASSOC`` sets the number of tracked associations. Each association has two directions, and each direction is one context, so ``NUM_CTX = 2 * NUM_ASSOC``. Contexts ``2a`` and ``2a + 1`` are the two directions of association ``a``. The delivered netlist is built with ``NUM_ASSOC = 16`` (32 contexts).
 
 Ingress
 -------

@@ -2,7 +2,7 @@
 module biarritz_seq
   import biarritz_pkg::*;
 #(
-  parameter int NUM_ASSOC = 24
+  parameter int NUM_ASSOC = 16
 ) (
   input  logic        clk,
   input  logic        rst_n,

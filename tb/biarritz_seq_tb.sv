@@ -5,8 +5,9 @@ module biarritz_seq_tb;
 
   import biarritz_model_pkg::*;
 
-  localparam int NUM_CTX = 48;
   localparam real CYCLE_NS = 8.55;
+  localparam int MIN_CTX = 32;
+  localparam int MAX_CTX = 56;
   localparam int INIT_LIMIT = 600;
   localparam int AXI_TIMEOUT = 1000;
   localparam int WATCHDOG_CYCLES = 150000;
@@ -98,6 +99,7 @@ module biarritz_seq_tb;
   tb_random ready_rng;
   traffic tx;
   biarritz_model model;
+  int num_ctx;
   int errors;
   longint cycle;
   string case_name;
@@ -252,7 +254,8 @@ module biarritz_seq_tb;
     if (rst_n && !previous_rst_n)
       core_release_cycle = cycle;
     if (!rst_n) begin
-      if (previous_rst_n) begin
+      // The model exists only once NUM_CTX has been read, after the first reset.
+      if (previous_rst_n && model != null) begin
         model.reset();
         delivered_since_clear = 0;
         uncertain_at_start = model.uncertain;
@@ -846,14 +849,20 @@ module biarritz_seq_tb;
   task automatic drain_body(int limit);
     longint start;
     int missing;
+    int quiet;
     string first_missing;
     wait_ingress_body(limit);
     start = cycle;
+
+    // Quiet cycles count from here, since a message may still be on its way after a long
+    // silence at the egress.
+    quiet = 0;
     forever begin
       @(posedge clk);
-      if (egress_idle >= 64 && model.queued_certain() == 0)
+      quiet = out_valid ? 0 : quiet + 1;
+      if (quiet >= 64 && model.queued_certain() == 0)
         break;
-      if (egress_idle >= 1500)
+      if (quiet >= 1500)
         break;
       if (cycle - start > limit) begin
         fail("egress did not go quiet");
@@ -956,7 +965,7 @@ module biarritz_seq_tb;
 
   task automatic reset_values_body();
     expect_register(REG_ID, '1, ID_VALUE, "ID");
-    expect_register(REG_NUM_CTX, '1, NUM_CTX, "NUM_CTX");
+    expect_register(REG_NUM_CTX, '1, num_ctx, "NUM_CTX");
     expect_register(REG_CONTROL, '1, 0, "CONTROL");
     expect_register(REG_IRQ_STATUS, 32'hF, 0, "IRQ_STATUS");
     expect_register(REG_IRQ_ENABLE, 32'hF, 0, "IRQ_ENABLE");
@@ -1144,6 +1153,23 @@ module biarritz_seq_tb;
     s_axi_aresetn = 1'b1;
     rst_n = 1'b1;
     wait_core_ready();
+    read_context_count();
+  endtask
+
+  // The directed cases use fixed contexts below 32, the smallest legal build, so a build
+  // outside NUM_ASSOC 16 to 28 stops the run here.
+  task automatic read_context_count();
+    bit [31:0] value;
+    reg_read(REG_NUM_CTX, value);
+    num_ctx = int'(value);
+    $display("  NUM_CTX %0d", num_ctx);
+    if (num_ctx < MIN_CTX || num_ctx > MAX_CTX || num_ctx % 2 != 0) begin
+      fail($sformatf("NUM_CTX reads %0d, the bench needs an even count from %0d to %0d", num_ctx,
+                     MIN_CTX, MAX_CTX));
+      $display("BENCH FAIL (context count)");
+      $finish;
+    end
+    model = new(num_ctx);
   endtask
 
   //-------------------------------------------------------------------------------------
@@ -1820,34 +1846,34 @@ module biarritz_seq_tb;
     wait_ingress();
     $display("  DR-13 in-order insertion at %0.0f Mb/s", measured_mbps());
     tx.send_data(30, 32'd1001, 0, 1, 24);
-    tx.send_init(32, 32'd2000);
-    tx.send_data(32, 32'd2000, 0, 0, 24);
+    tx.send_init(0, 32'd2000);
+    tx.send_data(0, 32'd2000, 0, 0, 24);
     for (int t = 2002; t <= 2041; t++)
-      tx.send_data(32, 32'(t), 0, t - 2000, 24, SINGLE, 0);
-    tx.send_data(32, 32'd2043, 0, 43, 24);
-    tx.send_data(32, 32'd2042, 0, 42, 24);
-    tx.send_data(32, 32'd2001, 0, 1, 24);
+      tx.send_data(0, 32'(t), 0, t - 2000, 24, SINGLE, 0);
+    tx.send_data(0, 32'd2043, 0, 43, 24);
+    tx.send_data(0, 32'd2042, 0, 42, 24);
+    tx.send_data(0, 32'd2001, 0, 1, 24);
     case_end();
     expect_counter(CNT_WALK_DROPS, 1);
     expect_counter_between(CNT_PARKED, 140, 141);
     expect_counter(CNT_MISSING_MESSAGES, 1);
     expect_stream(30, 0, ssn_range(0, 100), "DR-13 in-order insertion");
-    expect_stream(32, 0, {ssn_range(0, 41), ssn_range(43, 43)}, "DR-13 swapped neighbours");
+    expect_stream(0, 0, {ssn_range(0, 41), ssn_range(43, 43)}, "DR-13 swapped neighbours");
 
     // DR-14 the context store holds exactly NUM_CTX contexts
     case_begin("DR-14 context count");
-    expect_register(REG_NUM_CTX, '1, NUM_CTX, "NUM_CTX");
-    tx.send_init(NUM_CTX - 1, 32'd10);
-    tx.send_data(NUM_CTX - 1, 32'd10, 7, 0, 300);
-    tx.send_data(NUM_CTX, 32'd10, 0, 0, 300);
+    expect_register(REG_NUM_CTX, '1, num_ctx, "NUM_CTX");
+    tx.send_init(num_ctx - 1, 32'd10);
+    tx.send_data(num_ctx - 1, 32'd10, 7, 0, 300);
+    tx.send_data(num_ctx, 32'd10, 0, 0, 300);
     tx.send_data(63, 32'd10, 0, 0, 300);
     case_end();
     expect_counter(CNT_BAD_CONTEXT, 2);
-    expect_stream(NUM_CTX - 1, 7, ssn_range(0, 0), "DR-14");
+    expect_stream(num_ctx - 1, 7, ssn_range(0, 0), "DR-14");
 
     // DR-15 operations of one context in consecutive cycles
     case_begin("DR-15 back-to-back window operations");
-    window_burst(34, 32'd700);
+    window_burst(2, 32'd700);
     case_end();
     expect_counter(CNT_PARKED, 3);
     expect_counter(CNT_DUPLICATES, 2);
@@ -1860,7 +1886,7 @@ module biarritz_seq_tb;
     reg_write(REG_IRQ_ENABLE, 32'h4);
     begin
       packet_t p;
-      p = new(36, rng);
+      p = new(4, rng);
       p.add_raw(CHUNK_SACK, 8'h0, 16'd12, 8);
       tx.send(p);
     end
@@ -1899,16 +1925,16 @@ module biarritz_seq_tb;
 
     // R2-1 the cut chunk leaves no trace, so its intact copy is new
     case_begin("R2-1 DATA chunk cut after 500 bytes");
-    tx.send_init(34, 32'd100);
-    tx.send_init(36, 32'd3000);
+    tx.send_init(2, 32'd100);
+    tx.send_init(4, 32'd3000);
     drain();
-    tx.send_data(36, 32'd3000, 0, 0, 300, SINGLE, 0);
-    tx.send_truncated(34, 32'd100, 0, 0, 1452, 500, 0);
-    tx.send_data(36, 32'd3001, 0, 1, 300, SINGLE, 0);
-    tx.send_data(34, 32'd100, 0, 0, 1452, SINGLE, 0);
-    tx.send_data(36, 32'd3002, 0, 2, 300, SINGLE, 0);
-    tx.send_truncated(38, 32'd7000, 0, 0, 200, 100, 0);
-    tx.send_data(38, 32'd7000, 0, 0, 200, SINGLE, 0);
+    tx.send_data(4, 32'd3000, 0, 0, 300, SINGLE, 0);
+    tx.send_truncated(2, 32'd100, 0, 0, 1452, 500, 0);
+    tx.send_data(4, 32'd3001, 0, 1, 300, SINGLE, 0);
+    tx.send_data(2, 32'd100, 0, 0, 1452, SINGLE, 0);
+    tx.send_data(4, 32'd3002, 0, 2, 300, SINGLE, 0);
+    tx.send_truncated(6, 32'd7000, 0, 0, 200, 100, 0);
+    tx.send_data(6, 32'd7000, 0, 0, 200, SINGLE, 0);
     case_end();
     expect_counter(CNT_TRUNCATED, 2);
     expect_counter(CNT_MALFORMED, 2);
@@ -1916,49 +1942,49 @@ module biarritz_seq_tb;
     expect_counter(CNT_DATA_CHUNKS, 5);
     expect_counter(CNT_ARMS, 3);
     expect_counter(CNT_MESSAGES, 5);
-    expect_stream(34, 0, ssn_range(0, 0), "R2-1 retransmission");
-    expect_stream(36, 0, ssn_range(0, 2), "R2-1 other context");
-    expect_stream(38, 0, ssn_range(0, 0), "R2-1 unarmed context");
+    expect_stream(2, 0, ssn_range(0, 0), "R2-1 retransmission");
+    expect_stream(4, 0, ssn_range(0, 2), "R2-1 other context");
+    expect_stream(6, 0, ssn_range(0, 0), "R2-1 unarmed context");
 
     // R2-2 without INIT, where 65,535 below is old and 65,536 below restarts
     case_begin("R2-2 arming without INIT");
-    tx.send_data(40, 32'h9000_0000, 0, 0, 100);
-    tx.send_data(40, 32'h9000_0001, 0, 1, 100);
-    tx.send_data(40, 32'h9000_0001 - 32'd65535, 0, 2, 100);
-    tx.send_data(40, 32'h9000_0001 - 32'd65536, 0, 7, 100);
-    tx.send_data(40, 32'h9000_0001 - 32'd65535, 0, 8, 100);
+    tx.send_data(8, 32'h9000_0000, 0, 0, 100);
+    tx.send_data(8, 32'h9000_0001, 0, 1, 100);
+    tx.send_data(8, 32'h9000_0001 - 32'd65535, 0, 2, 100);
+    tx.send_data(8, 32'h9000_0001 - 32'd65536, 0, 7, 100);
+    tx.send_data(8, 32'h9000_0001 - 32'd65535, 0, 8, 100);
     case_end();
     expect_counter(CNT_ARMS, 2);
     expect_counter(CNT_DUPLICATES, 1);
     expect_counter(CNT_MISSING_MESSAGES, 0);
-    expect_stream(40, 0, {ssn_range(0, 1), ssn_range(7, 8)}, "R2-2");
+    expect_stream(8, 0, {ssn_range(0, 1), ssn_range(7, 8)}, "R2-2");
 
     // R2-3 a chunk that slides the window by 44 TSNs, another context's chunk right behind it
     case_begin("R2-3 slide followed closely by another context");
-    tx.send_init(42, 32'd1001);
-    tx.send_init(43, 32'd500);
+    tx.send_init(10, 32'd1001);
+    tx.send_init(11, 32'd500);
     drain();
     for (int i = 0; i < 4; i++) begin
       bit [31:0] tsn;
       tsn = 32'(1000 + 300 * (i + 1));
-      tx.send_data(42, tsn, 1, i, 4, SINGLE, i);
-      tx.send_data(43, 32'(500 + i), 2, i, 4, SINGLE, 30);
-      tx.send_sack(43, tsn - 1, 30);
+      tx.send_data(10, tsn, 1, i, 4, SINGLE, i);
+      tx.send_data(11, 32'(500 + i), 2, i, 4, SINGLE, 30);
+      tx.send_sack(11, tsn - 1, 30);
     end
     case_end();
     expect_counter(CNT_SLIDES, 4);
     expect_counter(CNT_PARKED, 4);
     expect_counter(CNT_MESSAGES, 8);
-    expect_stream(42, 1, ssn_range(0, 3), "R2-3 sliding context");
-    expect_stream(43, 2, ssn_range(0, 3), "R2-3 following context");
+    expect_stream(10, 1, ssn_range(0, 3), "R2-3 sliding context");
+    expect_stream(11, 2, ssn_range(0, 3), "R2-3 following context");
 
     // R2-4 eleven open messages hold 506 cells until the sweeper drops them
     case_begin("R2-4 silent open messages");
     for (int k = 0; k < 11; k++)
-      tx.send_data(2 * k, 32'd1000, 0, 0, 1452, FLAG_B, 40);
+      tx.send_data(16 + k, 32'd1000, 0, 0, 1452, FLAG_B, 40);
     wait_ingress();
     tick(100);
-    tx.send_data(44, 32'd5000, 0, 0, 1000);
+    tx.send_data(28, 32'd5000, 0, 0, 1000);
     drain();
     check_free();
     reg_write(REG_GAP_TIMEOUT, 32'h0);
@@ -1973,36 +1999,36 @@ module biarritz_seq_tb;
     reg_write(REG_GAP_TIMEOUT, 32'h0);
     model.sweep_all();
     check_free();
-    tx.send_data(44, 32'd5001, 0, 1, 1000);
+    tx.send_data(28, 32'd5001, 0, 1, 1000);
     case_end();
     reg_write(REG_GAP_TIMEOUT, 32'h1_0000);
     expect_counter(CNT_GAP_TIMEOUTS, 11);
     expect_counter(CNT_BUFFER_FULL, 1);
     expect_counter(CNT_MESSAGES, 1);
     expect_counter(CNT_ARMS, 12);
-    expect_stream(44, 0, ssn_range(1, 1), "R2-4");
+    expect_stream(28, 0, ssn_range(1, 1), "R2-4");
 
     // R2-6 messages queued before a restart keep their place and their SSN check
     case_begin("R2-6 restart with messages queued");
-    tx.send_init(46, 32'd10000);
-    tx.send_data(46, 32'd10000, 5, 499, 100);
+    tx.send_init(12, 32'd10000);
+    tx.send_data(12, 32'd10000, 5, 499, 100);
     drain();
     out_hold = 1'b1;
-    tx.send_data(46, 32'd10001, 5, 500, 100);
-    tx.send_data(46, 32'd10002, 5, 501, 100);
-    tx.send_init(46, 32'd60000);
-    tx.send_data(46, 32'd60000, 5, 0, 100);
-    tx.send_data(46, 32'd60001, 5, 1, 100);
+    tx.send_data(12, 32'd10001, 5, 500, 100);
+    tx.send_data(12, 32'd10002, 5, 501, 100);
+    tx.send_init(12, 32'd60000);
+    tx.send_data(12, 32'd60000, 5, 0, 100);
+    tx.send_data(12, 32'd60001, 5, 1, 100);
     wait_ingress();
     tick(100);
     out_hold = 1'b0;
     drain();
     out_hold = 1'b1;
-    tx.send_data(46, 32'd60002, 5, 2, 100);
-    tx.send_data(46, 32'd60003, 5, 3, 100);
-    tx.send_init(46, 32'd80000);
-    tx.send_data(46, 32'd80000, 5, 505, 100);
-    tx.send_data(46, 32'd80001, 5, 506, 100);
+    tx.send_data(12, 32'd60002, 5, 2, 100);
+    tx.send_data(12, 32'd60003, 5, 3, 100);
+    tx.send_init(12, 32'd80000);
+    tx.send_data(12, 32'd80000, 5, 505, 100);
+    tx.send_data(12, 32'd80001, 5, 506, 100);
     wait_ingress();
     tick(100);
     out_hold = 1'b0;
@@ -2010,7 +2036,7 @@ module biarritz_seq_tb;
     expect_counter(CNT_MISSING_MESSAGES, 0);
     expect_counter(CNT_MESSAGES, 9);
     expect_counter(CNT_ARMS, 3);
-    expect_stream(46, 5, {ssn_range(499, 501), ssn_range(0, 3), ssn_range(505, 506)}, "R2-6");
+    expect_stream(12, 5, {ssn_range(499, 501), ssn_range(0, 3), ssn_range(505, 506)}, "R2-6");
 
     // R2-5 a reset of either domain with an access waiting never hangs the master
     case_begin("R2-5 AXI reset with an access pending");
@@ -2038,12 +2064,12 @@ module biarritz_seq_tb;
     case_begin("sweeper retire after a re-arm");
     reg_write(REG_GAP_TIMEOUT, 32'h0);
     reg_write(REG_GAP_TIMEOUT, 32'd1);
-    for (int offset = 0; offset < NUM_CTX; offset++) begin
+    for (int offset = 0; offset < num_ctx; offset++) begin
       tx.send_init(0, 32'd1000, 0);
       tx.send_data(0, 32'd1001, 0, 1, 16, FLAG_B, 0);
       wait_ingress();
-      tick(NUM_CTX + 4);
-      while (cycle % NUM_CTX != 0)
+      tick(num_ctx + 4);
+      while (cycle % num_ctx != 0)
         tick();
       tx.queue_idle(offset);
       tx.send_init(0, 32'd500, 0);
@@ -2056,14 +2082,14 @@ module biarritz_seq_tb;
     reg_write(REG_GAP_TIMEOUT, 32'h1_0000);
     case_end();
     expect_counter(CNT_DUPLICATES, 0);
-    expect_counter(CNT_ARM_DISCARDS, NUM_CTX);
-    expect_counter(CNT_ARMS, 2 * NUM_CTX);
-    expect_counter(CNT_MESSAGES, 3 * NUM_CTX);
+    expect_counter(CNT_ARM_DISCARDS, num_ctx);
+    expect_counter(CNT_ARMS, 2 * num_ctx);
+    expect_counter(CNT_MESSAGES, 3 * num_ctx);
     if (counter_value[CNT_GAP_TIMEOUTS] == 0)
       fail("the sweeper never acted, so the case did not reach the retire");
     begin
       int_queue_t expected;
-      for (int i = 0; i < NUM_CTX; i++)
+      for (int i = 0; i < num_ctx; i++)
         expected = {expected, ssn_range(0, 2)};
       expect_stream(0, 0, expected, "sweeper retire after a re-arm");
     end
@@ -2366,7 +2392,7 @@ module biarritz_seq_tb;
     reg_write(REG_COUNTERS, 32'hFFFF);
     reg_write(REG_COUNTERS + 12'h50, 32'hFFFF);
     expect_register(REG_ID, '1, ID_VALUE, "ID after a write");
-    expect_register(REG_NUM_CTX, '1, NUM_CTX, "NUM_CTX after a write");
+    expect_register(REG_NUM_CTX, '1, num_ctx, "NUM_CTX after a write");
     expect_register(REG_COUNTERS, '1, 0, "PACKETS after a write");
     expect_register(REG_COUNTERS + 12'h50, '1, 0, "ARMS after a write");
     expect_register(REG_STATUS, 32'h03FF_0001, 32'h0200_0001, "STATUS after a write");
@@ -2480,7 +2506,7 @@ module biarritz_seq_tb;
     expect_stream(4, 0, ssn_range(0, 0), "truncated INIT");
 
     case_begin("contexts, chunk forms and other chunk types");
-    tx.send_data(NUM_CTX, 32'd1, 0, 0, 60);
+    tx.send_data(num_ctx, 32'd1, 0, 0, 60);
     tx.send_data(63, 32'd1, 0, 0, 60);
     tx.send_init(6, 32'd1000);
     tx.send_data(6, 32'd1000, 0, 0, 60);
@@ -2779,7 +2805,7 @@ module biarritz_seq_tb;
     rng = new(64'(seed));
     ready_rng = new(64'(seed) + 64'd77);
     tx = new(rng);
-    model = new(NUM_CTX);
+    num_ctx = 0;
     $display("test %s, seed %0d, core clock %0.3f ns", test_name, seed, period_ns);
 
     case (test_name)

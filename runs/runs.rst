@@ -1,0 +1,38 @@
+Runs
+====
+
+Each row is a run of the flow that decided something. Slack is at the slow corner with 5% derates and 0.26 ns setup uncertainty, hold at the fast corner before any hold repair. Overflow is the global router's. Area is the standard-cell area with scan flops and placement repair, without the macros (1.182 mm2).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ns)
+     - TNS (ns)
+     - Hold WNS (ns)
+     - Overflow
+     - DRC
+     - Cell area (mm2)
+   * - :doc:`r01_trial_synthesis`
+     - working tree between 4c82be5 and 340b313
+     - global placement
+     - 61,707
+     - -1.563
+     - -814.6
+     - -0.291
+     - 0
+     - not run
+     - 1.569 (after scan)
+   * - :doc:`r02_assoc16`
+     - 0cbe112 with the window of 8e7b4cc
+     - global placement
+     - 41,747
+     - -0.572
+     - -15.91
+     - -0.287
+     - 0
+     - not run
+     - 1.080
