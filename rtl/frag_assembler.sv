@@ -2,6 +2,7 @@
 // Window results are applied one at a time in order: a context's record is read into a working register, and a short
 // sequence then stores or parks the chunk, commits parked chunks on an advance and links fragments into messages.
 // The working register is written back while the next result loads, and the sweeper's visits take the same path.
+// The next job and its context are chosen a cycle ahead, so the record loads through a registered one-hot select.
 // Parked chunks keep their TSNs only in their descriptors, and the steps that need one read it back.
 module frag_assembler
   import biarritz_pkg::*;
@@ -218,6 +219,23 @@ module frag_assembler
     return desc;
   endfunction
 
+  // local copies of core_ready
+  // The input fans out to both halves of the block, so each half gets its own flop. They are kept apart
+  // on purpose, and core_ready only rises once after reset, so the extra cycle costs nothing.
+  logic        core_ready_writer;
+  logic        core_ready_sequencer;
+
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      core_ready_writer <= 1'b0;
+      core_ready_sequencer <= 1'b0;
+    end else begin
+      core_ready_writer <= core_ready;
+      core_ready_sequencer <= core_ready;
+    end
+  end
+
   // writer
 
   logic        chunk_dropping;
@@ -271,7 +289,7 @@ module frag_assembler
   assign writer_op_taken = writer_op_valid && op_ready && !sweep_op_valid;
 
   // A record waits while the previous chunk's free is still pending, so every end needs both slots.
-  assign item_ready = core_ready
+  assign item_ready = core_ready_writer
                    && !cell_wait
                    && (!store_beat || !wr_valid || wr_ready)
                    && (!item_end || ((!writer_op_valid || writer_op_taken) && !writer_free_valid));
@@ -429,7 +447,17 @@ module frag_assembler
   logic        take_result;
   logic        take_visit;
   logic        take_job;
-  logic [5:0]  select_ctx;
+  logic        idle;
+  logic        idle_load;
+  logic        result_seen;
+  logic        pick_visit;
+  logic        pick_visit_next;
+  logic        visit_pending_next;
+  logic        visit_turn_next;
+  logic [5:0]  sweep_ctx_next;
+  logic [NUM_CTX-1:0] job_onehot;
+  logic        job_same;
+  context_t    job_record;
 
   context_t    context_state [NUM_CTX];
   logic [NUM_CTX-1:0] ctx_onehot;
@@ -529,19 +557,45 @@ module frag_assembler
 
   // job selection
   // Visits and results take turns when both wait, so a short GAP_TIMEOUT cannot starve the results.
-  assign take_visit = core_ready && (state == S_IDLE) && visit_pending && (visit_turn || !res_valid);
-  assign take_result = core_ready && (state == S_IDLE) && res_valid && !take_visit;
+  // The choice and the context one-hot are registered a cycle ahead of the take. A result is therefore
+  // taken only after it has waited one cycle at the port, which relies on the head holding still until
+  // res_ready. A fresh result and a pending visit on the result's turn leave one cycle empty, so the
+  // order stays as it would be with no wait.
+  assign take_visit = core_ready_sequencer && idle && pick_visit && (visit_turn || !res_valid);
+  assign take_result = core_ready_sequencer && idle && !pick_visit && result_seen && res_valid;
   assign take_job = take_visit || take_result;
   assign res_ready = take_result;
-  assign select_ctx = take_visit ? sweep_ctx : res_ctx;
+
+  assign visit_turn_next = take_visit ? 1'b0 : (take_result ? 1'b1 : visit_turn);
+  assign sweep_ctx_next = !take_visit ? sweep_ctx : ((sweep_ctx == 6'(NUM_CTX - 1)) ? 6'd0 : sweep_ctx + 6'd1);
+  assign pick_visit_next = visit_pending_next && (visit_turn_next || !(res_valid && !take_result));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_seen <= 1'b0;
+      pick_visit <= 1'b0;
+      visit_turn <= 1'b0;
+    end else begin
+      result_seen <= res_valid && !take_result;
+      pick_visit <= pick_visit_next;
+      visit_turn <= visit_turn_next;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    job_onehot <= NUM_CTX'(1) << (pick_visit_next ? sweep_ctx_next : res_ctx);
+  end
 
   // sweeper timer
+  assign visit_pending_next = (core_ready_sequencer && (gap_timeout != 24'd0) && (sweep_count >= gap_timeout - 24'd1))
+                           || (visit_pending && !take_visit);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_count <= '0;
       visit_pending <= 1'b0;
     end else begin
-      if (!core_ready || (gap_timeout == 24'd0)) begin
+      if (!core_ready_sequencer || (gap_timeout == 24'd0)) begin
         sweep_count <= '0;
       end else if (sweep_count >= gap_timeout - 24'd1) begin
         sweep_count <= '0;
@@ -549,27 +603,15 @@ module frag_assembler
         sweep_count <= sweep_count + 24'd1;
       end
 
-      if (core_ready && (gap_timeout != 24'd0) && (sweep_count >= gap_timeout - 24'd1)) begin
-        visit_pending <= 1'b1;
-      end else if (take_visit) begin
-        visit_pending <= 1'b0;
-      end
+      visit_pending <= visit_pending_next;
     end
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sweep_ctx <= '0;
-      visit_turn <= 1'b0;
     end else begin
-      if (take_visit) begin
-        sweep_ctx <= (sweep_ctx == 6'(NUM_CTX - 1)) ? 6'd0 : sweep_ctx + 6'd1;
-      end
-      if (take_visit) begin
-        visit_turn <= 1'b0;
-      end else if (take_result) begin
-        visit_turn <= 1'b1;
-      end
+      sweep_ctx <= sweep_ctx_next;
     end
   end
 
@@ -605,18 +647,44 @@ module frag_assembler
       state <= S_IDLE;
     end else begin
       if (take_job) begin
-        ctx_onehot <= NUM_CTX'(1) << select_ctx;
-        work_ctx <= select_ctx;
+        ctx_onehot <= job_onehot;
+        work_ctx <= take_visit ? sweep_ctx : res_ctx;
       end
       writeback <= done;
       state <= state_next;
     end
   end
 
+  // idle copies
+  // One copy feeds the take logic and the other the working register's load select. Kept apart
+  // so yosys does not merge them into one flop with both loads.
+  (* keep *)
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      idle <= 1'b1;
+      idle_load <= 1'b1;
+    end else begin
+      idle <= state_next == S_IDLE;
+      idle_load <= state_next == S_IDLE;
+    end
+  end
+
+  // record of the next job
+  // The same context as the last job loads from the working register, because its write-back may
+  // still be pending.
+  always_comb begin
+    job_record = '0;
+    for (int index = 0; index < NUM_CTX; index++) begin
+      job_record = job_record | (context_state[index] & {$bits(context_t){job_onehot[index]}});
+    end
+  end
+
+  assign job_same = |(job_onehot & ctx_onehot);
+
   // working register
   clock_gate u_work_gate (
     .clk       (clk),
-    .enable    ((state != S_IDLE) || take_job),
+    .enable    (!idle || take_job),
     .test_mode (test_mode),
     .gated_clk (work_clk)
   );
@@ -624,8 +692,8 @@ module frag_assembler
   always_ff @(posedge work_clk or negedge rst_n) begin
     if (!rst_n) begin
       work <= '0;
-    end else if (state == S_IDLE) begin
-      work <= (select_ctx == work_ctx) ? work : context_state[select_ctx];
+    end else if (idle_load) begin
+      work <= job_same ? work : job_record;
     end else begin
       work <= work_next;
     end

@@ -930,12 +930,13 @@ module tb_frag_assembler;
     end
 
     // sweeper retire after a re-arm, from the model: the old association's retire must not land
+    // Each context gets one retire here, so the re-arm is moved a cycle at a time until one run meets it.
     gap_timeout = 24'd1;
-    for (int offset = 0; offset < 12; offset++) begin
+    for (int offset = 0; offset < 40; offset++) begin
       send_record(REC_ARM, 6, 32'd1000 + 32'(offset * 5000));
       send_data(6, 32'd1001 + 32'(offset * 5000), 0, 1, 1, 0, 16);
       wait (items.size() == 0);
-      repeat (offset * 3) @(posedge clk);
+      repeat (offset) @(posedge clk);
       send_record(REC_ARM, 6, 32'd500 + 32'(offset * 5000));
       send_data(6, 32'd500 + 32'(offset * 5000), 0, 0, 1, 1, 16);
       send_data(6, 32'd501 + 32'(offset * 5000), 0, 1, 1, 1, 16);
