@@ -145,10 +145,8 @@ Stream context (``u_stream``):
      - last cell of the tail message
    * - 42:27
      - expected SSN
-   * - 43
-     - expected SSN known
 
-Whether a stream holds messages is kept in flops, so a stream context is never read before it is written. ``u_stream`` is still cleared at initialisation so that its content is defined.
+Whether a stream holds messages, and whether its expected SSN is known, are kept in flops, so a stream context is never read before it is written and an arm forgets its eight streams in one cycle. ``u_stream`` is still cleared at initialisation so that its content is defined.
 
 Access budget per single-chunk message, one chunk every N beats at line rate:
 
@@ -331,7 +329,7 @@ The window runs one operation per cycle in four stages. W0 drives the bitmap rea
 
 The word is bypassed from a three-entry queue of in-flight writes, because a read sampled on the edge of a write to the same address is undefined on this macro. The context state is bypassed from the two updates ahead. So back-to-back operations of one context never stall. This follows the bypass register file and the searchable pipeline FIFO in "Concurrency and Modularity Issues in Processor Pipelines" (the register file and FIFO properties).
 
-An advance that reaches the end of its word needs a walk operation on the next word. A retire or slide that moves the cumulative TSN by less than 256 becomes a sequence of such word operations. A move of 256 or more clears the context's four words and loads the cumulative TSN at once. Word operations are re-injected at W0 ahead of the input, and the operations that were in W0 and W1 behind the one that created them are cancelled and replayed after them. So every operation sees the effect of all operations that arrived before it, and the verdicts keep arrival order. Every operation carries its context's arm epoch, and W2 drops a word operation from an older epoch. A sweeper retire carries the epoch of the last armed result that the assembler applied, and W2 drops it without a result when the context has been armed since. Otherwise a retire built from an old association's parked list could land in the new one.
+An advance that reaches the end of its word needs a walk operation on the next word. A retire or slide that moves the cumulative TSN by less than 256 becomes a sequence of such word operations. A move of 256 or more clears the context's four words and loads the cumulative TSN at once. Word operations are re-injected at W0 ahead of the input, and the operations that were in W0 and W1 behind the one that created them are cancelled and replayed after them. W2's decision to create a word operation is registered in W3 and acts a cycle later, so no W2 result drives the W0 or replay selects. The replay queue holds three operations, because ``op_ready`` comes from registers only and an operation accepted in the cycle of a cancel joins the queue's tail. So every operation sees the effect of all operations that arrived before it, and the verdicts keep arrival order. Every operation carries its context's arm epoch, and W2 drops a word operation from an older epoch. A sweeper retire carries the epoch of the last armed result that the assembler applied, and W2 drops it without a result when the context has been armed since. Otherwise a retire built from an old association's parked list could land in the new one.
 
 Fragment assembler
 ------------------
@@ -352,7 +350,7 @@ Fragment assembler
 Stream queues
 -------------
 
-A stream is empty, ready (it holds messages and its head is known) or busy (its head message is leaving and more follow). These states are in flops for every stream of the built contexts. Enqueue reads the stream context, counts missing SSNs, links the message behind the tail (a link write of the tail's last cell) unless the stream is empty, and writes the context back. Dequeue picks a ready stream round-robin, reads its context and hands the head to the egress. A stream whose only message leaves becomes empty at once, so a later enqueue starts a new list and never links to a cell that is about to be freed. Otherwise the stream is busy until the egress returns the next head, which is then written. Operations on ``u_stream`` are pipelined, and one that reads a context that an operation ahead of it has not written yet takes the value from that operation.
+A stream is empty, ready (it holds messages and its head is known) or busy (its head message is leaving and more follow). These states are in flops for every stream of the built contexts. The single port of ``u_stream`` runs a fixed round of four cycles: enqueue read, dequeue read, head write and enqueue write. A dequeue that reads a context in the round in which an enqueue writes it back merges that write into its read data, and a stream is not offered while a link write for it is still pending at the link table. Enqueue reads the stream context, counts missing SSNs, links the message behind the tail (a link write of the tail's last cell) unless the stream is empty, and writes the context back. Dequeue picks a ready stream round-robin, reads its context and hands the head to the egress. A stream whose only message leaves becomes empty at once, so a later enqueue starts a new list and never links to a cell that is about to be freed. Otherwise the stream is busy until the egress returns the next head, which is then written. Operations on ``u_stream`` are pipelined, and one that reads a context that an operation ahead of it has not written yet takes the value from that operation.
 
 Egress engine
 -------------
@@ -388,5 +386,64 @@ Clocks, resets and test
      - ``axi_slave``
 
 Modes are ``func`` and ``shift`` (scan shift, both clocks at 25 MHz). Every flop is a scan flop. There are eight chains: chains 0 to 6 hold core-domain flops and chain 7 the AXI-domain flops, so no chain mixes clocks. Scan ports stand in the RTL with outputs tied low until stitching. In ``shift``, ``scan_en`` and ``test_mode`` are 1, the clock gates are open through their test enable, reset synchronizers are bypassed and macro enables are held off. Clock gating uses the ``clock_gate`` wrapper around ``sg13g2_slgcp_1`` on register groups of eight bits or more with a common enable. The gate enable of a context register is a registered decode, so the window's update result never drives a gate.
+
+Timing budget
+-------------
+
+At the slow corner (1.08 V, 125 C) a core cycle holds 8.55 ns less 0.26 ns of setup uncertainty, and every cell and net is derated by 5%, so about 7.9 ns of logic and wire remain.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Budget
+   * - Macro to its read data register
+     - 6.42 ns of access (5.25 ns for the bitmap macros), so about 1.2 ns of wire and setup. The register is placed at the pins, with no logic between
+   * - Window W2 update
+     - word and context bypass, bit test and set, 64-bit find-first-zero and clear mask, within one cycle. The W1 and W2 registers sit beside this logic, and wire is spent in W1 and W3
+   * - Window W1
+     - the 32-entry context mux and the 32-bit distance compares, registered before W2
+   * - Ingress ports
+     - 3.4 ns outside the block each way, so an input reaches its first register with about 4.5 ns left
+   * - Egress ports
+     - 4.3 ns outside each way, driven from a register beside the east pins
+   * - AXI ports
+     - 7.7 ns outside each way against the 17.1 ns ``axi_clk``, from and to ``axi_clk`` registers
+   * - Handoff between ``axi_slave`` and ``csr``
+     - a full core cycle, since both clocks rise together every other core edge
+
+Placed timing with scan flops, clock gates, derates and uncertainty must come within 5% of the period (-0.43 ns) before routing starts.
+
+Floorplan
+---------
+
+The outline follows the measured area. The nine macros take 1,181,629 um2 (six 512x64 of 784.48 x 191.34 um, two 256x32 of 702.83 x 136.97 um and the 512x16 of 402.61 x 219.77 um). Cells after scan replacement took 979,308 um2 at 32 contexts (run r02). At 56% utilisation the core needs 3.859 mm2, which at 1.6:1 is 2,484 x 1,554 um. The floorplan script measures the area and sizes the core the same way on every run, and the outline is fixed at RTL freeze.
+
+Every macro has its pins on its bottom edge in R0, so each faces a logic band:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Strip
+     - Orientation
+     - Macros, west to east
+   * - north edge
+     - R0, pins face south into band A
+     - ``u_bitmap_lo``, ``u_bitmap_hi``, then ``u_bank0`` at the east end
+   * - centre, upper row
+     - MX, pins face north into band A
+     - ``u_desc``, ``u_link``, then ``u_bank1`` at the east end
+   * - centre, lower row
+     - R0, pins face south into band B
+     - ``u_stream``, then ``u_bank2`` at the east end
+   * - south edge
+     - MX, pins face north into band B
+     - ``u_bank3`` at the east end only
+
+Band A holds the parser, the window, the assembler and the egress walker. Band B holds the stream queues, the registers and the AXI logic beside the south pins. The east channel between the centre strip and the east edge carries the write bus and read addresses to banks 2 and 3 and the banks' transport registers, and is kept at 150 um. The centre upper row is 2,011.6 um long with 20 um between its macros, so at a core width of 2,484 um the west opening that joins the two bands is about 322 um. Channels narrower than 60 um get a hard placement blockage, and every macro has a 10 um halo.
+
+Pins: ingress on the west edge at band A, egress on the east edge beside the east channel, AXI, scan, clock and resets on the south edge west of ``u_bank3``.
+
+Power: Metal1 rails, Metal5 stripes, a macro grid of Metal5 stripes across the SRAMs' Metal4 supply pins, and TopMetal1 straps over the core as the block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals route on Metal2 to Metal5.
 
 .. include:: ../model/README.rst
