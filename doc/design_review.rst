@@ -1,7 +1,7 @@
 Biarritz-SEQ design review
 ==========================
 
-The plan was reviewed before any design work by reading only the requirements and the plan. Each row below is a failing case that the review worked through, its severity, how the specification answers it, and the test or run that shows the answer. Test names are the top-level testbench runs (``+test=NAME``) unless another bench is named. A second reading of the plan, after the first fixes, found the cases R2-1 to R2-6. The model checks found the cases marked M.
+The plan was reviewed before any design work by reading only the requirements and the plan. Each row below is a failing case that the review worked through, its severity, how the specification answers it, and the test or run that shows the answer. Test names are the top-level testbench runs (``+test=NAME``) unless another bench is named. A second reading of the plan, after the first fixes, found the cases R2-1 to R2-6. The model checks and the rules they needed gave the cases marked M.
 
 .. list-table::
    :header-rows: 1
@@ -122,3 +122,13 @@ The plan was reviewed before any design work by reading only the requirements an
      - medium
      - The SSN check is made when a message is queued, in commit order, so messages queued before the arm were checked against the old association.
      - ``second_review``
+   * - M-1
+     - A chunk is parked and the sweeper visits while an INIT that re-arms the context is still in the window or its result waits for the assembler. The sweeper's retire, built from the old association's parked list, lands in the new association and retires its first TSNs, so they are dropped as duplicates.
+     - high
+     - A sweeper retire carries the arm epoch of the last armed result that the assembler applied, and the window drops it without a result when the context has been armed since.
+     - message-protocol model, ``model_cases``
+   * - M-2
+     - The link table never hands out its last free cell, which the free count still includes. With a reserve of 46, a 46-cell chunk that fills a hole finds one cell too few.
+     - medium
+     - ``RESERVE`` resets to 47.
+     - ``backpressure``
