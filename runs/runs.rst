@@ -36,3 +36,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - not run
      - 1.080
+   * - :doc:`r03_place_met`
+     - 33945df
+     - global placement
+     - 42,076
+     - -0.359
+     - -2.48
+     - -0.287
+     - 0
+     - not run
+     - 1.084

@@ -2,7 +2,7 @@
 
 Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signaling-probe ASIC, on IHP SG13G2 at 117 MHz. It takes the tapped SIGTRAN traffic of two full-duplex Gigabit Ethernet links as a 64-bit packet stream, drops duplicate DATA chunks with a 256-TSN window per association direction, reassembles fragmented user messages in a 512-cell chunk buffer, and hands each stream's messages to the host DMA in SSN order. It is one flat block of standard cells and nine SRAM macros (four 512x64 buffer banks, since the 1024x64 macro was withdrawn), built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Placed layout, run r02](runs/r02_place.png)
+![Placed layout, run r03](runs/r03_place.png)
 
 The design is **not signed off**. The flow reaches global placement. Clock tree, routing, GDS and the full sign-off run come next (see Status).
 
@@ -10,20 +10,20 @@ The design is **not signed off**. The flow reaches global placement. Clock tree,
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.55 ns | placed WNS -0.572 ns, TNS -15.91 ns | r02 (0cbe112) |
-| AXI clock, related to the core clock | 17.1 ns | placed WNS +1.80 ns | r02 |
-| Hold, fast corner | 0 ns or better | -0.287 ns before hold repair | r02 |
-| Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | bench `workload` (d1e0bec) |
-| Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | bench `small_chunks` (d1e0bec) |
+| Core clock, slow corner with OCV | 8.55 ns | placed WNS -0.359 ns, TNS -2.48 ns (stage target -0.43 ns) | r03 (33945df) |
+| AXI clock, related to the core clock | 17.1 ns | placed WNS +2.09 ns | r03 |
+| Hold, fast corner | 0 ns or better | -0.287 ns before hold repair | r03 |
+| Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | bench `workload` (33945df) |
+| Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | bench `small_chunks` (33945df) |
 | Buffer read, request to bank-select register | at most 5 cycles | exactly 5 cycles | chunk-buffer bench (6fa503f) |
 | Window update | one cycle | one cycle (W2), no stall for back-to-back chunks | window unit test (8e7b4cc) |
-| Message latency, idle block | at most 40 cycles | 34 cycles | bench `workload` (d1e0bec) |
-| Cells | about 30,000 | 41,747 at 16 associations (61,707 at 24) | r02, r01 |
-| Outline | about 1.6:1 at 56% | core 2,484.0 x 1,553.6 um at 56% | r02 |
-| Withdrawn 1024x64 macro | no instance | none in the synthesized netlist | r02 |
-| Scan | full scan, 8 chains | 7 core chains of 1,595 to 1,596 flops, 1 AXI chain of 82 | r02 |
+| Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | bench `workload` (33945df) |
+| Cells | about 30,000 | 42,076 at 16 associations (61,707 at 24) | r03, r01 |
+| Outline | about 1.6:1 at 56% | core 2,487.4 x 1,553.6 um at 56% | r03 |
+| Withdrawn 1024x64 macro | no instance | none in the synthesized netlist | r03 |
+| Scan | full scan, 8 chains | 7 core chains of 1,595 to 1,596 flops, 1 AXI chain of 82 | r03 |
 | Static IR drop | at most 3% per rail | not analysed | |
-| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5, TopMetal1; routing set to Metal2 to Metal5; no GDS yet | r02 |
+| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5 and TopMetal1, signal routing set to Metal2 to Metal5, no GDS yet | r03 |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -33,8 +33,8 @@ Closed: the specification and interface documents, the review table, the two Mur
 
 Open:
 
-- Placed setup slack is -0.572 ns against the stage target of -0.43 ns. The worst paths load the assembler's context record.
-- The cell count is 41,747 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
+- Placed setup slack is -0.359 ns, within the stage target of -0.43 ns but not yet positive. The worst paths are in the window's one-cycle update.
+- The cell count is 42,076 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Clock tree, routing, GDS, hand-off views and the full sign-off run are not built yet, so `signoff/pending` lists every check that needs them.
 - IR drop, coverage and the gate-level runs have not been run.
 
