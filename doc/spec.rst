@@ -446,4 +446,21 @@ Pins: ingress on the west edge at band A, egress on the east edge beside the eas
 
 Power: Metal1 rails, Metal5 stripes, a macro grid of Metal5 stripes across the SRAMs' Metal4 supply pins, and TopMetal1 straps over the core as the block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals route on Metal2 to Metal5.
 
+Verification
+------------
+
+The top-level testbench is written from the interface document and checks every delivered message against a reference model of the delivery rules and counters. Its twelve runs cover the sustained workload and its rate, the 20-byte-chunk rate, each reset alone and together, every review case above and the model cases. Every unit also has a bench of its own under ``tests/unit``, and the chunk-buffer bench measures the five-cycle read with reads and writes aligned on one bank.
+
+The sign-off command's mutants catch 28 of 30 drawn over all modules and 19 of 20 in control logic. Three survivors were analysed and left, because we found no input that makes them visible at the ports:
+
+- ``hold_full[2]`` inverted in the chunk buffer only repeats a write of the same data, since the egress never reads bank 2 in two cycles running and payload writes to one bank are at least three cycles apart.
+- ``item_new`` stuck at 1 in the parser pushes empty items, which the assembler ignores. It costs one cycle in about 7,000 of the 20-byte run, within the rate figure.
+- ``next_write`` stuck at 1 in the window's word select picks the previous step's registered word when it did not write, and that word then equals the stored one.
+
+Known weaknesses:
+
+- The assembler compares TSNs in 12 bits. After a cumulative-TSN jump of exactly 256 + k x 4,096 TSNs (k of 1 or more) that ends right after a fragment of an open message, the next fragment can join that message instead of being counted as broken. No test covers it.
+- The window's three-entry replay queue follows from ``op_ready`` coming from registers only. The window model was checked with two entries and an input that is refused in the cycle of a cancel, so the third entry rests on the window's unit test alone.
+- Line and branch coverage has not been measured.
+
 .. include:: ../model/README.rst

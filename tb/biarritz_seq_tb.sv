@@ -1326,6 +1326,72 @@ module biarritz_seq_tb;
     tx.plan_traffic(10, 2, 10, 24, 600, 0);
     tx.send_backlogs(10, 2, 1'b0);
     case_end();
+
+    // The first chunk after the reset has no payload, so it must not free any cell.
+    case_begin("core reset inside a chunk, then a chunk without payload");
+    for (int k = 0; k < 4; k++) begin
+      tx.send_init(0, 32'd100, 0);
+      tx.send_data(0, 32'd100, 0, 0, 2000, SINGLE, 0);
+      tick(60 + 40 * k);
+      core_reset_pulse(0, 16);
+      wait_core_ready();
+      tx.send_data(2, 32'd700, 0, 0, 0);
+      tx.send_data(2, 32'd701, 0, 1, 100);
+      drain();
+      check_free();
+    end
+    case_end();
+    expect_counter(CNT_NO_STORE, 1);
+    expect_stream(2, 0, '{1, 1, 1, 1}, "after reset");
+
+    parked_list_search();
+  endtask
+
+  // After a core reset cells leave the free list in order from cell 0, and freed chains go to its
+  // end. We use that to give the newest parked chunk cell 0 while the tail holds cell 64, so the
+  // two differ only in bit 6. The new chunk then has its place right above the newest one, and a
+  // search from the head would pass the walk limit.
+  task automatic parked_list_search();
+    bit [31:0] base;
+    bit [31:0] other;
+    base = 32'd9000;
+    other = 32'd300;
+    core_reset_pulse(0, 16);
+    wait_core_ready();
+
+    case_begin("parked search from the newest chunk");
+    set_limits(128, 47, 2);
+    tx.send_init(24, base + 32'd1, 0);
+    tx.send_init(26, other, 0);
+    drain();
+
+    // cells 0 to 63 held by a message at the stopped egress
+    out_hold = 1'b1;
+    tx.send_data(26, other, 0, 0, 2040, SINGLE, 8);
+
+    // tail in cell 64, then four chunks below it in cells 65 to 68
+    tx.send(single_packet(24, base + 32'd100, base), 8);
+    for (int t = 10; t <= 13; t++)
+      tx.send(single_packet(24, base + 32'(t), base), 8);
+    wait_ingress();
+    tick(100);
+    out_hold = 1'b0;
+    drain();
+
+    // duplicates pass over cells 69 to 511, so cell 0 comes next
+    for (int i = 0; i < 9; i++)
+      tx.send_data(26, other, 0, 0, 1452, SINGLE, 8);
+    tx.send_data(26, other, 0, 0, 900, SINGLE, 8);
+    tx.send(single_packet(24, base + 32'd50, base), 8);
+    tx.send(single_packet(24, base + 32'd60, base), 8);
+    drain();
+    tx.send_sack(25, base + 32'd100);
+    case_end();
+    expect_counter(CNT_PARKED, 7);
+    expect_counter(CNT_WALK_DROPS, 0);
+    expect_counter(CNT_DUPLICATES, 10);
+    expect_stream(24, 0, '{10, 11, 12, 13, 50, 60, 100}, "parked search");
+    set_limits(128, 47, 16);
   endtask
 
   task automatic test_axi_reset();
@@ -2286,7 +2352,71 @@ module biarritz_seq_tb;
     case_end();
     expect_counter(CNT_PARKED, 6);
     expect_counter(CNT_DUPLICATES, 4);
+
+    // Every context's record is loaded from its own flops here, since the contexts take turns.
+    // TSNs around 0x300 keep bit 9 of the expected next TSN set.
+    case_begin("three-fragment messages over every context in turn");
+    for (int c = 0; c < num_ctx; c++)
+      tx.send_init(c, fragment_base(c), 0);
+    for (int f = 0; f < 3; f++) begin
+      bit [7:0] flags;
+      flags = f == 0 ? FLAG_B : f == 2 ? FLAG_E : MIDDLE;
+      for (int c = 0; c < num_ctx; c++)
+        tx.send_data(c, fragment_base(c) + 32'(f), 1, 7, 40, flags, 0);
+    end
+    case_end();
+    expect_counter(CNT_BROKEN, 0);
+    expect_counter(CNT_MESSAGES, num_ctx);
+
+    // An in-order chunk at bit 63 of its word hands a walk to the next word, which is set up to a
+    // hole. The odd hole positions reach every stage of the run search, and the retransmission
+    // that fills the hole is lost if the walk went past it.
+    case_begin("walk into the next word up to a hole");
+    begin
+      bit [31:0] cum;
+      cum = 32'h0004_0000 + 32'd62;
+      tx.send_init(20, cum + 32'd1);
+      for (int hole = 1; hole < 64; hole += 2) begin
+        packet_t p;
+        p = new(20, rng);
+        for (int t = 2; t <= hole + 1; t++)
+          add_single(p, 20, cum + 32'(t), 32'h0004_0000);
+        tx.send(p, 0);
+        tx.send(single_packet(20, cum + 32'd1, 32'h0004_0000), 0);
+        tx.send(single_packet(20, cum + 32'(hole + 2), 32'h0004_0000), 8);
+        tx.send_sack(21, cum + 32'd64, 8);
+        cum += 32'd64;
+      end
+    end
+    case_end();
+    expect_counter(CNT_PARKED, 1024);
+
+    // A SACK a quarter of the TSN space ahead must move the window at once.
+    case_begin("SACK far beyond the window");
+    tx.send_init(22, 32'd5000);
+    tx.send_data(22, 32'd5000, 0, 0, 40);
+    tx.send_data(22, 32'd5002, 0, 2, 40, SINGLE, 40);
+    tx.send_sack(23, 32'd5000 + 32'h4000_0000, 40);
+    tx.send_data(22, 32'd5001 + 32'h4000_0000, 0, 3, 40);
+    case_end();
+    expect_stream(22, 0, '{0, 2, 3}, "far SACK");
   endtask
+
+  function automatic bit [31:0] fragment_base(int ctx);
+    return 32'h0000_0300 + 32'(ctx) * 32'h0001_0000;
+  endfunction
+
+  // single-chunk message with four bytes of user data and its offset from base as SSN
+  function automatic void add_single(packet_t p, int ctx, bit [31:0] tsn, bit [31:0] base);
+    p.add_data(tsn, 16'd0, 16'(tsn - base), tx.ppid_of(ctx, tsn), SINGLE, tx.payload(ctx, tsn, 4));
+  endfunction
+
+  function automatic packet_t single_packet(int ctx, bit [31:0] tsn, bit [31:0] base);
+    packet_t p;
+    p = new(ctx, rng);
+    add_single(p, ctx, tsn, base);
+    return p;
+  endfunction
 
   //-------------------------------------------------------------------------------------
   // back-pressure and a full buffer
