@@ -29,7 +29,7 @@ Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Closed: the specification and interface documents, the review table, the two Murphi models, the RTL of every unit at full size, the top-level testbench with its reference model (all twelve runs pass), the chunk-buffer bench, constraints for both modes, and the flow through global placement with its floorplan and constraint checks.
+Closed: the specification and interface documents, the review table, the two Murphi models, the RTL of every unit at full size, the top-level testbench with its reference model (all twelve runs pass, and the mutants catch 28 of 30 and 19 of 20 in control logic), the chunk-buffer bench, constraints for both modes, and the flow through global placement with its floorplan and constraint checks. Placed slack is within the 5% stage target.
 
 Open:
 
@@ -37,6 +37,7 @@ Open:
 - The cell count is 42,076 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Clock tree, routing, GDS, hand-off views and the full sign-off run are not built yet, so `signoff/pending` lists every check that needs them.
 - IR drop, coverage and the gate-level runs have not been run.
+- The RTL is not frozen yet. Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
 ## Tools
 
