@@ -1,5 +1,6 @@
 # OpenROAD-flow-scripts configuration of biarritz_seq
 
+# common
 export PROJECT_DIR := $(abspath $(dir $(DESIGN_CONFIG))..)
 export HOOKS_DIR := $(PROJECT_DIR)/flow
 
@@ -9,6 +10,9 @@ export PLATFORM = ihp-sg13g2
 
 # Runs repeat exactly only with a fixed thread count.
 export NUM_CORES = 8
+
+# Stage reports come from flow/report_stage.tcl instead of the flow's metrics.
+export SKIP_REPORT_METRICS = 1
 
 # design
 export VERILOG_FILES ?= $(PROJECT_DIR)/rtl/biarritz_pkg.sv \
@@ -23,7 +27,8 @@ export BIARRITZ_SDC = $(SDC_FILE)
 include $(WORK_HOME)/macros.mk
 export CORNERS = slow fast
 
-# synthesis, mapped against the slow corner
+# synthesis
+# Cells are mapped against the slow corner.
 export LIB_FILES = $(SLOW_LIB_FILES)
 export SYNTH_HDL_FRONTEND = slang
 export ABC_AREA = 1
@@ -46,9 +51,23 @@ export PLACE_DENSITY = 0.60
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
 
-# Clock tree. The kit's fanout limit of 8 binds the tree's leaves too.
+# clock tree
+# The kit's fanout limit of 8 binds the tree's leaves too.
 export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
+export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
+export CTS_SNAPSHOTS = 1
 export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
+
+# routing
+export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/grt_setup.tcl
+
+# A few gcells at the SRAM corners keep an overflow of one or two that more
+# iterations don't remove, so global routing hands them to the detailed router.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Plain fill only: the kit's decap cells break M1.b beside some neighbours.
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

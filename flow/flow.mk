@@ -1,22 +1,42 @@
-# Physical flow through global placement, on OpenROAD-flow-scripts
+# Physical flow on OpenROAD-flow-scripts, one database per stage
 
 FLOW_HOME ?= /opt/orfs/flow
 FLOW_WORK ?= build/flow
 FLOW_RESULTS = $(FLOW_WORK)/results/ihp-sg13g2/biarritz_seq/base
 FLOW_REPORTS = $(FLOW_WORK)/reports/ihp-sg13g2/biarritz_seq/base
 FLOW_LOGS = $(FLOW_WORK)/logs/ihp-sg13g2/biarritz_seq/base
+FLOW_STAMPS = $(FLOW_WORK)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK))
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
-FLOW_RTL = $(wildcard rtl/*.sv)
-FLOW_SDC = constraints/flow.sdc constraints/common.sdc
-FLOW_FLOORPLAN_HOOKS = flow/floorplan.tcl flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl \
-  flow/tracks.tcl flow/pdn.tcl
-FLOW_PLACE_HOOKS = flow/scan_stitch.tcl flow/supplies.tcl
+.PHONY: setup synth floorplan place cts grt route finish check-floorplan check-floorplan-selftest FORCE
 
-.PHONY: setup synth floorplan place check-floorplan check-floorplan-selftest
+# Each stage depends on a digest of its inputs and of the stage before it
+# (flow/stamp.sh). The flow's own date checks are bypassed with its do-
+# targets, so a new checkout or a touched file redoes nothing.
+STAGE_INPUTS_synth = $(FLOW_WORK)/macros.mk $(sort $(wildcard rtl/*.sv)) constraints/flow.sdc \
+  constraints/common.sdc flow/config.mk:common flow/config.mk:design flow/config.mk:synthesis
+STAGE_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/config.mk:floorplan flow/floorplan.tcl \
+  flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl flow/pdn.tcl
+STAGE_INPUTS_place = $(FLOW_STAMPS)/floorplan.sha flow/config.mk:placement flow/scan_stitch.tcl \
+  flow/supplies.tcl
+STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/post_cts.tcl
+STAGE_INPUTS_grt = $(FLOW_STAMPS)/cts.sha flow/config.mk:routing flow/grt_setup.tcl
+STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha
+STAGE_INPUTS_finish = $(FLOW_STAMPS)/route.sha
+
+$(FLOW_STAMPS)/synth.sha: $(FLOW_WORK)/macros.mk FORCE
+$(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha FORCE
+$(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
+$(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
+$(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha FORCE
+$(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha FORCE
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
+
+$(FLOW_STAMPS)/%.sha:
+	@bash flow/stamp.sh $@ $(STAGE_INPUTS_$*)
 
 # macro list
 setup: $(FLOW_WORK)/macros.mk
@@ -27,7 +47,7 @@ $(FLOW_WORK)/macros.mk: flow/setup.sh
 # synthesis
 synth: $(FLOW_RESULTS)/1_synth.odb
 
-$(FLOW_RESULTS)/1_synth.odb: $(FLOW_WORK)/macros.mk $(FLOW_RTL) $(FLOW_SDC) flow/config.mk
+$(FLOW_RESULTS)/1_synth.odb: $(FLOW_STAMPS)/synth.sha
 	$(ORFS) clean_synth
 	$(ORFS) synth
 	@grep -A3 "Chip area" $(FLOW_REPORTS)/synth_stat.txt | head -4
@@ -35,20 +55,52 @@ $(FLOW_RESULTS)/1_synth.odb: $(FLOW_WORK)/macros.mk $(FLOW_RTL) $(FLOW_SDC) flow
 # floorplan, scan replacement, macros, pins and power grid
 floorplan: $(FLOW_RESULTS)/2_floorplan.odb
 
-$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_FLOORPLAN_HOOKS)
-	$(ORFS) clean_floorplan
-	$(ORFS) floorplan
+$(FLOW_RESULTS)/2_floorplan.odb: $(FLOW_RESULTS)/1_synth.odb $(FLOW_STAMPS)/floorplan.sha
+	$(ORFS) do-floorplan
 
 # global placement, scan stitching, repair and legal placement
 place: $(FLOW_RESULTS)/3_place.odb $(FLOW_REPORTS)/place_timing.rpt
 	$(call ORFS_RUN,flow/check_place.tcl)
 
-$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_PLACE_HOOKS)
-	$(ORFS) clean_place
-	$(ORFS) place
+$(FLOW_RESULTS)/3_place.odb: $(FLOW_RESULTS)/2_floorplan.odb $(FLOW_STAMPS)/place.sha
+	$(ORFS) do-place
 
 $(FLOW_REPORTS)/place_timing.rpt: $(FLOW_RESULTS)/3_place.odb flow/report_place.tcl
 	$(call ORFS_RUN,flow/report_place.tcl)
+
+# clock trees, then setup and hold repair against the built tree
+cts: $(FLOW_RESULTS)/4_cts.odb $(FLOW_REPORTS)/4_cts_timing.rpt
+
+$(FLOW_RESULTS)/4_cts.odb: $(FLOW_RESULTS)/3_place.odb $(FLOW_STAMPS)/cts.sha
+	$(ORFS) do-cts
+
+$(FLOW_REPORTS)/4_cts_timing.rpt: $(FLOW_RESULTS)/4_cts.odb flow/report_stage.tcl
+	REPORT_STAGE=4_cts REPORT_PARASITICS=placement $(call ORFS_RUN,flow/report_stage.tcl)
+
+# global routing with repair and antenna diodes
+grt: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_REPORTS)/5_1_grt_timing.rpt
+
+$(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
+	$(ORFS) do-grt
+
+$(FLOW_REPORTS)/5_1_grt_timing.rpt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_stage.tcl
+	REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing $(call ORFS_RUN,flow/report_stage.tcl)
+
+# detailed routing, antenna repair and fill cells
+route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/5_route_timing.rpt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+
+$(FLOW_REPORTS)/5_route_timing.rpt: $(FLOW_RESULTS)/5_route.odb flow/report_stage.tcl
+	REPORT_STAGE=5_route REPORT_PARASITICS=extraction $(call ORFS_RUN,flow/report_stage.tcl)
+
+# final database, netlist and GDS
+finish: $(FLOW_RESULTS)/6_final.gds
+
+$(FLOW_RESULTS)/6_final.gds: $(FLOW_RESULTS)/5_route.odb $(FLOW_STAMPS)/finish.sha
+	$(ORFS) do-finish
+	$(ORFS) do-gds
 
 # floorplan and scan targets on the placed database
 check-floorplan: $(FLOW_RESULTS)/3_place.odb

@@ -1,10 +1,147 @@
-# Port budgets from the built tree, then the timing repair that the flow skips
+# Port budgets from the built tree, AXI tree balance, then the timing repair that the flow skips
+
+# The clocks are propagated from here on.
+set ::clock_tree_built 1
+source /opt/signoff/sdc.tcl
+estimate_parasitics -placement
+
+# SRAM clock pins
+# The tree builder balances the SRAM clock pins against the registers behind
+# clock gates with chains of delay buffers, so the SRAMs are clocked last. An
+# early SRAM clock suits both the read path into the wrapper's output register
+# and the hold check at the SRAM inputs, whose address and data paths have
+# slack to spare. Each SRAM clock net therefore moves up past its chain.
+set block [ord::get_db_block]
+set lifted 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![string match *_CLK [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set net [$iterm getNet]
+    while {1} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL" || ![string match delaybuf* [[$driver getInst] getName]]} {
+        break
+      }
+      set loads {}
+      foreach load [$net getITerms] {
+        if {$load ne $driver} {
+          lappend loads $load
+        }
+      }
+      set macro_loads 0
+      foreach load $loads {
+        if {[[[$load getInst] getMaster] isBlock]} {
+          incr macro_loads
+        }
+      }
+      if {$macro_loads != [llength $loads]} {
+        break
+      }
+      set buffer [$driver getInst]
+      set input_net [[$buffer findITerm A] getNet]
+      foreach load $loads {
+        $load disconnect
+        $load connect $input_net
+      }
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $net
+      set net $input_net
+      incr lifted
+    }
+  }
+}
+puts "post_cts: $lifted delay buffers taken out ahead of SRAM clock pins"
+estimate_parasitics -placement
+
+# AXI tree balance
+# Every register access crosses between s_axi_aclk and clk, which are one
+# clock source at two rates. The tree builder balances each clock alone, and
+# the AXI tree (a few hundred sinks) arrives far ahead of the core tree, which
+# shows as hold misses of the same size on every crossing. Buffers ahead of
+# the AXI root move its mean arrival up to the core's.
+set core_arrival [mean_clock_arrival clk slow]
+set axi_arrival [mean_clock_arrival axi_clk slow]
+puts [format "post_cts: mean arrival clk %.3f ns, axi_clk %.3f ns" $core_arrival $axi_arrival]
+
+set port_net [[$block findBTerm s_axi_aclk] getNet]
+set root [lindex [$port_net getITerms] 0]
+set root_location [[$root getInst] getLocation]
+set delay_count 0
+while {$core_arrival - $axi_arrival > 0.04} {
+  if {$delay_count == 40} {
+    error "post_cts: 40 buffers ahead of the AXI root and still [expr {$core_arrival - $axi_arrival}] ns short"
+  }
+  insert_buffer -net [$port_net getName] -buffer_cell sg13g2_buf_4 \
+    -location [list [ord::dbu_to_microns [lindex $root_location 0]] [ord::dbu_to_microns [lindex $root_location 1]]] \
+    -buffer_name clkbuf_axi_delay_$delay_count -net_name clknet_axi_delay_$delay_count
+  incr delay_count
+  estimate_parasitics -placement
+  set axi_arrival [mean_clock_arrival axi_clk slow]
+}
+puts [format "post_cts: %d buffers ahead of the AXI root, mean arrival %.3f ns" $delay_count $axi_arrival]
+
+# Useful skew in the window
+# The one-cycle window update (W2 to W3 and to the first-zero stage) is the
+# longest logic in the block, and its capture registers sit behind clock
+# gates whose branches come out shorter than the launching registers'. The
+# W3 registers feed the bitmap write with about 0.45 ns to spare, and the
+# first-zero stage the assembler with about 0.15 ns, so each gate's branch is
+# delayed by part of that, measured at one register behind it.
+proc first_register {net} {
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match clkbuf* [$inst getName]]} {
+      set found [first_register [[$inst findITerm X] getNet]]
+      if {$found ne ""} {
+        return $found
+      }
+    } elseif {[[$inst getMaster] isSequential]} {
+      return "[$inst getName]/[[$load getMTerm] getName]"
+    }
+  }
+  return ""
+}
+
+proc slow_arrival {pin} {
+  sta::worst_slack_cmd max
+  set arrivals [::clock_arrival::at_vertex [lindex [[get_pins $pin] vertices] 0] rise]
+  return [expr {[dict get $arrivals clk slow] * 1e9}]
+}
+
+foreach {gate delay} {u_window.u_w3_gate.u_cell 0.25 u_window.u_stage_gate.u_cell 0.12} {
+  set gate_net [[[$block findInst $gate] findITerm GCLK] getNet]
+  set register [first_register $gate_net]
+  set start [slow_arrival $register]
+  set added 0
+  set count 0
+  while {$added < $delay - 0.03} {
+    if {$count == 10} {
+      error "post_cts: 10 buffers behind $gate give only [format %.3f $added] ns"
+    }
+    insert_buffer -net [$gate_net getName] -buffer_cell sg13g2_buf_4 \
+      -buffer_name clkbuf_skew_[string map {. _} $gate]_$count \
+      -net_name clknet_skew_[string map {. _} $gate]_$count
+    incr count
+    estimate_parasitics -placement
+    set added [expr {[slow_arrival $register] - $start}]
+  }
+  puts [format "post_cts: %s branch %.3f ns later with %d buffers (%s)" $gate $added $count $register]
+}
 
 # at_mean_arrival gives each port delay a reference pin only once the tree
-# exists, so the SDC is read again here, before any repair.
-set ::clock_tree_built 1
-read_sdc $::env(BIARRITZ_SDC)
+# exists, so the SDC is read again here, before any repair. OpenSTA can't
+# replace a delay that has a reference pin, so this is the only reading.
+detailed_placement
 estimate_parasitics -placement
+read_sdc $::env(BIARRITZ_SDC)
 
 repair_timing_helper
 detailed_placement

@@ -1,0 +1,72 @@
+# Timing, clock tree and area of one stage's database, at the slow and fast corners
+
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(REPORT_STAGE)
+read_db $::env(RESULTS_DIR)/$stage.odb
+set ::clock_tree_built 1
+read_sdc $::env(BIARRITZ_SDC)
+set_propagated_clock [all_clocks]
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# parasitics of the stage: the tree's placement, the global routes, or extraction
+switch $::env(REPORT_PARASITICS) {
+  placement { estimate_parasitics -placement }
+  global_routing { estimate_parasitics -global_routing }
+  extraction {
+    # The timer sees extracted parasitics only once they are read back.
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/${stage}.spef
+    read_spef $::env(RESULTS_DIR)/${stage}.spef
+  }
+}
+
+set report $::env(REPORTS_DIR)/${stage}_timing.rpt
+set period 8.55
+
+# summary line, read into the run records
+set wns [sta::worst_slack -scene slow -max]
+set tns [sta::total_negative_slack -scene slow -max]
+set hold [sta::worst_slack -scene fast -min]
+set hold_tns [sta::total_negative_slack -scene fast -min]
+puts [format "report_stage: %s slow setup WNS %.3f ns TNS %.2f ns, fast hold WNS %.3f ns TNS %.2f ns" \
+  $stage $wns $tns $hold $hold_tns]
+
+report_checks -path_delay max -scenes slow -group_path_count 40 -endpoint_path_count 1 \
+  -format end > $report
+report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_count 1 \
+  -fields {slew cap fanout} -digits 3 >> $report
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end >> $report
+report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 3 >> $report
+report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+report_clock_skew -setup >> $report
+report_clock_skew -hold >> $report
+report_clock_min_period >> $report
+
+# worst endpoints, start to end
+foreach {group delay scene} {setup max slow hold min fast} {
+  set paths [find_timing_paths -path_delay $delay -scenes $scene -group_path_count 15 \
+    -endpoint_path_count 1 -sort_by_slack]
+  foreach path $paths {
+    if {[get_property $path slack] >= 0} {
+      break
+    }
+    puts [format "report_stage: %s %8.3f ns  %s -> %s" $group [get_property $path slack] \
+      [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
+  }
+}
+
+# clock buffers and area
+set clock_buffers 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match "clkbuf*" [$inst getName]] || [string match "clkload*" [$inst getName]]} {
+    incr clock_buffers
+  }
+}
+puts "report_stage: $clock_buffers clock tree cells"
+report_design_area
+report_design_area >> $report
+
+save_image -width 1600 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(REPORTS_DIR)/$stage.png

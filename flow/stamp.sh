@@ -1,0 +1,33 @@
+#!/bin/bash
+# Digest of one flow stage's inputs. The file is rewritten only when the
+# digest changes, so make redoes a stage for new content and never for a new
+# date alone. An input FILE:SECTION stands for the lines of FILE under the
+# bare label "# SECTION", up to the next bare label.
+set -euo pipefail
+
+out=$1
+shift
+mkdir -p "$(dirname "$out")"
+
+inputs() {
+  for input in "$@"; do
+    echo "== $input"
+    if [[ $input == *:* ]]; then
+      file=${input%%:*}
+      section=${input#*:}
+      lines=$(awk -v label="# $section" '
+        /^# [a-z ]+$/ { inside = ($0 == label); if (inside) found = 1; next }
+        inside { print }
+        END { if (!found) exit 1 }' "$file") || { echo "stamp.sh: no section '$section' in $file" >&2; exit 1; }
+      echo "$lines"
+    else
+      cat "$input"
+    fi
+  done
+}
+
+digest=$(inputs "$@" | sha256sum | cut -d' ' -f1)
+if [[ ! -f $out || $(cat "$out") != "$digest" ]]; then
+  echo "$digest" > "$out"
+  echo "stamp.sh: $(basename "$out" .sha) inputs changed"
+fi
