@@ -94,6 +94,20 @@ proc first_stage {inst} {
   return 0
 }
 
+# A flop without a reset has its RESET_B tied high.
+proc has_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 proc output_net {iterm name} {
   set net [$iterm getNet]
   if {$net eq "NULL"} {
@@ -198,7 +212,8 @@ proc stitch {chain flops} {
 
 # Chains of one domain share its flops evenly along the curve. A chain never
 # ends on a synchronizer's first stage, whose output must reach only the
-# second stage, so the last flop that is not one moves to the end.
+# second stage, nor on a data flop without a reset, which would leave
+# scan_out unknown after reset. The last flop that is neither moves to the end.
 proc stitch_domain {chains flops} {
   set ordered [placement_order $flops]
   set count [llength $chains]
@@ -208,12 +223,13 @@ proc stitch_domain {chains flops} {
     set end [expr {($total * ([lsearch $chains $chain] + 1)) / $count}]
     set members [lrange $ordered $start [expr {$end - 1}]]
     for {set last [expr {[llength $members] - 1}]} {$last >= 0} {incr last -1} {
-      if {![first_stage [lindex $members $last]]} {
+      set candidate [lindex $members $last]
+      if {![first_stage $candidate] && [has_reset $candidate]} {
         break
       }
     }
     if {$last < 0} {
-      error "scan: chain $chain holds only synchronizer first stages"
+      error "scan: chain $chain has no flop with a reset that could end it"
     }
     set members [concat [lreplace $members $last $last] [list [lindex $members $last]]]
     stitch $chain $members

@@ -200,6 +200,7 @@ module egress_engine
   beat_t        beat;
 
   beat_t           out_queue [OUT_DEPTH];
+  beat_t           out_next;
   logic [3:0]      out_write;
   logic [3:0]      out_read;
   logic [OUT_DEPTH-1:0] out_entry_clk;
@@ -743,11 +744,22 @@ module egress_engine
     .gated_clk (out_clk)
   );
 
+  assign out_next = out_queue_empty ? beat : out_queue[out_read[2:0]];
+
   always_ff @(posedge out_clk) begin
-    if (out_queue_empty) begin
-      {out_data, out_keep, out_first, out_last} <= beat;
+    out_data <= out_next.data;
+  end
+
+  // The qualifiers are reset so that no pin but the data is unknown after reset.
+  always_ff @(posedge out_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      out_keep <= '0;
+      out_first <= 1'b0;
+      out_last <= 1'b0;
     end else begin
-      {out_data, out_keep, out_first, out_last} <= out_queue[out_read[2:0]];
+      out_keep <= out_next.keep;
+      out_first <= out_next.first;
+      out_last <= out_next.last;
     end
   end
 
