@@ -12,16 +12,20 @@ help:
 	@echo "make unit      unit testbenches"
 	@echo "make model     Murphi models (outside CI)"
 	@echo "make place     flow through global placement"
+	@echo "make finish    flow to the routed database and GDS"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and pin order for integration"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 include flow/flow.mk
+include flow/handoff.mk
+include scripts/checks.mk
 
 # function checks
 lock:
 	signoff lock
 
 bench:
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench --out build/signoff/bench
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only lock,design,bench,coverage --out build/signoff/bench
 
 mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
@@ -29,9 +33,9 @@ mutants:
 early: $(FLOW_RESULTS)/3_place.odb
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
 
-# Every landing: the function checks, the unit benches, and the flow through
-# global placement with its floorplan and constraint checks.
-ci: lock bench mutants unit place check-floorplan check-floorplan-selftest early
+# Every landing: the function checks with coverage, the unit benches, and
+# the flow through global placement with its floorplan and constraint checks.
+ci: lock bench mutants unit place check-floorplan check-floorplan-selftest early handoff-selftest
 
 unit:
 	@set -e; for test in $(UNIT_TESTS) tests/chunk_buffer/run.sh; do \
@@ -42,4 +46,13 @@ model:
 	command -v rumur >/dev/null || (apt-get update -qq && apt-get install -y -qq rumur)
 	bash model/run.sh
 
-.PHONY: help lock bench mutants unit model early ci
+# The whole flow, the hand-off views and the project's own checks, then the
+# sign-off command on the final files. Both verdicts are printed before
+# either failure stops the target.
+signoff: finish handoff
+	@own=0; $(MAKE) --no-print-directory own-checks own-checks-selftest || own=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; status=$$?; \
+	if [ $$own -ne 0 ]; then echo "make signoff: the project's own checks failed"; fi; \
+	test $$own -eq 0 -a $$status -eq 0
+
+.PHONY: help lock bench mutants unit model early ci signoff
