@@ -414,6 +414,17 @@ At the slow corner (1.08 V, 125 C) a core cycle holds 8.55 ns less 0.26 ns of se
 
 Placed timing with scan flops, clock gates, derates and uncertainty must come within 5% of the period (-0.43 ns) before routing starts.
 
+Clock tree
+----------
+
+Both clocks enter on the south edge. The ``clk`` tree is built by the flow's tree builder with at most eight sinks on a leaf buffer (the kit's fanout limit) and a buffer every 200 um on the trunk. Its sinks are the registers, the nine SRAM clock pins and the clock gates, and below each gate a small tree of its own drives that gate's registers. The hook that runs after the tree (``flow/post_cts.tcl``) changes the tree in three ways before any timing repair:
+
+- The builder balances the SRAM clock pins against the gated registers with chains of delay buffers, so it clocks the SRAMs last. Each SRAM clock net is moved up past its chain, so the SRAMs are clocked a little ahead of the registers. The SRAM read into the wrapper's output register gains that time, and the hold check at the SRAM inputs, whose address and data have several nanoseconds of setup slack, needs fewer delay cells.
+- ``s_axi_aclk`` has a few hundred sinks against about 11,000 on ``clk``, so its own tree arrives about 2 ns earlier, and every register access crosses between the two. Buffers ahead of the AXI root bring its mean arrival to the core tree's, measured at the slow corner.
+- The window's W2 update is the longest logic in the block. The branches behind the W3 and first-zero clock gates are delayed by 0.25 and 0.12 ns, because the W3 registers have about 0.45 ns to spare on their way to the bitmap write and the first-zero stage about 0.15 ns to the assembler.
+
+The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns. Run r04 records how the tree got there.
+
 Floorplan
 ---------
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Each row is a run of the flow that decided something. Slack is at the slow corner with 5% derates and 0.26 ns setup uncertainty, hold at the fast corner before any hold repair. Overflow is the global router's. Area is the standard-cell area with scan flops and placement repair, without the macros (1.182 mm2).
+Each row is a run of the flow that decided something. Slack is at the slow corner with 5% derates and 0.26 ns setup uncertainty, hold at the fast corner, before any hold repair up to r03 and after it from r04 on. Overflow is the global router's. Area is the standard-cell area with scan flops and placement repair, without the macros (1.182 mm2).
 
 .. list-table::
    :header-rows: 1
@@ -46,3 +46,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - not run
      - 1.084
+   * - :doc:`r04_clock_tree`
+     - eb94fb6 placed again, hooks of 3059e1d
+     - clock tree, global route without repair
+     - 42,076 before the tree
+     - -0.074
+     - -0.12
+     - +0.026 after repair
+     - 153
+     - not run
+     - not measured
