@@ -1,7 +1,7 @@
 Biarritz-SEQ design review
 ==========================
 
-The plan was reviewed before any design work by reading only the requirements and the plan. Each row below is a failing case that the review worked through, its severity, how the specification answers it, and the test or run that shows the answer. Test names are the top-level testbench runs (``+test=NAME``) unless another bench is named. A second reading of the plan, after the first fixes, found the cases R2-1 to R2-6. The model checks and the rules they needed gave the cases marked M.
+The plan was reviewed before any design work by reading only the requirements and the plan. Each row below is a failing case that the review worked through, its severity, how the specification answers it, and the test or run that shows the answer. Test names are the top-level testbench runs (``+test=NAME``) unless another bench is named. A second reading of the plan, after the first fixes, found the cases R2-1 to R2-6. The model checks and the rules they needed gave the cases marked M, and the case marked V was found by a directed testbench case after the RTL was written.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,8 @@ The plan was reviewed before any design work by reading only the requirements an
      - medium
      - ``RESERVE`` resets to 47.
      - ``backpressure``
+   * - V-1
+     - An open message has its B fragment and a middle fragment parked at C+255 and C+256, and a SACK moves the cumulative TSN from C to C+4,352. The assembler keeps 12 TSN bits, so the jump looks like one of exactly 256, the E fragment at C+4,353 joins the old message and a broken message is delivered.
+     - high
+     - The window measures each jump in 32 bits and marks every length but 256 as far, and the assembler then sets the gap whatever its 12-bit compare says.
+     - ``review_a`` (jumps of 256 + 4,096 by a SACK and by a slide, 256 + 8,192 across the TSN wrap)

@@ -705,10 +705,12 @@ module egress_engine
   assign out_take = out_from_queue | out_direct;
   assign out_queue_write = emit & ~out_direct;
 
+  // Every beat is written into the free entry at out_write, also when it goes straight to the
+  // pins and the pointer stays. The entry gates then never wait for out_ready, which arrives late.
   for (genvar entry = 0; entry < OUT_DEPTH; entry++) begin : g_out
     clock_gate u_gate (
       .clk       (clk),
-      .enable    (out_queue_write & (out_write[2:0] == entry[2:0])),
+      .enable    (emit & (out_write[2:0] == entry[2:0])),
       .test_mode (test_mode),
       .gated_clk (out_entry_clk[entry])
     );

@@ -37,6 +37,7 @@ module frag_assembler
   input  verdict_t    res_verdict,
   input  logic [31:0] res_tsn,
   input  logic        res_jump,
+  input  logic        res_far,
   input  logic        res_slide,
   input  chunk_info_t res_info,
   input  logic [1:0]  res_epoch,
@@ -473,6 +474,7 @@ module frag_assembler
   verdict_t    job_verdict;
   logic [11:0] job_tsn;
   logic        job_jump;
+  logic        job_jump_far;
   logic [1:0]  job_epoch;
   logic        job_far;
   logic        job_far_next;
@@ -716,6 +718,7 @@ module frag_assembler
       job_verdict <= res_verdict;
       job_tsn <= res_tsn[11:0];
       job_jump <= res_jump;
+      job_jump_far <= res_far;
       job_epoch <= res_epoch;
     end
   end
@@ -884,10 +887,10 @@ module frag_assembler
         end else begin
           case (job_kind)
             RES_ADVANCE: begin
-              // Every advance leaves next_tsn at the cumulative TSN plus one, so a jump's length is known modulo
-              // 4,096. Only a jump of exactly 256 can end on a committed chunk, and every other length sets the gap.
-              // A jump of 256 plus a multiple of 4,096 looks the same and is judged by the 12-bit compare alone.
-              job_far_next = job_jump && (job_tsn != work.next_tsn + 12'd255);
+              // Only a jump of exactly 256 can end on a committed chunk, and every other length sets the gap.
+              // next_tsn holds 12 bits, so a jump of 256 plus a multiple of 4,096 would look like one of 256.
+              // The window measures the length in 32 bits and flags every other length as far.
+              job_far_next = job_jump && (job_jump_far || job_tsn != work.next_tsn + 12'd255);
               if (work_parked) begin
                 desc_req = 1'b1;
                 desc_req_addr = work.head;

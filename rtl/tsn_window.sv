@@ -34,6 +34,7 @@ module tsn_window
   output verdict_t    res_verdict,
   output logic [31:0] res_tsn,
   output logic        res_jump,
+  output logic        res_far,
   output logic        res_slide,
   output chunk_info_t res_info,
   output logic [1:0]  res_epoch,
@@ -89,6 +90,8 @@ module tsn_window
     logic        in_window;
     logic        jump;
     logic        jump_slide;
+    logic        distance_256;
+    logic        distance_512;
     logic        restart;
     logic        same_block;
     logic        same_word;
@@ -106,6 +109,7 @@ module tsn_window
     verdict_t    verdict;
     logic [31:0] tsn;
     logic        jump;
+    logic        far;
     logic        slide;
     logic [1:0]  epoch;
   } result_t;
@@ -135,6 +139,8 @@ module tsn_window
     view.in_window = view.forward && (distance[31:8] == 24'd0 || distance == 32'd256);
     view.jump = !distance[31] && distance[30:8] != 23'd0;
     view.jump_slide = !distance[31] && distance[30:9] != 22'd0;
+    view.distance_256 = distance == 32'd256;
+    view.distance_512 = distance == 32'd512;
     view.restart = distance[31] && (distance[30:16] != 15'h7fff || distance[15:0] == 16'd0);
     view.same_block = (distance[31:7] == 25'd0 && (!distance[6] || distance[5:0] == 6'd0))
                    && target[5:0] >= next_bits;
@@ -272,6 +278,12 @@ module tsn_window
   logic [31:0] tsn_before;
   logic [31:0] tsn_window;
   logic [63:0] word;
+  logic [31:0] w2_cum_next;
+  logic [31:0] bypass_cum_next;
+  pass_t       w2_goal_pass;
+  pass_t       w2_set_pass;
+  pass_t       bypass_goal_pass;
+  pass_t       bypass_set_pass;
   pass_t       goal_pass;
   pass_t       set_pass;
   pass_t       walk_pass;
@@ -626,7 +638,11 @@ module tsn_window
     end
   end
 
-  assign cum_next = view.state.cum + 32'd1;
+  // Both views' increments and passes are worked out ahead of the bypass select, which then only
+  // picks the results, so its fanout is not in series with the walk.
+  assign w2_cum_next = w2_view.state.cum + 32'd1;
+  assign bypass_cum_next = bypass_view.state.cum + 32'd1;
+  assign cum_next = w2_match_copy[0] ? bypass_cum_next : w2_cum_next;
   assign tsn_before = w2_step.tsn - 32'd1;
   assign tsn_window = w2_step.tsn - 32'd256;
 
@@ -634,8 +650,12 @@ module tsn_window
   // Up to the target when it lies ahead (the whole word when the target is in a later block), then
   // over seen TSNs. Both passes start from masks that do not wait for the distance, which only
   // picks one at the end. An in-order chunk is a target of cum + 1, so it takes goal_pass directly.
-  assign goal_pass = pass_word(word, up_to(view.target[5:0]), cum_next[5:0]);
-  assign set_pass = pass_word(word, 64'd0, cum_next[5:0]);
+  assign w2_goal_pass = pass_word(word, up_to(w2_view.target[5:0]), w2_cum_next[5:0]);
+  assign w2_set_pass = pass_word(word, 64'd0, w2_cum_next[5:0]);
+  assign bypass_goal_pass = pass_word(word, up_to(bypass_view.target[5:0]), bypass_cum_next[5:0]);
+  assign bypass_set_pass = pass_word(word, 64'd0, bypass_cum_next[5:0]);
+  assign goal_pass = w2_match_copy[1] ? bypass_goal_pass : w2_goal_pass;
+  assign set_pass = w2_match_copy[2] ? bypass_set_pass : w2_set_pass;
 
   always_comb begin
     if (!view.forward) begin
@@ -706,6 +726,7 @@ module tsn_window
               first_result.kind = RES_ADVANCE;
               first_result.tsn = tsn_window;
               first_result.jump = 1'b1;
+              first_result.far = !view.distance_512;
               spawn_step.kind = STEP_CLEAR;
               spawn_step.word = 2'd0;
             end else begin
@@ -761,6 +782,7 @@ module tsn_window
             first_result.kind = RES_ADVANCE;
             first_result.tsn = view.target;
             first_result.jump = 1'b1;
+            first_result.far = !view.distance_256;
             spawn = 1'b1;
             spawn_step.kind = STEP_CLEAR;
             spawn_step.word = 2'd0;
@@ -1013,6 +1035,7 @@ module tsn_window
   assign res_verdict = result_entry[result_read].verdict;
   assign res_tsn = result_entry[result_read].tsn;
   assign res_jump = result_entry[result_read].jump;
+  assign res_far = result_entry[result_read].far;
   assign res_slide = result_entry[result_read].slide;
   assign res_epoch = result_entry[result_read].epoch;
 

@@ -2419,6 +2419,74 @@ module biarritz_seq_tb;
   endfunction
 
   //-------------------------------------------------------------------------------------
+  // cumulative-TSN jumps that alias in 12 bits
+
+  // Two parked fragments open a message behind a hole (B at cum + 255, middle at cum + 256),
+  // the cumulative TSN jumps to cum + jump by a SACK or a slide, and the E fragment follows
+  // right above it. A jump of 256 + k x 4,096 ends on the middle fragment's TSN in the low
+  // 12 bits, yet it passes TSNs without a chunk, and the E fragment must break the message.
+  task automatic jump_case(string name, int ctx, bit [31:0] cum, int jump, bit slide);
+    bit [31:0] top;
+    string ssns;
+    int messages;
+    top = cum + 32'(jump);
+
+    // A case that failed leaves the BROKEN interrupt bit set in the model alone, so every case
+    // starts with IRQ_STATUS clear.
+    reg_write(REG_IRQ_STATUS, 32'hF);
+    case_begin(name);
+    tx.send_init(ctx, cum + 32'd1);
+    tx.send_data(ctx, cum + 32'd255, 0, 0, 40, FLAG_B);
+    tx.send_data(ctx, cum + 32'd256, 0, 0, 40, MIDDLE);
+
+    // the jump
+    if (slide)
+      tx.send_data(ctx, top + 32'd256, 1, 0, 40);
+    else
+      tx.send_sack(ctx ^ 1, top);
+
+    // next fragment, then a message behind it on the same stream
+    tx.send_data(ctx, top + 32'd1, 0, 0, 40, FLAG_E);
+    tx.send_data(ctx, top + 32'd2, 0, 1, 40);
+    if (slide)
+      tx.send_sack(ctx ^ 1, top + 32'd255);
+    case_end();
+
+    // outcome
+    ssns = "";
+    foreach (delivered_ssn[ctx * 8][i])
+      ssns = {ssns, $sformatf(" %0d", delivered_ssn[ctx * 8][i])};
+    $display("  BROKEN %0d, MESSAGES %0d, SLIDES %0d, ctx %0d sid 0 delivered ssn%s",
+             counter_value[CNT_BROKEN], counter_value[CNT_MESSAGES], counter_value[CNT_SLIDES],
+             ctx, ssns);
+    messages = slide ? 2 : 1;
+    if (jump == 256) begin
+      expect_counter(CNT_BROKEN, 0);
+      expect_stream(ctx, 0, ssn_range(0, 1), "after the jump");
+      messages++;
+    end else begin
+      expect_counter_between(CNT_BROKEN, 1, 2);
+      expect_stream(ctx, 0, ssn_range(1, 1), "after the jump");
+    end
+    expect_counter(CNT_MESSAGES, messages);
+    expect_counter(CNT_SLIDES, slide ? 1 : 0);
+    if (slide)
+      expect_stream(ctx, 1, ssn_range(0, 0), "beyond the window");
+  endtask
+
+  task automatic test_tsn_alias();
+    power_on();
+    jump_case("jump of 256 + 4,096 by a SACK", 0, 32'h0001_2F3F, 256 + 4096, 1'b0);
+    jump_case("jump of 256 + 8,192 by a SACK across the TSN wrap", 2, 32'hFFFF_EFFF, 256 + 8192,
+              1'b0);
+    jump_case("jump of 256 + 4,096 by a slide", 4, 32'h00A0_00FF, 256 + 4096, 1'b1);
+
+    // the same traffic where the 12-bit compare is not fooled
+    jump_case("jump of exactly 256", 6, 32'h0000_0A00, 256, 1'b0);
+    jump_case("jump of 256 + 4,097", 8, 32'h0003_0000, 256 + 4097, 1'b0);
+  endtask
+
+  //-------------------------------------------------------------------------------------
   // back-pressure and a full buffer
 
   task automatic test_backpressure();
@@ -2944,13 +3012,17 @@ module biarritz_seq_tb;
       "core_reset":    test_core_reset();
       "axi_reset":     test_axi_reset();
       "reset_both":    test_reset_both();
-      "review_a":      test_review_a();
+      "review_a":      begin
+        test_review_a();
+        test_tsn_alias();
+      end
       "review_b":      test_review_b();
       "second_review": test_second_review();
       "model_cases":   test_model_cases();
       "backpressure":  test_backpressure();
       "errors":        test_errors();
       "random":        test_random();
+      "tsn_alias":     test_tsn_alias();
       default:         fail($sformatf("unknown test %s", test_name));
     endcase
 

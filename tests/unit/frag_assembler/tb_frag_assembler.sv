@@ -31,6 +31,7 @@ module tb_frag_assembler;
   verdict_t    res_verdict;
   logic [31:0] res_tsn;
   logic        res_jump;
+  logic        res_far;
   logic        res_slide;
   chunk_info_t res_info;
   logic [1:0]  res_epoch;
@@ -99,6 +100,7 @@ module tb_frag_assembler;
     verdict_t    verdict;
     logic [31:0] tsn;
     bit          jump;
+    bit          far;
     chunk_info_t info;
     logic [1:0]  epoch;
   } result_t;
@@ -244,9 +246,10 @@ module tb_frag_assembler;
   endfunction
 
   function automatic void push_result(input res_kind_t kind, input int ctx, input verdict_t verdict,
-                                      input logic [31:0] tsn, input bit jump, input chunk_info_t info);
+                                      input logic [31:0] tsn, input bit jump, input chunk_info_t info,
+                                      input bit far = 1'b0);
     result_t result;
-    result = '{kind: kind, ctx: 6'(ctx), verdict: verdict, tsn: tsn, jump: jump, info: info,
+    result = '{kind: kind, ctx: 6'(ctx), verdict: verdict, tsn: tsn, jump: jump, far: far, info: info,
                epoch: epoch[ctx]};
     results.push_back(result);
   endfunction
@@ -274,7 +277,8 @@ module tb_frag_assembler;
       seen.delete(seen_key(ctx, cum[ctx] + 1));
       cum[ctx] = cum[ctx] + 1;
     end
-    push_result(RES_ADVANCE, ctx, VERDICT_DUPLICATE, cum[ctx], (cum[ctx] - old) >= 256, '0);
+    push_result(RES_ADVANCE, ctx, VERDICT_DUPLICATE, cum[ctx], (cum[ctx] - old) >= 256, '0,
+                target - old != 32'd256);
   endfunction
 
   function automatic void window_op(input op_kind_t kind, input int ctx, input logic [31:0] tsn_in,
@@ -357,6 +361,7 @@ module tb_frag_assembler;
       res_verdict <= results[0].verdict;
       res_tsn <= results[0].tsn;
       res_jump <= results[0].jump;
+      res_far <= results[0].far;
       res_info <= results[0].info;
       res_epoch <= results[0].epoch;
     end

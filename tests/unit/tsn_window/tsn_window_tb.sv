@@ -23,6 +23,7 @@ module tsn_window_tb;
   verdict_t    res_verdict;
   logic [31:0] res_tsn;
   logic        res_jump;
+  logic        res_far;
   logic        res_slide;
   chunk_info_t res_info;
   logic [1:0]  res_epoch;
@@ -52,6 +53,7 @@ module tsn_window_tb;
     .res_verdict  (res_verdict),
     .res_tsn      (res_tsn),
     .res_jump     (res_jump),
+    .res_far      (res_far),
     .res_slide    (res_slide),
     .res_info     (res_info),
     .res_epoch    (res_epoch),
