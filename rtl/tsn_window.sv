@@ -278,12 +278,6 @@ module tsn_window
   logic [31:0] tsn_before;
   logic [31:0] tsn_window;
   logic [63:0] word;
-  logic [31:0] w2_cum_next;
-  logic [31:0] bypass_cum_next;
-  pass_t       w2_goal_pass;
-  pass_t       w2_set_pass;
-  pass_t       bypass_goal_pass;
-  pass_t       bypass_set_pass;
   pass_t       goal_pass;
   pass_t       set_pass;
   pass_t       walk_pass;
@@ -638,11 +632,7 @@ module tsn_window
     end
   end
 
-  // Both views' increments and passes are worked out ahead of the bypass select, which then only
-  // picks the results, so its fanout is not in series with the walk.
-  assign w2_cum_next = w2_view.state.cum + 32'd1;
-  assign bypass_cum_next = bypass_view.state.cum + 32'd1;
-  assign cum_next = w2_match_copy[0] ? bypass_cum_next : w2_cum_next;
+  assign cum_next = view.state.cum + 32'd1;
   assign tsn_before = w2_step.tsn - 32'd1;
   assign tsn_window = w2_step.tsn - 32'd256;
 
@@ -650,12 +640,8 @@ module tsn_window
   // Up to the target when it lies ahead (the whole word when the target is in a later block), then
   // over seen TSNs. Both passes start from masks that do not wait for the distance, which only
   // picks one at the end. An in-order chunk is a target of cum + 1, so it takes goal_pass directly.
-  assign w2_goal_pass = pass_word(word, up_to(w2_view.target[5:0]), w2_cum_next[5:0]);
-  assign w2_set_pass = pass_word(word, 64'd0, w2_cum_next[5:0]);
-  assign bypass_goal_pass = pass_word(word, up_to(bypass_view.target[5:0]), bypass_cum_next[5:0]);
-  assign bypass_set_pass = pass_word(word, 64'd0, bypass_cum_next[5:0]);
-  assign goal_pass = w2_match_copy[1] ? bypass_goal_pass : w2_goal_pass;
-  assign set_pass = w2_match_copy[2] ? bypass_set_pass : w2_set_pass;
+  assign goal_pass = pass_word(word, up_to(view.target[5:0]), cum_next[5:0]);
+  assign set_pass = pass_word(word, 64'd0, cum_next[5:0]);
 
   always_comb begin
     if (!view.forward) begin
