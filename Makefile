@@ -31,7 +31,7 @@ mutants:
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
 early: $(FLOW_RESULTS)/3_place.odb
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --early $< --out build/signoff/early
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK) --early $< --out build/signoff/early
 
 # Every landing: the function checks with coverage, the unit benches, and
 # the flow through global placement with its floorplan and constraint checks.
@@ -51,7 +51,7 @@ model:
 # either failure stops the target.
 signoff: finish handoff
 	@own=0; $(MAKE) --no-print-directory own-checks own-checks-selftest || own=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) --out build/signoff/full; status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK) --out build/signoff/full; status=$$?; \
 	if [ $$own -ne 0 ]; then echo "make signoff: the project's own checks failed"; fi; \
 	test $$own -eq 0 -a $$status -eq 0
 

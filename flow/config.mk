@@ -39,6 +39,9 @@ export REMOVE_ABC_BUFFERS = 1
 export PRE_FLOORPLAN_TCL = $(HOOKS_DIR)/floorplan.tcl
 export CORE_UTILIZATION_TARGET = 56
 export CORE_ASPECT_TARGET = 1.6
+
+# outline fixed at RTL freeze (b846ca0), 56% of the area measured then
+export BIARRITZ_CORE_SIZE = 2488.32 1553.58
 export MAKE_TRACKS = $(HOOKS_DIR)/tracks.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
@@ -62,10 +65,6 @@ export HOLD_SLACK_MARGIN = 0.03
 
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/grt_setup.tcl
-
-# A few gcells at the SRAM corners keep an overflow of one or two that more
-# iterations don't remove, so global routing hands them to the detailed router.
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 

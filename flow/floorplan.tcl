@@ -30,6 +30,12 @@ set row_height 3.78
 set core_height [expr {$row_height * round(sqrt($core_area / $aspect) / $row_height)}]
 set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
 
+# The outline was fixed at RTL freeze from this same measurement. From then
+# on the core keeps that size and the utilization follows the netlist.
+if {[info exists ::env(BIARRITZ_CORE_SIZE)]} {
+  lassign $::env(BIARRITZ_CORE_SIZE) core_width core_height
+}
+
 # The margin holds only the pins, since the grid has no ring.
 set margin_x [expr {21 * $site_width}]
 set margin_y [expr {3 * $row_height}]
@@ -40,8 +46,8 @@ set ::env(CORE_AREA) [format "%.2f %.2f %.2f %.2f" $margin_x $margin_y \
   [expr {$margin_x + $core_width}] [expr {$margin_y + $core_height}]]
 set ::env(DIE_AREA) [format "0 0 %.2f %.2f" $die_width $die_height]
 
-puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.0f%% of the core" \
-  $cell_area $macro_area $::env(CORE_UTILIZATION_TARGET)]
+puts [format "floorplan: cells %.0f um2, macros %.0f um2, %.1f%% of the core" \
+  $cell_area $macro_area [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
 puts [format "floorplan: core %.2f x %.2f um (%.3f mm2, %.2f:1), die %.2f x %.2f um" \
   $core_width $core_height [expr {$core_width * $core_height / 1e6}] \
   [expr {$core_width / $core_height}] $die_width $die_height]

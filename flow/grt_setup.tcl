@@ -1,9 +1,9 @@
 # Routing resources for global routing
 
-# The nine SRAMs block Metal1 to Metal4 over a third of the core, so the
-# reserve that the router keeps for detailed routing stays small: a fifth of
-# Metal2 and Metal3, where the pins are reached, and a tenth above.
-set_global_routing_layer_adjustment Metal2 0.2
-set_global_routing_layer_adjustment Metal3 0.2
-set_global_routing_layer_adjustment Metal4-Metal5 0.1
+# The nine SRAMs block Metal1 to Metal4 over a third of the core, and all
+# vertical traffic between the two logic bands crosses the centre strip in a
+# few channels. A larger reserve than the platform's 5% left overflow where
+# those channels meet (runs r04 and r05), so the reserve stays at 5% on every
+# layer.
+set_global_routing_layer_adjustment Metal2-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5

@@ -56,3 +56,23 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 153
      - not run
      - not measured
+   * - :doc:`r05_first_route`
+     - e91c6f0
+     - global route, failed (GRT-0232 after repair)
+     - not kept (its synthesis report was overwritten)
+     - -0.374
+     - -7.46
+     - +0.008
+     - 48
+     - not run
+     - not measured
+   * - :doc:`r06_window_walks`
+     - 58529dc
+     - global route, stopped (capacities wrapped round)
+     - 52,623 with ABC buffers
+     - -0.852 (repair's figure)
+     - -54.3 (repair's endpoint TNS)
+     - +0.030 (repair's figure)
+     - not reached
+     - not run
+     - not measured

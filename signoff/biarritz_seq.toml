@@ -1,10 +1,14 @@
 include = "signoff/biarritz_seq.limits.toml"
 design = "design.json"
 
+# the flow's work folder (make FLOW_WORK=...)
+[vars]
+flow = "build/flow"
+
 [files]
-synth = "build/flow/results/ihp-sg13g2/biarritz_seq/base/1_2_yosys.v"
-odb = "build/flow/results/ihp-sg13g2/biarritz_seq/base/6_final.odb"
-gds = "build/flow/results/ihp-sg13g2/biarritz_seq/base/6_final.gds"
+synth = "$flow/results/ihp-sg13g2/biarritz_seq/base/1_2_yosys.v"
+odb = "$flow/results/ihp-sg13g2/biarritz_seq/base/6_final.odb"
+gds = "$flow/results/ihp-sg13g2/biarritz_seq/base/6_final.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
