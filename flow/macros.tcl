@@ -68,6 +68,12 @@ set macro_gap 20.0
 set east_channel 150.0
 set west_opening_min 100.0
 
+# East of the west opening, the only way between the bands is the channel
+# between the link SRAM and bank 1, which carries the banks' read data and
+# the assembler's write data. At 20 um it overflowed where it leaves the
+# link SRAM's corner (runs r05 and r07), so it is twice as wide.
+set link_gap 40.0
+
 # Band A (parser, window, assembler, egress walker) takes most of the logic,
 # so it gets 60% of the height that the strips leave.
 set band_a_share 0.6
@@ -88,7 +94,7 @@ if {$x < $core_lx} {
 set upper_top [expr {$core_uy - $single_height - $band_a}]
 set x [expr {$core_ux - $east_channel - $single_width}]
 place_at $bank(1) $x [expr {$upper_top - $single_height}] MX
-set x [expr {$x - $macro_gap - $link_width}]
+set x [expr {$x - $link_gap - $link_width}]
 place_at $link $x [expr {$upper_top - $link_height}] MX
 set x [expr {$x - $macro_gap - $single_width}]
 place_at $desc $x [expr {$upper_top - $single_height}] MX
