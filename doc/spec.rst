@@ -451,7 +451,7 @@ Every macro has its pins on its bottom edge in R0, so each faces a logic band:
      - MX, pins face north into band B
      - ``u_bank3`` at the east end only
 
-Band A holds the parser, the window, the assembler and the egress walker. Band B holds the stream queues, the registers and the AXI logic beside the south pins. The east channel between the centre strip and the east edge carries the write bus and read addresses to banks 2 and 3 and the banks' transport registers, and is kept at 150 um. The centre upper row is 2,031.6 um long, with 20 um between the descriptor and link SRAMs and 40 um between the link SRAM and bank 1, so at a core width of 2,488 um the west opening that joins the two bands is about 306 um. The 40 um channel is the only way between the bands east of the west opening, and at 20 um it overflowed in global routing where it leaves the link SRAM's corner (runs r05 and r07). Channels narrower than 60 um get a hard placement blockage, and every macro has a 10 um halo.
+Band A holds the parser, the window, the assembler and the egress walker. Band B holds the stream queues, the registers and the AXI logic beside the south pins. The east channel between the centre strip and the east edge carries the write bus and read addresses to banks 2 and 3 and the banks' transport registers, and is kept at 150 um. The centre upper row is 2,031.6 um long, with 20 um between the descriptor and link SRAMs and 40 um between the link SRAM and bank 1, so at a core width of 2,488 um the west opening that joins the two bands is about 306 um. The 40 um channel is the only way between the bands east of the west opening, and at 20 um it overflowed in global routing where it leaves the link SRAM's corner (runs r05 and r07). Channels narrower than 60 um get a hard placement blockage, and every macro has a 10 um halo. Rows end at the halos, and a row piece narrower than 60 um is removed, since the TopMetal1 straps (50.4 um apart) might miss its rails.
 
 Pins: ingress on the west edge at band A, egress on the east edge beside the east channel, AXI, scan, clock and resets on the south edge west of ``u_bank3``.
 

@@ -182,6 +182,19 @@ foreach first [concat $boxes $edges] {
 }
 puts "macros: halo $halo um, $channels channels under $channel_limit um blocked"
 
-# Rows end at the halo. Short rows left in a blocked channel would carry rail
-# pieces that no TopMetal1 strap reaches.
+# Rows end at the halo. A row piece narrower than a channel is left between
+# halos, where it would carry rail pieces that no TopMetal1 strap reaches
+# (the straps are 50.4 um apart), so those pieces go as well.
 cut_rows -halo_width_x $halo -halo_width_y $halo
+
+set short_rows {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  if {[$box xMax] - [$box xMin] < $channel_limit * $dbu} {
+    lappend short_rows $row
+  }
+}
+foreach row $short_rows {
+  odb::dbRow_destroy $row
+}
+puts "macros: [llength $short_rows] row pieces under $channel_limit um removed"

@@ -1,6 +1,9 @@
 include = "signoff/biarritz_seq.limits.toml"
 design = "design.json"
 
+# 45,000 cells and nine SRAMs on 3.9 mm2: every tool gets three times its time-out
+patience = 3
+
 # the flow's work folder (make FLOW_WORK=...)
 [vars]
 flow = "build/flow"
