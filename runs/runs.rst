@@ -76,3 +76,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - not reached
      - not run
      - not measured
+   * - :doc:`r07_freeze_route`
+     - b846ca0, flow of 96a985c
+     - global route, failed (overflow 6 in one gcell)
+     - not counted
+     - -0.012
+     - -0.02
+     - +0.028
+     - 6
+     - not run
+     - not measured
