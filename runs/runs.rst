@@ -86,3 +86,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 6
      - not run
      - not measured
+   * - :doc:`r08_first_pass`
+     - 7bce4c2
+     - detailed routing (running)
+     - 42,075 after synthesis without ABC buffers
+     - +0.021 after the tree, -0.309 after global-route repair
+     - 0.00 after the tree
+     - +0.022
+     - 0
+     - not run yet
+     - 2.455 mm2 with macros after the tree (64%)
