@@ -95,4 +95,4 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - +0.022
      - 0
      - not run yet
-     - 2.455 mm2 with macros after the tree (64%)
+     - 1.273 after the tree (64% utilization with the macros)
