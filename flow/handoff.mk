@@ -48,13 +48,13 @@ $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),.lef .v .spef _west.pins _east.pins _
 
 # Timing models in functional mode, one session a corner. With several
 # corners loaded, the fast model gets the slow clock-to-output delays.
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME).v flow/write_timing_model.tcl \
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME).v flow/write_timing_model.tcl flow/handoff_session.tcl \
   constraints/func.sdc constraints/common.sdc
 	HANDOFF_SDC=constraints/func.sdc $(call HANDOFF_RUN,flow/write_timing_model.tcl) \
 	  CORNERS=$* RUN_LOG_NAME_STEM=write_timing_model_$*
 
 # mode constraints, with the port delays' reference pins taken on this layout
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_NAME).v flow/write_sdc.tcl \
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_NAME).v flow/write_sdc.tcl flow/handoff_session.tcl \
   constraints/%.sdc constraints/common.sdc
 	HANDOFF_SDC=constraints/$*.sdc HANDOFF_MODE=$* $(call HANDOFF_RUN,flow/write_sdc.tcl) \
 	  RUN_LOG_NAME_STEM=write_sdc_$*

@@ -1,37 +1,11 @@
 # Liberty model of the block at one corner, in functional mode
 
-source $::env(SCRIPTS_DIR)/util.tcl
-source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(HANDOFF_DB)
-source $::env(PLATFORM_DIR)/setRC.tcl
+source $::env(HOOKS_DIR)/handoff_session.tcl
 
 set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "write_timing_model: one corner a session, not $corner"
 }
-set out $::env(HANDOFF_DIR)
-set name $::env(DESIGN_NAME)
-
-# A placed database, read before routing ends, has neither wires nor a clock
-# tree. It is timed on placement estimates with ideal clocks.
-set routed 0
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net getWire] ne "NULL"} {
-    set routed 1
-    break
-  }
-}
-
-# parasitics, before and again after the SDC, whose port delays ask for arrivals
-proc annotate {routed spef} {
-  if {$routed} {
-    read_spef $spef
-  } else {
-    estimate_parasitics -placement
-  }
-}
-set spef $out/$name.spef
-annotate $routed $spef
 
 # The SDC's set_driving_cell is dropped while the model's constraints are
 # read. write_timing_model would otherwise add the clock port's driver into
