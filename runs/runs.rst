@@ -88,11 +88,11 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - not measured
    * - :doc:`r08_first_pass`
      - 7bce4c2
-     - detailed routing (running)
+     - GDS, sign-off run
      - 42,075 after synthesis without ABC buffers
-     - +0.021 after the tree, -0.309 after global-route repair
-     - 0.00 after the tree
-     - +0.022
+     - -1.703 extracted (+0.021 after the tree)
+     - not kept (214 endpoints miss)
+     - -0.476 extracted, 112 endpoints
      - 0
-     - not run yet
+     - 0 router violations after 21 iterations; kit deck not reported yet
      - 1.273 after the tree (64% utilization with the macros)

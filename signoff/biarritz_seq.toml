@@ -4,6 +4,10 @@ design = "design.json"
 # 45,000 cells and nine SRAMs on 3.9 mm2: every tool gets three times its time-out
 patience = 3
 
+# s_axi_aclk is clk divided by two outside the block, so the two are timed
+# together and the register handoff between them is a synchronous path.
+related_clocks = [["clk", "axi_clk"]]
+
 # the flow's work folder (make FLOW_WORK=...)
 [vars]
 flow = "build/flow"
@@ -37,3 +41,43 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after global placement"
+
+# Both resets assert asynchronously and are released through a reset_sync in
+# their own domain. In shift, test_mode bypasses the synchronizers and the
+# resets are held inactive, so the raw ports reach the flops there.
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.stage1", "u_core_reset.stage2"]
+modes = ["func"]
+reason = "core reset, released through u_core_reset"
+
+[[crossing]]
+scheme = "reset"
+from = ["s_axi_aresetn"]
+to = ["u_axi_reset.stage1", "u_axi_reset.stage2"]
+modes = ["func"]
+reason = "AXI reset, released through u_axi_reset"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "s_axi_aresetn"]
+modes = ["shift"]
+reason = "test_mode bypasses both reset synchronizers in shift, and the resets are held inactive while the chains shift"
+
+# AXI4-Lite inputs that the interface ignores
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awprot", "s_axi_arprot", "s_axi_wstrb", "s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "any protection value is served alike, byte strobes are ignored and registers are word-aligned (interface, Registers)"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
+reason = "no writable register field reaches bits 31:24"
+
+# Responses are OKAY (00) or SLVERR (10), so bit 0 is always low.
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp[0]", "s_axi_rresp[0]"]
+reason = "the block answers OKAY or SLVERR only, whose low bit is 0"

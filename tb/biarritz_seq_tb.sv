@@ -247,13 +247,18 @@ module biarritz_seq_tb;
   int egress_idle;
   bit core_initialising;
   bit previous_rst_n;
+
+  // The ports mean nothing before the first reset, and a netlist's flops may start at any value.
+  bit reset_applied;
+  bit axi_reset_applied;
   longint core_release_cycle;
 
   always @(posedge clk) begin
     previous_rst_n <= rst_n;
-    if (rst_n && !previous_rst_n)
+    if (rst_n && reset_applied && !previous_rst_n)
       core_release_cycle = cycle;
     if (!rst_n) begin
+      reset_applied = 1'b1;
       // The model exists only once NUM_CTX has been read, after the first reset.
       if (previous_rst_n && model != null) begin
         model.reset();
@@ -267,7 +272,7 @@ module biarritz_seq_tb;
         fail("in_ready high during core reset");
       if (out_valid !== 1'b0)
         fail("out_valid high during core reset");
-    end else begin
+    end else if (reset_applied) begin
       if (in_ready === 1'b1)
         core_initialising = 1'b0;
       if (core_initialising && out_valid !== 1'b0)
@@ -275,12 +280,12 @@ module biarritz_seq_tb;
     end
     egress_idle <= out_valid ? 0 : egress_idle + 1;
 
-    if (rst_n && latency_armed && out_valid && out_first) begin
+    if (rst_n && reset_applied && latency_armed && out_valid && out_first) begin
       latency_result = int'(cycle - latency_start);
       latency_armed = 1'b0;
     end
 
-    if (rst_n && out_valid && out_ready) begin
+    if (rst_n && reset_applied && out_valid && out_ready) begin
       if (out_first) begin
         if (in_message)
           fail("header beat inside a message");
@@ -332,8 +337,9 @@ module biarritz_seq_tb;
     now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
            s_axi_rvalid, s_axi_rdata, s_axi_rresp, irq};
     if (!s_axi_aresetn) begin
+      axi_reset_applied = 1'b1;
       axi_outputs_known = 1'b0;
-    end else begin
+    end else if (axi_reset_applied) begin
       if (axi_outputs_known && now !== axi_outputs_before && !s_axi_aclk)
         fail($sformatf("AXI outputs changed on a core edge between AXI edges: %h to %h",
                        axi_outputs_before, now));
@@ -381,7 +387,8 @@ module biarritz_seq_tb;
       data_pending = 0;
       b_hold_valid = 1'b0;
       r_hold_valid = 1'b0;
-    end else begin
+      axi_reset_applied = 1'b1;
+    end else if (axi_reset_applied) begin
       if (s_axi_awvalid && s_axi_awready) begin
         aw_handshakes++;
         address_pending++;

@@ -2,17 +2,17 @@
 
 Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signaling-probe ASIC, on IHP SG13G2 at 117 MHz. It takes the tapped SIGTRAN traffic of two full-duplex Gigabit Ethernet links as a 64-bit packet stream, drops duplicate DATA chunks with a 256-TSN window per association direction, reassembles fragmented user messages in a 512-cell chunk buffer, and hands each stream's messages to the host DMA in SSN order. It is one flat block of standard cells and nine SRAM macros (four 512x64 buffer banks, since the 1024x64 macro was withdrawn), built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Layout after the clock tree, run r08](runs/r08_cts.png)
+![Routed layout, run r08](runs/r08_final.png)
 
-The design is **not signed off**. The RTL is frozen, and the first full pass (run r08) has been taken through the clock tree and global routing with timing met after the tree and no routing overflow. See Status for what is open.
+The design is **not signed off**. The RTL is frozen, and the first full pass (run r08) reached a routed GDS with no router violations and ran the sign-off command on it. Timing after routing misses setup by 1.7 ns and hold by 0.48 ns, with no repair after detailed routing yet. See Status.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.55 ns | WNS +0.021 ns after the tree (placement parasitics), -0.309 ns after global-route repair (the repair's own figure), -0.494 ns placed | r08 |
-| Hold, fast corner | 0 ns or better | +0.022 ns after the tree and its repair | r08 |
-| Global routing | no overflow | 0 overflow, 23.2% of the resources | r08 |
+| Core clock, slow corner with OCV | 8.55 ns | WNS -1.703 ns after routing, extracted, 214 of 23,412 endpoints (+0.021 ns after the tree) | r08, sign-off run |
+| Hold, fast corner | 0 ns or better | -0.476 ns after routing, 112 endpoints (+0.022 ns after the tree) | r08, sign-off run |
+| Routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations after 21 iterations | r08 |
 | Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | bench `workload` (b846ca0) |
 | Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | bench `small_chunks` (b846ca0) |
 | Buffer read, request to bank-select register | at most 5 cycles | exactly 5 cycles | chunk-buffer bench (6fa503f) |
@@ -20,11 +20,12 @@ The design is **not signed off**. The RTL is frozen, and the first full pass (ru
 | Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | bench `workload` (b846ca0) |
 | Cells | about 30,000 | 42,075 after synthesis without ABC buffers, 4,214 clock-tree cells and 1,614 hold cells added (1,228 after the tree, 386 in global routing) | r08 |
 | Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um, 64% after the tree | r07, r08 |
-| Withdrawn 1024x64 macro | no instance | none in the synthesized netlist (a text search of it) | r08 |
-| Scan | full scan, 8 chains | 7 core chains of 1,596 to 1,597 flops, 1 AXI chain of 82 | r08 |
+| Withdrawn 1024x64 macro | no instance | none in either netlist or the GDS (`make own-checks`) | r08 |
+| Scan | full scan, 8 chains | 7 core chains of 1,596 to 1,597 flops, 1 AXI chain of 82, shifted through on the final netlist | r08 |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 96.8% of branches | bench target (b846ca0) |
 | Static IR drop | at most 3% per rail | not analysed | |
-| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | grid on Metal1, Metal5 and TopMetal1, signal routing on Metal2 to Metal5, no GDS yet | r08 |
+| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r08 |
+| Clock tree | (no limit given) | `clk` insertion 3.37 ns, skew 1.26 ns at the slow corner, against the project's budgets of 2.5 and 0.35 ns | r08, `make own-checks` |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -36,10 +37,12 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size, the top-level testbench with its reference model (twelve runs, all passing, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow through the clock tree and global routing, the project's own checks with their self-tests, and the hand-off scripts.
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- Detailed routing, GDS, the hand-off views of the final layout, the full sign-off run and the project's own checks on the final files have not completed yet, so `signoff/pending` lists every check that needs them.
-- Setup after global-route repair is -0.309 ns by the repair's own figure, on the window's W3 update. It has not been judged on extracted parasitics yet.
+- Setup (-1.703 ns) and hold (-0.476 ns) after routing, slew, capacitance and fanout on the routed nets, and clock-pin slew and port-register skew. The flow repairs nothing after detailed routing yet: an ECO stage on the routed database is the next work. `test_mode` is held by case analysis in the flow SDC and so was never buffered (17 ns of slew); it needs a false path in its place.
+- The clock tree misses the project's own insertion and skew budgets.
+- Gate-level runs failed in run r08 because the testbench judged the ports before the first reset; the testbench is fixed and the check is being run again.
+- DRC, LVS, IR drop and the routing check of run r08 had not reported when this was written, and `runs/signoff.csv` has not been recorded.
 - The cell count is 42,075 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
