@@ -66,8 +66,10 @@ Sign-off
      - Result
    * - lock, design, size, bench, coverage, sdc, constrained, exceptions
      - pass
-   * - placement, macros, grid, antenna, equiv, parasitics, corners, power
+   * - placement, macros, grid, antenna, equiv, rtl, parasitics, corners, power, routing, LVS, mutants
      - pass (their pending rows were then removed)
+   * - IR drop
+     - pass, 0.08% on VDD and 0.10% on VSS at the typical corner, fed over the TopMetal1 pin shapes
    * - structure
      - 2 constant outputs and 22 unread AXI inputs not yet listed; both listed with the interface's reasons, and the check passed on its own run
    * - crossings
@@ -79,11 +81,11 @@ Sign-off
    * - clocks
      - port-register skew 0.742 ns (at most 0.5), clock-pin slew 805 ps at the typical corner (at most 150 ps)
    * - gatesim
-     - every run failed in its first cycles, see below
+     - every run failed in its first cycles (see below); passed on its own run after the testbench fix
 
 The timing misses are what the flow leaves after detailed routing, where nothing repairs any more. The worst setup path runs from ``u_assembler.writer_free_valid`` to ``u_links.list_count[9]``, and the worst hold paths start at the buffer banks' hold registers and the egress reader. ``test_mode`` is held by case analysis in the flow SDC, so repair never buffered it, and one port drives the test pin of every clock gate. An ECO round on the routed database (extracted parasitics, repair_design, setup and hold repair, incremental routing) is the next stage, and the flow SDC must leave ``test_mode`` to a false path instead of case analysis so that it is buffered.
 
-The gate-level runs start the netlist's flops at ones and at random values. The testbench judged the ports before the first reset, so with all ones ``out_valid`` and ``s_axi_rvalid`` were seen high at cycle 0 and the monitor then dereferenced a model that did not exist yet. The testbench now ignores each domain's ports until that domain has been reset, and every run with random starting values passed on the synthesized netlist when the check was run again.
+The gate-level runs start the netlist's flops at ones and at random values. The testbench judged the ports before the first reset, so with all ones ``out_valid`` and ``s_axi_rvalid`` were seen high at cycle 0 and the monitor then dereferenced a model that did not exist yet. The testbench now ignores each domain's ports until that domain has been reset. With that, ``signoff run --only gatesim`` passed all 24 runs on the synthesized and the final netlist.
 
 The project's own checks on the final files: scan shift through all eight chains and the four-state check passed, no 1024x64 SRAM in either netlist or the GDS, no TopMetal2 shape, no clock-path slew limit in the SDC. The layout check failed its budgets: ``clk`` insertion 3.366 ns and skew 1.260 ns at the slow corner (0.773 ns at the fast corner), ``axi_clk`` insertion 2.977 ns, against 2.5 ns and 0.35 ns. The skew includes the useful skew in the window and the early SRAM clocks, both intended, and the gated branches that the tree builder balances coarsely. ``make handoff`` wrote all twelve views and their pins matched the netlist's ports.
 

@@ -23,7 +23,7 @@ The design is **not signed off**. The RTL is frozen, and the first full pass (ru
 | Withdrawn 1024x64 macro | no instance | none in either netlist or the GDS (`make own-checks`) | r08 |
 | Scan | full scan, 8 chains | 7 core chains of 1,596 to 1,597 flops, 1 AXI chain of 82, shifted through on the final netlist | r08 |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 96.8% of branches | bench target (b846ca0) |
-| Static IR drop | at most 3% per rail | not analysed | |
+| Static IR drop | at most 3% per rail | 0.08% on VDD, 0.10% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r08, sign-off run |
 | Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r08 |
 | Clock tree | (no limit given) | `clk` insertion 3.37 ns, skew 1.26 ns at the slow corner, against the project's budgets of 2.5 and 0.35 ns | r08, `make own-checks` |
 
@@ -35,14 +35,13 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 ## Status
 
-Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size, the top-level testbench with its reference model (twelve runs, all passing, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow through the clock tree and global routing, the project's own checks with their self-tests, and the hand-off scripts.
+Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, and on run r08 the sign-off checks of placement, macros, grid, antennas, routing, LVS, equivalence, crossings, structure, power and IR drop, the project's own checks but the clock-tree budgets, and the hand-off views.
 
 Open (each with its figure in `signoff/pending`):
 
 - Setup (-1.703 ns) and hold (-0.476 ns) after routing, slew, capacitance and fanout on the routed nets, and clock-pin slew and port-register skew. The flow repairs nothing after detailed routing yet: an ECO stage on the routed database is the next work. `test_mode` is held by case analysis in the flow SDC and so was never buffered (17 ns of slew); it needs a false path in its place.
 - The clock tree misses the project's own insertion and skew budgets.
-- Gate-level runs failed in run r08 because the testbench judged the ports before the first reset; the testbench is fixed and the check is being run again.
-- DRC, LVS, IR drop and the routing check of run r08 had not reported when this was written, and `runs/signoff.csv` has not been recorded.
+- DRC of run r08 had not reported when this was written, and `runs/signoff.csv` has not been recorded.
 - The cell count is 42,075 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
