@@ -15,8 +15,8 @@ The design is **not signed off**. The RTL is frozen, and the first full pass (ru
 | Routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations after 21 iterations | r08 |
 | Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | bench `workload` (b846ca0) |
 | Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | bench `small_chunks` (b846ca0) |
-| Buffer read, request to bank-select register | at most 5 cycles | exactly 5 cycles | chunk-buffer bench (6fa503f) |
-| Window update | one cycle | one cycle (W2), no stall for back-to-back chunks | window unit test (8e7b4cc) |
+| Buffer read, request to bank-select register | at most 5 cycles | exactly 5 cycles | chunk-buffer bench (b846ca0) |
+| Window update | one cycle | one cycle (W2), no stall for back-to-back chunks | window unit test (b846ca0) |
 | Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | bench `workload` (b846ca0) |
 | Cells | about 30,000 | 42,075 after synthesis without ABC buffers, 4,214 clock-tree cells and 1,614 hold cells added (1,228 after the tree, 386 in global routing) | r08 |
 | Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um, 64% after the tree | r07, r08 |
