@@ -80,6 +80,8 @@ Sign-off
      - slew over on 1,117 pins (worst 17.09 ns, the ``test_mode`` net), capacitance on 119 (worst 671 fF), fanout 16 on 6 clock-tree roots
    * - clocks
      - port-register skew 0.742 ns (at most 0.5), clock-pin slew 805 ps at the typical corner (at most 150 ps)
+   * - DRC
+     - the extra-rule decks that finished (four of six) found no error; the main decks had not reported when this record was written
    * - gatesim
      - every run failed in its first cycles (see below); passed on its own run after the testbench fix
 
