@@ -81,7 +81,7 @@ Sign-off
    * - clocks
      - port-register skew 0.742 ns (at most 0.5), clock-pin slew 805 ps at the typical corner (at most 150 ps)
    * - DRC
-     - the extra-rule decks that finished (four of six) found no error; the main decks had not reported when this record was written
+     - 1,309 markers of M5.b, all 0.18 um between two Metal5 shapes of the power grid at the TopMetal1 straps, all over the core; the front-end, well and five extra decks found nothing, one extra deck had not reported when this record was written
    * - gatesim
      - every run failed in its first cycles (see below); passed on its own run after the testbench fix
 

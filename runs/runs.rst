@@ -94,5 +94,5 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - not kept (214 endpoints miss)
      - -0.476 extracted, 112 endpoints
      - 0
-     - 0 router violations after 21 iterations; kit deck not reported yet
+     - 0 router violations; 1,309 kit markers (M5.b in the power grid)
      - 1.273 after the tree (64% utilization with the macros)

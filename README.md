@@ -41,7 +41,7 @@ Open (each with its figure in `signoff/pending`):
 
 - Setup (-1.703 ns) and hold (-0.476 ns) after routing, slew, capacitance and fanout on the routed nets, and clock-pin slew and port-register skew. The flow repairs nothing after detailed routing yet: an ECO stage on the routed database is the next work. `test_mode` is held by case analysis in the flow SDC and so was never buffered (17 ns of slew); it needs a false path in its place.
 - The clock tree misses the project's own insertion and skew budgets.
-- DRC of run r08: four of the six extra-rule decks finished with no error, and the kit's main decks had not reported when this was written. `runs/signoff.csv` has not been recorded.
+- DRC of run r08: 1,309 markers of M5.b (Metal5 shapes 0.18 um apart, against 0.21) at the TopMetal1 straps all over the core, between the power grid's own Metal5 shapes, so `flow/pdn.tcl` needs a fix. The front-end, well and other extra decks that reported found nothing, and one extra deck had not reported at landing. `runs/signoff.csv` has not been recorded.
 - The cell count is 42,075 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
