@@ -11,13 +11,15 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid. The Metal5 stripes lie centred between two rails (pitch a
-# multiple of the 3.78 um row) and no wider than 1.4 um. A wider stripe comes
-# too close to the rail-to-TopMetal1 via stacks and pdngen leaves those rails
-# unconnected (PDN-0178). Nothing is drawn on TopMetal2, which belongs to the
-# chip grid.
+# multiple of the 3.78 um row, offset half a row) and no wider than 1.4 um.
+# Each rail has a via stack up to every TopMetal1 strap, whose Metal5 pad
+# reaches 0.31 um past the rail's centre, so an off-centre stripe breaks
+# Metal5 spacing there (M5.b, 0.18 um at offset 1.19 in run r08), and a wider
+# stripe makes pdngen leave those rails unconnected (PDN-0178). Nothing is
+# drawn on TopMetal2, which belongs to the chip grid.
 define_pdn_grid -name core_grid -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core_grid -layer Metal5 -width 1.4 -pitch 75.6 -offset 1.19
+add_pdn_stripe -grid core_grid -layer Metal5 -width 1.4 -pitch 75.6 -offset 1.89
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width 6.0 -pitch 50.4 -offset 10.0
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {Metal5 TopMetal1}
