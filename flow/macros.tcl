@@ -182,6 +182,23 @@ foreach first [concat $boxes $edges] {
 }
 puts "macros: halo $halo um, $channels channels under $channel_limit um blocked"
 
+# The link SRAM is taller than its row, and below it, between u_stream and
+# u_bank2, lies a pocket that no macro pin faces. The placer filled it with
+# assembler and clock-tree cells whose nets reach band A only around the
+# link SRAM (555 fF on one buffer, and leaf clock nets with 805 ps of slew,
+# in run r08). The channels on both sides of the link SRAM run down into the
+# pocket, so it stays open to routing and to repair buffers, under a soft
+# blockage that keeps global placement out.
+set pocket_lx [expr {[lindex [$stream getLocation] 0] / double($dbu) + $single_width + $halo}]
+set pocket_ux [expr {[lindex [$bank(2) getLocation] 0] / double($dbu) - $halo}]
+set pocket_ly [expr {$lower_top - $single_height}]
+set pocket_uy [expr {$upper_top - $link_height - $halo}]
+set pocket [odb::dbBlockage_create $block [expr {round($pocket_lx * $dbu)}] [expr {round($pocket_ly * $dbu)}] \
+  [expr {round($pocket_ux * $dbu)}] [expr {round($pocket_uy * $dbu)}]]
+$pocket setSoft
+puts [format "macros: pocket below the link SRAM, %.1f x %.1f um, soft blockage" \
+  [expr {$pocket_ux - $pocket_lx}] [expr {$pocket_uy - $pocket_ly}]]
+
 # Rows end at the halo. A row piece narrower than a channel is left between
 # halos, where it would carry rail pieces that no TopMetal1 strap reaches
 # (the straps are 50.4 um apart), so those pieces go as well.
