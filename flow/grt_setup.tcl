@@ -7,3 +7,5 @@
 # layer.
 set_global_routing_layer_adjustment Metal2-Metal5 0.05
 set_routing_layers -signal Metal2-Metal5
+
+source $::env(HOOKS_DIR)/parasitics.tcl

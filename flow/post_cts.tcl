@@ -3,6 +3,7 @@
 # The clocks are propagated from here on.
 set ::clock_tree_built 1
 source /opt/signoff/sdc.tcl
+source $::env(HOOKS_DIR)/parasitics.tcl
 estimate_parasitics -placement
 
 # SRAM clock pins
@@ -56,6 +57,123 @@ foreach inst [$block getInsts] {
   }
 }
 puts "post_cts: $lifted delay buffers taken out ahead of SRAM clock pins"
+estimate_parasitics -placement
+
+# Clock nets across the SRAM strips
+# The tree builder places its buffers as if the core were open, and a buffer
+# that lands on a macro is legalized to one side of the strip while some of
+# its loads stay on the other. Their wire then runs round the strip (leaf
+# nets of 805 ps slew and a 420 fF trunk net in run r08). Loads of a tree
+# buffer that no straight vertical wire can reach, from the driver's column
+# or their own, get a buffer of their own on their side of the strip.
+set ::strips {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::strips [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc column_blocked {x y1 y2} {
+  foreach box $::strips {
+    lassign $box lx ly ux uy
+    if {$x > $lx && $x < $ux && max($y1, $y2) > $ly && min($y1, $y2) < $uy} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc centre {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc sta_pin {iterm} {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  if {$pin eq "NULL" || $pin eq ""} {
+    error "post_cts: no timing pin for $name"
+  }
+  return $pin
+}
+
+proc buffer_loads {loads name} {
+  set x 0
+  set y 0
+  foreach load $loads {
+    lassign [centre [$load getInst]] load_x load_y
+    set x [expr {$x + $load_x}]
+    set y [expr {$y + $load_y}]
+  }
+  set count [llength $loads]
+  insert_buffer -buffer_cell sg13g2_buf_16 -load_pins [lmap load $loads { sta_pin $load }] \
+    -location [list [ord::dbu_to_microns [expr {$x / $count}]] [ord::dbu_to_microns [expr {$y / $count}]]] \
+    -buffer_name clkbuf_$name -net_name clknet_$name
+}
+
+set tree_nets {}
+foreach net [$block getNets] {
+  set driver [$net getFirstOutput]
+  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
+    lappend tree_nets $net
+  }
+}
+
+set split 0
+foreach net $tree_nets {
+  set driver [$net getFirstOutput]
+  lassign [centre [$driver getInst]] driver_x driver_y
+  set north {}
+  set south {}
+  foreach load [$net getITerms] {
+    if {[$load isOutputSignal]} {
+      continue
+    }
+    lassign [centre [$load getInst]] load_x load_y
+    if {[column_blocked $driver_x $driver_y $load_y] && [column_blocked $load_x $driver_y $load_y]} {
+      if {$load_y > $driver_y} {
+        lappend north $load
+      } else {
+        lappend south $load
+      }
+    }
+  }
+  foreach side {north south} {
+    if {[llength [set $side]]} {
+      buffer_loads [set $side] strip_$split
+      incr split
+    }
+  }
+}
+puts "post_cts: $split buffers for clock loads across an SRAM strip"
+
+# Fanout of the tree
+# The kit's fanout limit of 8 holds on clock nets too, but the tree builder
+# gives the root of a small gated branch all of its sinks (16 on six roots in
+# run r08). Such loads are split into groups of eight by position, each
+# behind a buffer of its own.
+set grouped 0
+foreach net $tree_nets {
+  set loads {}
+  foreach load [$net getITerms] {
+    if {![$load isOutputSignal]} {
+      lappend loads $load
+    }
+  }
+  if {[llength $loads] <= 8} {
+    continue
+  }
+  set keyed [lmap load $loads { list [lindex [centre [$load getInst]] 0] $load }]
+  set loads [lmap pair [lsort -integer -index 0 $keyed] { lindex $pair 1 }]
+  set groups [expr {([llength $loads] + 7) / 8}]
+  set size [expr {([llength $loads] + $groups - 1) / $groups}]
+  for {set first 0} {$first < [llength $loads]} {incr first $size} {
+    buffer_loads [lrange $loads $first [expr {$first + $size - 1}]] fanout_$grouped
+    incr grouped
+  }
+}
+puts "post_cts: $grouped buffers for clock nets over a fanout of 8"
 estimate_parasitics -placement
 
 # AXI tree balance
