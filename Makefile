@@ -4,6 +4,7 @@ SHELL := /bin/bash
 
 CONFIG := signoff/biarritz_seq.toml
 SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS ?=
 UNIT_TESTS := $(sort $(wildcard tests/unit/*/run.sh))
 
 help:
@@ -48,10 +49,11 @@ model:
 
 # The whole flow, the hand-off views and the project's own checks, then the
 # sign-off command on the final files. Both verdicts are printed before
-# either failure stops the target.
+# either failure stops the target. SIGNOFF_ARGS=--record renews
+# runs/signoff.csv.
 signoff: finish handoff
 	@own=0; $(MAKE) --no-print-directory own-checks own-checks-selftest || own=1; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK) --out build/signoff/full; status=$$?; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 	if [ $$own -ne 0 ]; then echo "make signoff: the project's own checks failed"; fi; \
 	test $$own -eq 0 -a $$status -eq 0
 

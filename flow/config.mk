@@ -70,3 +70,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
 # Plain fill only: the kit's decap cells break M1.b beside some neighbours.
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
+
+# detailed routing
+# Repair against extracted parasitics, in the router's session
+export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/eco.tcl

@@ -22,9 +22,9 @@ STAGE_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/config.mk:floorplan flow/
   flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl flow/pdn.tcl
 STAGE_INPUTS_place = $(FLOW_STAMPS)/floorplan.sha flow/config.mk:placement flow/scan_stitch.tcl \
   flow/supplies.tcl
-STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/post_cts.tcl
-STAGE_INPUTS_grt = $(FLOW_STAMPS)/cts.sha flow/config.mk:routing flow/grt_setup.tcl
-STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha
+STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/post_cts.tcl flow/parasitics.tcl
+STAGE_INPUTS_grt = $(FLOW_STAMPS)/cts.sha flow/config.mk:routing flow/grt_setup.tcl flow/parasitics.tcl
+STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha flow/config.mk:detailed\ routing flow/eco.tcl flow/parasitics.tcl
 STAGE_INPUTS_finish = $(FLOW_STAMPS)/route.sha
 
 $(FLOW_STAMPS)/synth.sha: $(FLOW_WORK)/macros.mk FORCE
@@ -86,7 +86,8 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_REPORTS)/5_1_grt_timing.rpt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_stage.tcl
 	REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing $(call ORFS_RUN,flow/report_stage.tcl)
 
-# detailed routing, antenna repair and fill cells
+# detailed routing, antenna repair, repair against extracted parasitics
+# (flow/eco.tcl) and fill cells
 route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/5_route_timing.rpt
 
 $(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
