@@ -422,8 +422,17 @@ Both clocks enter on the south edge. The ``clk`` tree is built by the flow's tre
 - The builder balances the SRAM clock pins against the gated registers with chains of delay buffers, so it clocks the SRAMs last. Each SRAM clock net is moved up past its chain, so the SRAMs are clocked a little ahead of the registers. The SRAM read into the wrapper's output register gains that time, and the hold check at the SRAM inputs, whose address and data have several nanoseconds of setup slack, needs fewer delay cells.
 - ``s_axi_aclk`` has a few hundred sinks against about 11,000 on ``clk``, so its own tree arrives about 2 ns earlier, and every register access crosses between the two. Buffers ahead of the AXI root bring its mean arrival to the core tree's, measured at the slow corner.
 - The window's W2 update is the longest logic in the block. The branches behind the W3 and first-zero clock gates are delayed by 0.25 and 0.12 ns, because the W3 registers have about 0.45 ns to spare on their way to the bitmap write and the first-zero stage about 0.15 ns to the assembler.
+- The tree builder places its buffers as if the core were open. A buffer that lands on a macro is legalized to one side of its strip, and its loads on the other side are then reached only round the strip. In run r08 such leaf nets had 805 ps of slew at the registers, and one trunk net carried 420 fF. A load of a tree buffer that no straight vertical wire reaches, from the driver's column or its own, now gets a buffer of its own on its side of the strip (68 of them in r10).
+- The kit's fanout limit of 8 holds on clock nets too, but the builder gives the root of a small gated branch all its sinks (16 on six roots in r08). Those loads are split by position into groups of at most eight, each behind its own buffer.
 
 The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns. Run r04 records how the tree got there.
+
+Repair estimates
+----------------
+
+Sign-off extracts the routed layout with the kit's rules and reads the capacitance 12% high at the slow corner and 12% low at the fast one. The platform's estimates are nominal and count 2 ohms for a Via1 to Via4 cut, where the technology LEF and the extraction count 20. From the clock tree on, the flow estimates with the LEF's via resistance and the same 12% spread by corner (``flow/parasitics.tcl``), so that repair aims at the figures that sign-off will read.
+
+After detailed routing, and still in the router's session, ``flow/eco.tcl`` saves the routed database, extracts it, reads it at both corners with that spread, and repairs slew, capacitance, setup and hold. Only new and resized cells move, and the router then routes again only what changed, as it does after antenna repair. A new session would read the routed database back and route every net again, which on run r08 showed 739,018 violations 90% through the first pass. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses.
 
 Floorplan
 ---------
@@ -451,11 +460,13 @@ Every macro has its pins on its bottom edge in R0, so each faces a logic band:
      - MX, pins face north into band B
      - ``u_bank3`` at the east end only
 
-Band A holds the parser, the window, the assembler and the egress walker. Band B holds the stream queues, the registers and the AXI logic beside the south pins. The east channel between the centre strip and the east edge carries the write bus and read addresses to banks 2 and 3 and the banks' transport registers, and is kept at 150 um. The centre upper row is 2,031.6 um long, with 20 um between the descriptor and link SRAMs and 40 um between the link SRAM and bank 1, so at a core width of 2,488 um the west opening that joins the two bands is about 306 um. The 40 um channel is the only way between the bands east of the west opening, and at 20 um it overflowed in global routing where it leaves the link SRAM's corner (runs r05 and r07). Channels narrower than 60 um get a hard placement blockage, and every macro has a 10 um halo. Rows end at the halos, and a row piece narrower than 60 um is removed, since the TopMetal1 straps (50.4 um apart) might miss its rails.
+Band A holds the parser, the window, the assembler and the egress walker. Band B holds the stream queues, the registers and the AXI logic beside the south pins. The east channel between the centre strip and the east edge carries the write bus and read addresses to banks 2 and 3 and the banks' transport registers, and is kept at 150 um. The centre upper row is 2,031.6 um long, with 20 um between the descriptor and link SRAMs and 40 um between the link SRAM and bank 1, so at a core width of 2,488 um the west opening that joins the two bands is about 306 um. The 40 um channel is the only way between the bands east of the west opening, and at 20 um it overflowed in global routing where it leaves the link SRAM's corner (runs r05 and r07). The link SRAM is taller than its row, so below it, between ``u_stream`` and ``u_bank2``, lies a pocket of 443 x 173 um that no macro pin faces. In run r08 the placer filled it with assembler logic and registers whose nets reached band A only round the link SRAM, one of them with 555 fF on a single buffer. Both channels beside the link SRAM run down into the pocket, so it stays open to routing and to repair buffers, under a soft blockage that keeps global placement out. Channels narrower than 60 um get a hard placement blockage, and every macro has a 10 um halo. Rows end at the halos, and a row piece narrower than 60 um is removed, since the TopMetal1 straps (50.4 um apart) might miss its rails.
 
 Pins: ingress on the west edge at band A, egress on the east edge beside the east channel, AXI, scan, clock and resets on the south edge west of ``u_bank3``.
 
 Power: Metal1 rails, Metal5 stripes, a macro grid of Metal5 stripes across the SRAMs' Metal4 supply pins, and TopMetal1 straps over the core as the block's supply pins. Nothing is drawn on TopMetal2, which belongs to the chip grid. Signals route on Metal2 to Metal5.
+
+Every rail has a via stack up to each TopMetal1 strap of its net, and the stack's Metal5 pad reaches 0.31 um above and below the rail's centre line. The Metal5 stripes (1.4 um wide, 75.6 um apart per net) therefore sit exactly between two rails, half a row (1.89 um) above one, with 0.88 um to the pads on each side. Run r08 had them 1.19 um above a rail, 0.18 um from the pads of the rail below, and the kit's deck found 1,309 Metal5 spacing errors (M5.b, 0.21 um) at the strap crossings.
 
 Verification
 ------------
