@@ -96,3 +96,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations; 1,309 kit markers (M5.b in the power grid)
      - 1.273 after the tree (64% utilization with the macros)
+   * - :doc:`r10_repair_after_route`
+     - c3b2b60
+     - GDS, sign-off checks of slack, clocks, electrical and DRC
+     - 42,075 after synthesis without ABC buffers
+     - -1.309 extracted, after one repair round (-1.151 before it)
+     - -34.67 (120 endpoints miss)
+     - +0.002 extracted
+     - 0
+     - 0 router violations; kit decks: see the record
+     - 1.315 final (65% utilization with the macros)
