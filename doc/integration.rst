@@ -143,4 +143,4 @@ Check
 Status
 ------
 
-The scripts were run on the placed database (``3_place.odb``) while the routing was still running. There they wrote the LEF, the netlist, the pin order files, the three models and both mode constraints, and the check passed on all of these. That database has no routing and no clock tree, so it gave no GDS and no SPEF, the models were timed on placement estimates with ideal clocks, and the constraints kept ``-clock`` without a reference pin. Those models are not the block's timing. The views of the final database, the SPEF and the reference pins among them, have not been written or checked yet.
+``make handoff`` ran on the final database of run r10 (commit c3b2b60) and wrote all twelve views, and the check passed: the pins of the LEF, the three Liberty models and the pin order files equal the netlist's ports. Each corner is written in a session of its own, so the fast view does not take the slow delays: on the first arc of the models the slow one gives 1.72 ns and the fast one 0.95 ns. Run r10 still misses setup by 1.31 ns on 120 internal endpoints after routing, so these views show the block as it stands, not as signed off.
