@@ -37,7 +37,7 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS with repair after routing, and the hand-off views. On run r08 the sign-off checks of placement, macros, grid, antennas, routing, LVS, equivalence, crossings, structure, power and IR drop passed. On run r10, hold passes at every corner and mode, port-register skew and fanout pass, and the project's own checks pass but for the clock-tree budgets.
 
-Run r10 was built from commit c3b2b60. The next commit bounds `test_mode` in the flow SDC like the resets, in place of a false path, because the false path left the clock gates' test pins unconstrained and the placement check in CI rejected it. So `make` at the current commit builds a new run (r11) rather than r10's database.
+Run r10 was built from commit c3b2b60. The next commit bounds `test_mode` in the flow SDC like the resets, in place of a false path, because the false path left the clock gates' test pins unconstrained and the placement check in CI rejected it. `make` at the current commit builds run r11, which was also taken to GDS: setup -1.166 ns on 147 endpoints, hold -0.001 ns on one scan input, and a clock tree with ten late egress registers (insertion up to 4.42 ns). The table above gives r10, on which more checks were run.
 
 Open (each with its figure in `signoff/pending`):
 
