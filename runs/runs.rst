@@ -104,7 +104,7 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - -34.67 (120 endpoints miss)
      - +0.002 extracted
      - 0
-     - 0 router violations; kit decks: see the record
+     - 0 router violations; kit decks 8 M2.b, and 58,092 minimum-area markers from patches lost in the repair round
      - 1.315 final (65% utilization with the macros)
    * - :doc:`r11_test_mode_bound`
      - 6f61651

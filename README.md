@@ -4,7 +4,7 @@ Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signali
 
 ![Routed layout, run r10](runs/r10_final.png)
 
-The design is **not signed off**. The RTL is frozen. The first full pass (run r08) reached a routed GDS and ran the whole sign-off command on it. Its misses led to the flow of run r10: the power grid's Metal5 stripes centred between the rails, a soft blockage over the pocket below the link SRAM, clock-tree buffers for loads across the SRAM strips, estimates at sign-off's corners, and repair against extracted parasitics after detailed routing. Run r10 meets hold everywhere and misses setup by 1.31 ns on 120 endpoints after one repair round. See Status.
+The design is **not signed off**. The RTL is frozen. The first full pass (run r08) reached a routed GDS and ran the whole sign-off command on it. Its misses led to the flow of run r10: the power grid's Metal5 stripes centred between the rails, a soft blockage over the pocket below the link SRAM, clock-tree buffers for loads across the SRAM strips, estimates at sign-off's corners, and repair against extracted parasitics after detailed routing. Run r10 meets hold everywhere and misses setup by 1.31 ns on 120 endpoints after one repair round, and that round lost the router's minimum-area patches (58,092 DRC markers). See Status.
 
 ## Targets and results
 
@@ -44,7 +44,7 @@ Open (each with its figure in `signoff/pending`):
 - Setup after routing: -1.309 ns on 120 endpoints of run r10, after one round of repair against the extraction. The round made some nets that it only estimated (one `buf_1` it added drives 345 fF as routed). The repair is to be repeated on each new extraction until nothing is left.
 - Slew on 49 pins, capacitance on 53 pins, and clock-pin slew of 270 ps on 19 pins at the typical corner (limit 150 ps), all in run r10.
 - The clock tree misses the project's own insertion and skew budgets (clk 3.56 ns and 1.32 ns at the slow corner, against 2.5 and 0.35 ns).
-- DRC of run r10, which checks the power-grid fix for r08's 1,309 M5.b markers, had not reported when this state was committed. The other sign-off checks were not run on r10, and `runs/signoff.csv` has not been recorded.
+- DRC of run r10: the power-grid fix cleared r08's 1,309 M5.b markers, but the main deck finds 8 M2.b markers, and the maximum rule set 58,092 minimum-area markers on Metal2 to Metal4. The wires written after the repair round have lost the router's minimum-area patches, so the repair round cannot stand as it is until the step that drops them is found. Run r11 uses the same repair round, and its DRC was not run. The other sign-off checks were not run on r10, and `runs/signoff.csv` has not been recorded.
 - The cell count is 42,075 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
