@@ -111,7 +111,7 @@ Sign-off checks
 ``signoff run --only drc`` found no M5.b marker, so the stripe offset cleared r08's 1,309. The front-end, well and extra decks 1, 2 and 4 were clean, and extra decks 0 and 3 had not reported when this record was written. Two new findings:
 
 - The main deck has 8 markers of M2.b (Metal2 shapes 0.175 um apart at their corners, against 0.21 um), for example at (64.7, 957.7) um and (1282.9, 32.0) um. They have not been traced yet.
-- The maximum rule set has 58,092 minimum-area markers (M2.d 45,158, M3.d 9,137, M4.d 3,797), where r08 had none. The router's minimum-area patches are gone from the wires written after the repair round. On the first 4,000 routed nets, the database saved before the round holds 4,763 patch rectangles, r08's final database 4,851, and r10's final database none. Which step of the round drops them (extraction, the incremental global route, or the router's write-back) is not known yet. Until it is, the repair round cannot stand as it is.
+- The maximum rule set has 58,092 minimum-area markers (M2.d 45,158, M3.d 9,137, M4.d 3,797), where r08 had none. The router's minimum-area patches are gone from the wires written after the repair round. On the first 4,000 routed nets, the database saved before the round holds 4,763 patch rectangles, r08's final database 4,851, and r10's final database none. A later probe on the saved database found the step: ``extract_parasitics`` itself removes the patch rectangles from the wires it extracts (4,763 before it on the same 4,000 nets, none after), and the router's write-back restores only the nets it changed. The final report of r08 extracted only after the final database was written, which is why r08 kept its patches. The repair round must therefore extract a copy of the database in a separate process and read the SPEF back into the router's session, which leaves the live wires untouched. That change and a new run are the next work.
 
 ``make own-checks`` (run from a worktree of c3b2b60, whose stage digests equal the run's) passed the scan shift through all eight chains, the four-state run, and the withdrawn-macro, TopMetal2 and clock-slew checks, and failed the clock-tree budgets as listed above. ``make handoff`` wrote all twelve views and its pin check passed. The other sign-off checks were not run on r10 in this session, and the whole sign-off run with ``--record`` is still to be made.
 

@@ -44,7 +44,7 @@ Open (each with its figure in `signoff/pending`):
 - Setup after routing: -1.309 ns on 120 endpoints of run r10, after one round of repair against the extraction. The round made some nets that it only estimated (one `buf_1` it added drives 345 fF as routed). The repair is to be repeated on each new extraction until nothing is left.
 - Slew on 49 pins, capacitance on 53 pins, and clock-pin slew of 270 ps on 19 pins at the typical corner (limit 150 ps), all in run r10.
 - The clock tree misses the project's own insertion and skew budgets (clk 3.56 ns and 1.32 ns at the slow corner, against 2.5 and 0.35 ns).
-- DRC of run r10: the power-grid fix cleared r08's 1,309 M5.b markers, but the main deck finds 8 M2.b markers, and the maximum rule set 58,092 minimum-area markers on Metal2 to Metal4. The wires written after the repair round have lost the router's minimum-area patches, so the repair round cannot stand as it is until the step that drops them is found. Run r11 uses the same repair round, and its DRC was not run. The other sign-off checks were not run on r10, and `runs/signoff.csv` has not been recorded.
+- DRC of run r10: the power-grid fix cleared r08's 1,309 M5.b markers, but the main deck finds 8 M2.b markers, and the maximum rule set 58,092 minimum-area markers on Metal2 to Metal4. The wires written after the repair round have lost the router's minimum-area patches: a probe showed that `extract_parasitics` removes them from the wires it extracts, and the round extracts inside the router's session. The round must extract a copy in a separate process instead, which is the next change. Run r11 uses the same repair round, and its DRC was not run. The other sign-off checks were not run on r10, and `runs/signoff.csv` has not been recorded.
 - The cell count is 42,075 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
