@@ -432,7 +432,7 @@ Repair estimates
 
 Sign-off extracts the routed layout with the kit's rules and reads the capacitance 12% high at the slow corner and 12% low at the fast one. The platform's estimates are nominal and count 2 ohms for a Via1 to Via4 cut, where the technology LEF and the extraction count 20. From the clock tree on, the flow estimates with the LEF's via resistance and the same 12% spread by corner (``flow/parasitics.tcl``), so that repair aims at the figures that sign-off will read.
 
-After detailed routing, and still in the router's session, ``flow/eco.tcl`` saves the routed database, extracts it, reads it at both corners with that spread, and repairs slew, capacitance, setup and hold. Only new and resized cells move, and the router then routes again only what changed, as it does after antenna repair. A new session would read the routed database back and route every net again, which on run r08 showed 739,018 violations 90% through the first pass. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses.
+After detailed routing, and still in the router's session, ``flow/eco.tcl`` saves the routed database, extracts it, reads it at both corners with that spread, and repairs slew, capacitance, setup and hold. Only new and resized cells move, and the router then routes again only what changed, as it does after antenna repair. A new session would read the routed database back and route every net again, which on run r08 showed 739,018 violations 90% through the first pass. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses. Note that ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts, and this round extracts inside the router's session, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round has to extract a copy of the database in a separate process instead.
 
 Floorplan
 ---------
