@@ -417,7 +417,11 @@ Placed timing with scan flops, clock gates, derates and uncertainty must come wi
 Clock tree
 ----------
 
-Both clocks enter on the south edge. The ``clk`` tree is built by the flow's tree builder with at most eight sinks on a leaf buffer (the kit's fanout limit) and a buffer every 200 um on the trunk. Its sinks are the registers, the nine SRAM clock pins and the clock gates, and below each gate a small tree of its own drives that gate's registers. The hook that runs after the tree (``flow/post_cts.tcl``) changes the tree in three ways before any timing repair:
+Both clocks enter on the south edge. The ``clk`` tree is built by the flow's tree builder with at most eight sinks on a leaf buffer (the kit's fanout limit) and a buffer every 200 um on the trunk. Its sinks are the registers, the nine SRAM clock pins and the clock gates, and below each gate a small tree of its own drives that gate's registers.
+
+Placement sees a clock gate's output as one net among many and keeps the gate beside its enable logic. In run r11, 150 of the 199 gates stood more than 100 um from the centre of their registers (the farthest 1,077 um), and the egress descriptor gate, 554 um away across an SRAM strip, clocked its ten registers 1.6 ns after the median register. Before the tree is built, ``flow/clock_gates.tcl`` moves each gate to the centre of its registers and legalizes it; on r11's placement that left 8 gates more than 100 um away (their centres fall on a macro). The enable net grows instead and is repaired with the data paths.
+
+The hook that runs after the tree (``flow/post_cts.tcl``) changes the tree in three ways before any timing repair:
 
 - The builder balances the SRAM clock pins against the gated registers with chains of delay buffers, so it clocks the SRAMs last. Each SRAM clock net is moved up past its chain, so the SRAMs are clocked a little ahead of the registers. The SRAM read into the wrapper's output register gains that time, and the hold check at the SRAM inputs, whose address and data have several nanoseconds of setup slack, needs fewer delay cells.
 - ``s_axi_aclk`` has a few hundred sinks against about 11,000 on ``clk``, so its own tree arrives about 2 ns earlier, and every register access crosses between the two. Buffers ahead of the AXI root bring its mean arrival to the core tree's, measured at the slow corner.
@@ -432,7 +436,15 @@ Repair estimates
 
 Sign-off extracts the routed layout with the kit's rules and reads the capacitance 12% high at the slow corner and 12% low at the fast one. The platform's estimates are nominal and count 2 ohms for a Via1 to Via4 cut, where the technology LEF and the extraction count 20. From the clock tree on, the flow estimates with the LEF's via resistance and the same 12% spread by corner (``flow/parasitics.tcl``), so that repair aims at the figures that sign-off will read.
 
-After detailed routing, and still in the router's session, ``flow/eco.tcl`` saves the routed database, extracts it, reads it at both corners with that spread, and repairs slew, capacitance, setup and hold. Only new and resized cells move, and the router then routes again only what changed, as it does after antenna repair. A new session would read the routed database back and route every net again, which on run r08 showed 739,018 violations 90% through the first pass. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses. Note that ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts, and this round extracts inside the router's session, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round has to extract a copy of the database in a separate process instead.
+The wire capacitance per micron comes from the extraction too. A least-squares fit of the extracted capacitance of 366 routed nets of run r11 against their routed length on each layer gave 0.159, 0.193, 0.194 and 0.182 fF/um on Metal2 to Metal5, where the platform gives 0.169, 0.183, 0.166 and 0.086. Metal5 carries much of the long nets, and routed nets of 1.1 to 1.3 mm read two to three times their placement estimate in r11 (a 470 um connection routed in 1,070 um, and at twice the platform's capacitance per micron on Metal5). The estimates take the fitted figures, and 0.186 fF/um for wires without a layer.
+
+After detailed routing, and still in the router's session, ``flow/eco.tcl`` saves the routed database, extracts it, reads it at both corners with that spread, and repairs slew, capacitance, setup and hold. Only new and resized cells move, and the router then routes again only what changed, as it does after antenna repair. A new session would read the routed database back and route every net again, which on run r08 showed 739,018 violations 90% through the first pass. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses.
+
+Three points of that round were learnt on runs r10 and r11:
+
+- ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts (4,763 on the first 4,000 nets before it, none after), and the router does not draw them again, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round writes a copy of the database and extracts it in an OpenROAD process of its own; on r11's database that gave the same SPEF, net for net, as extraction in the session.
+- Nets that the repair makes had no estimate (EST-0027), so the resizer took them as wireless: r11's round saw -0.090 ns after its repair and -1.166 ns once routed. The session now estimates every net from placement first and reads the SPEF over it, so new nets get a placement estimate and the rest keep their extracted figures (on r11's database the slack read -1.928 ns before repair either way).
+- The round repeats on each new extraction, up to ``ECO_ROUNDS`` times (two), while setup or hold slack gains 10 ps or the slew or capacitance misses fall.
 
 Floorplan
 ---------

@@ -60,6 +60,7 @@ export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export CTS_SNAPSHOTS = 1
+export PRE_CTS_TCL = $(HOOKS_DIR)/clock_gates.tcl
 export POST_CTS_TCL = $(HOOKS_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 0.03
 
@@ -74,3 +75,5 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # detailed routing
 # Repair against extracted parasitics, in the router's session
 export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/eco.tcl
+# At most this many repair rounds, each on a new extraction (flow/eco.tcl)
+export ECO_ROUNDS = 2

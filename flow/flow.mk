@@ -22,7 +22,8 @@ STAGE_INPUTS_floorplan = $(FLOW_STAMPS)/synth.sha flow/config.mk:floorplan flow/
   flow/scan_replace.tcl flow/macros.tcl flow/pins.tcl flow/tracks.tcl flow/pdn.tcl
 STAGE_INPUTS_place = $(FLOW_STAMPS)/floorplan.sha flow/config.mk:placement flow/scan_stitch.tcl \
   flow/supplies.tcl
-STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/post_cts.tcl flow/parasitics.tcl
+STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/clock_gates.tcl flow/post_cts.tcl \
+  flow/parasitics.tcl
 STAGE_INPUTS_grt = $(FLOW_STAMPS)/cts.sha flow/config.mk:routing flow/grt_setup.tcl flow/parasitics.tcl
 STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha flow/config.mk:detailed\ routing flow/eco.tcl flow/parasitics.tcl
 STAGE_INPUTS_finish = $(FLOW_STAMPS)/route.sha

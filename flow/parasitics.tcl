@@ -10,9 +10,18 @@ set_layer_rc -via Via4 -resistance 0.020
 set_layer_rc -via TopVia1 -resistance 0.004
 set_layer_rc -via TopVia2 -resistance 0.0022
 
+# Wire capacitance as extracted: a least-squares fit of the extracted
+# capacitance of 366 routed nets of run r11 (every 40th signal net, before its
+# repair round) against their routed length on each layer gave these figures
+# in pF/um. The platform gives Metal5 0.086e-3, half of what extraction
+# finds, and long nets run there (routed nets of 1.1 to 1.3 mm read 2 to 3
+# times their placement estimate in r11). Signal wires without a layer take
+# the mean over the same nets.
+set fitted_capacitance {Metal2 1.59e-04 Metal3 1.93e-04 Metal4 1.94e-04 Metal5 1.82e-04 signal 1.86e-04}
+
 # Sign-off reads the extracted capacitance 12% high at the slow corner and
-# 12% low at the fast one. The platform's wire figures are nominal, so each
-# corner gets them again with that spread.
+# 12% low at the fast one. The wire figures are nominal, so each corner gets
+# them again with that spread.
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_lines [split [read $rc_file] "\n"]
 close $rc_file
@@ -25,7 +34,13 @@ foreach {corner spread} {slow 1.12 fast 0.88} {
     set arguments [lrange $line 1 end]
     set index [lsearch -exact $arguments -capacitance]
     if {$index >= 0} {
-      lset arguments [expr {$index + 1}] [expr {[lindex $arguments [expr {$index + 1}]] * $spread}]
+      set capacitance [lindex $arguments [expr {$index + 1}]]
+      foreach {key value} $fitted_capacitance {
+        if {[lsearch -exact $arguments $key] >= 0 || [lsearch -exact $arguments -$key] >= 0} {
+          set capacitance $value
+        }
+      }
+      lset arguments [expr {$index + 1}] [expr {$capacitance * $spread}]
     }
     $command -corner $corner {*}$arguments
   }
