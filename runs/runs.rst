@@ -108,11 +108,11 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 1.315 final (65% utilization with the macros)
    * - :doc:`r11_test_mode_bound`
      - 6f61651
-     - GDS, sign-off checks of slack, clocks and electrical
+     - GDS, whole sign-off run with ``--record``
      - 42,075 after synthesis without ABC buffers
      - -1.166 extracted, after one repair round (-1.928 before it)
      - -54.49 (147 endpoints miss)
      - -0.001 extracted, one endpoint
      - 0
-     - 0 router violations; kit decks not run
-     - not measured
+     - 0 router violations; kit decks 3 M2.b and 57,882 minimum-area markers from patches lost in the repair round
+     - 1.312 final (64.5% utilization with the macros)
