@@ -4,10 +4,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(REPORT_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
-set ::clock_tree_built 1
-read_sdc $::env(BIARRITZ_SDC)
-set_propagated_clock [all_clocks]
-source $::env(PLATFORM_DIR)/setRC.tcl
+# The estimates that the flow's repairs use (fitted wire capacitance, the
+# LEF's via resistance, 12% spread by corner), so that a stage report reads
+# the slack that the stage's repair saw.
+source $::env(HOOKS_DIR)/parasitics.tcl
 
 # parasitics of the stage: the tree's placement, the global routes, or extraction
 switch $::env(REPORT_PARASITICS) {
@@ -15,12 +15,40 @@ switch $::env(REPORT_PARASITICS) {
   global_routing { estimate_parasitics -global_routing }
   extraction {
     # The timer sees extracted parasitics only once they are read back.
+    # Sign-off reads the extracted capacitance 12% high at the slow corner
+    # and 12% low at the fast one, so each corner gets the SPEF with its
+    # capacitance unit scaled so.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $::env(RCX_RULES)
-    write_spef $::env(RESULTS_DIR)/${stage}.spef
-    read_spef $::env(RESULTS_DIR)/${stage}.spef
+    set spef $::env(RESULTS_DIR)/${stage}.spef
+    write_spef $spef
+    set file [open $spef]
+    set text [read $file]
+    close $file
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+      if {[regsub {\*C_UNIT 1 PF} $text "*C_UNIT $unit PF" scaled] != 1} {
+        error "report_stage: no capacitance unit in $spef"
+      }
+      set file [open $::env(RESULTS_DIR)/${stage}_$corner.spef w]
+      puts -nonewline $file $scaled
+      close $file
+      read_spef -corner $corner $::env(RESULTS_DIR)/${stage}_$corner.spef
+    }
   }
 }
+
+# The SDC takes each port's reference register from the clock arrivals that
+# it measures when read. An estimated stage is judged with the constraints
+# that the stage wrote, whose reference registers are those its repair used
+# (chosen on the tree's placement estimates). The extracted stage reads the
+# SDC again over the extraction, as sign-off does.
+if {$::env(REPORT_PARASITICS) eq "extraction"} {
+  set ::clock_tree_built 1
+  read_sdc $::env(BIARRITZ_SDC)
+} else {
+  read_sdc $::env(RESULTS_DIR)/$stage.sdc
+}
+set_propagated_clock [all_clocks]
 
 set report $::env(REPORTS_DIR)/${stage}_timing.rpt
 set period 8.55
