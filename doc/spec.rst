@@ -419,7 +419,7 @@ Clock tree
 
 Both clocks enter on the south edge. The ``clk`` tree is built by the flow's tree builder with at most eight sinks on a leaf buffer (the kit's fanout limit) and a buffer every 200 um on the trunk. Its sinks are the registers, the nine SRAM clock pins and the clock gates, and below each gate a small tree of its own drives that gate's registers.
 
-Placement sees a clock gate's output as one net among many and keeps the gate beside its enable logic. In run r11, 150 of the 199 gates stood more than 100 um from the centre of their registers (the farthest 1,077 um), and the egress descriptor gate, 554 um away across an SRAM strip, clocked its ten registers 1.6 ns after the median register. Before the tree is built, ``flow/clock_gates.tcl`` moves each gate to the centre of its registers and legalizes it; on r11's placement that left 8 gates more than 100 um away (their centres fall on a macro). The enable net grows instead and is repaired with the data paths.
+Placement sees a clock gate's output as one net among many and keeps the gate beside its enable logic. In run r11, 150 of the 199 gates stood more than 100 um from the centre of their registers (the farthest 1,077 um), and the egress descriptor gate, 554 um away across an SRAM strip, clocked its ten registers 1.6 ns after the median register. Before the tree is built, ``flow/clock_gates.tcl`` moves each gate to the centre of its registers and legalizes it; on r11's placement that left 8 gates more than 100 um away (their centres fall on a macro). The enable net grows instead and is repaired with the data paths. The centre does not serve a gate whose registers lie on both sides of an SRAM strip. In run r12 the egress descriptor gate's centre fell on the strip, and the gate was legalized at the strip's lower edge, at (746, 374) um as in r11; its clock crosses the strip to it, back to its branch buffers near y = 810 um, and once more to ``u_egress.fragment_ends``, so its ten registers were again the latest clock pins of the block, up to 4.415 ns after the source at the slow corner against a mean of 2.43 ns over all registers (the project's layout check, run r12). Such a gate needs to stand on the side that holds its branch, or a copy on each side; that is open.
 
 The hook that runs after the tree (``flow/post_cts.tcl``) changes the tree in three ways before any timing repair:
 

@@ -116,3 +116,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations; kit decks 3 M2.b and 57,882 minimum-area markers from patches lost in the repair round
      - 1.312 final (64.5% utilization with the macros)
+   * - :doc:`r12_clock_gates`
+     - 09a0b2a
+     - GDS without repair after routing (the round crashed), whole sign-off run with ``--record``
+     - 42,075 after synthesis without ABC buffers
+     - -0.741 extracted, no repair after routing
+     - -23.73 (58 endpoints miss)
+     - -0.230 extracted at the slow corner (SRAM address), -0.101 at the fast corner
+     - 0
+     - 0 router violations; kit decks clean (density not checked)
+     - 1.295 final (64.1% utilization with the macros)
