@@ -438,13 +438,16 @@ Sign-off extracts the routed layout with the kit's rules and reads the capacitan
 
 The wire capacitance per micron comes from the extraction too. A least-squares fit of the extracted capacitance of 366 routed nets of run r11 against their routed length on each layer gave 0.159, 0.193, 0.194 and 0.182 fF/um on Metal2 to Metal5, where the platform gives 0.169, 0.183, 0.166 and 0.086. Metal5 carries much of the long nets, and routed nets of 1.1 to 1.3 mm read two to three times their placement estimate in r11 (a 470 um connection routed in 1,070 um, and at twice the platform's capacitance per micron on Metal5). The estimates take the fitted figures, and 0.186 fF/um for wires without a layer.
 
-After detailed routing, and still in the router's session, ``flow/eco.tcl`` saves the routed database, extracts it, reads it at both corners with that spread, and repairs slew, capacitance, setup and hold. Only new and resized cells move, and the router then routes again only what changed, as it does after antenna repair. A new session would read the routed database back and route every net again, which on run r08 showed 739,018 violations 90% through the first pass. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses.
+After detailed routing, the ``eco`` stage (``flow/eco.tcl``) repairs the routed database against its extraction, one OpenROAD session a round. A round reads the database that the router or the round before it wrote, extracts it in a process of its own, reads the SPEF at both corners with that spread, and, if anything is missed, repairs slew, capacitance, setup and hold. Only new and resized cells move. The wires of every net whose pins changed are taken up: nets of new, moved or resized cells, and nets that gained or lost a pin, since the repair removes buffers and swaps the pins of commutative inputs without moving a cell. The global router routes the nets without wires, the detailed router reads every other wire back and routes round it, and antenna repair follows as in the route stage. On the database of run r08 the extraction gave the sign-off run's figures to the picosecond (setup -1.703 ns, TNS -93.97 ns, hold -0.476 ns) and the same 1,117 slew misses.
 
-Three points of that round were learnt on runs r10 and r11:
+These points of the repair were learnt on runs r10 to r12:
 
-- ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts (4,763 on the first 4,000 nets before it, none after), and the router does not draw them again, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round writes a copy of the database and extracts it in an OpenROAD process of its own; on r11's database that gave the same SPEF, net for net, as extraction in the session.
-- Nets that the repair makes had no estimate (EST-0027), so the resizer took them as wireless: r11's round saw -0.090 ns after its repair and -1.166 ns once routed. The session now estimates every net from placement first and reads the SPEF over it, so new nets get a placement estimate and the rest keep their extracted figures (on r11's database the slack read -1.928 ns before repair either way).
-- The round repeats on each new extraction, up to ``ECO_ROUNDS`` times (two), while setup or hold slack gains 10 ps or the slew or capacitance misses fall.
+- ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts (4,763 on the first 4,000 nets before it, none after), and the router does not draw them again, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round writes a copy of the database and extracts it in an OpenROAD process of its own; on r11's database that gave the same SPEF, net for net, as extraction in the session, and r12's routed files were clean in every DRC deck.
+- Nets that the repair makes had no estimate (EST-0027), so the resizer took them as wireless: r11's round saw -0.090 ns after its repair and -1.166 ns once routed. The session now estimates every net from placement first and reads the SPEF over it, so new nets get a placement estimate and the rest keep their extracted figures.
+- Runs r10 and r11 repaired inside the router's session, where the router routes again only what changed, as it does after antenna repair. In run r12 the router crashed there (signal 11 in its pin access, which it recomputes for each row in which a cell moves) after the repair's placement step. A new session reads the routed wires back: on r12's routed database a round that changed 810 nets took up 497 wires, and the router started from 4,132 violations where the block's first routing had 71,656. An earlier try on run r08 had routed every net again (739,018 violations 90% through the first pass); its script was not kept, so what differed is not known.
+- In a new session the global router does not count the wires that are there. On r12 its routes for the round's nets overflowed one Metal2 cell, which stops it unless congestion is allowed. With congestion allowed the detailed router routed the round clean, but ``repair_antennas`` then routed its diodes' nets globally again and the router refused those guides as congested (DRT-0352); diodes put in on the global routes before detailed routing met the same refusal. The round now allows congestion for the antenna step's global routing too (``grt::set_allow_congestion``), which has not been run through, so ``ECO_ROUNDS`` is 0 and the stage only extracts and reports the routed database.
+- A first version of the stage compared only cells, and 18 nets that the repair had changed without moving a cell (merged by a buffer removal, or with swapped input pins) kept a wire that missed a pin; the router stopped on them (DRT-0206). The stage now compares each net's pins before and after the repair.
+- The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times, while setup or hold slack gains 10 ps or the slew or capacitance misses fall. They judge hold at the fast corner only, while sign-off finds r12's worst hold at the slow corner (SRAM address pins); the hold repair itself works on both corners that the flow loads.
 
 Floorplan
 ---------

@@ -73,7 +73,13 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # detailed routing
-# Repair against extracted parasitics, in the router's session
-export POST_DETAIL_ROUTE_TCL = $(HOOKS_DIR)/eco.tcl
-# At most this many repair rounds, each on a new extraction (flow/eco.tcl)
-export ECO_ROUNDS = 2
+# The flow's router settings and antenna rounds; nothing of the project's
+# own runs in the router's session (see flow/eco.tcl).
+
+# repair
+# At most this many repair rounds after detailed routing, each in a session of
+# its own on a new extraction (flow/eco.tcl). None until a round has been run
+# through: on run r12's routed database the round routed clean and then
+# stopped in its antenna repair (DRT-0352), and the stage now only extracts
+# and reports the routed database.
+export ECO_ROUNDS = 0

@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK))
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
-.PHONY: setup synth floorplan place cts grt route finish check-floorplan check-floorplan-selftest FORCE
+.PHONY: setup synth floorplan place cts grt route eco finish check-floorplan check-floorplan-selftest FORCE
 
 # Each stage depends on a digest of its inputs and of the stage before it
 # (flow/stamp.sh). The flow's own date checks are bypassed with its do-
@@ -25,8 +25,10 @@ STAGE_INPUTS_place = $(FLOW_STAMPS)/floorplan.sha flow/config.mk:placement flow/
 STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/clock_gates.tcl flow/post_cts.tcl \
   flow/parasitics.tcl
 STAGE_INPUTS_grt = $(FLOW_STAMPS)/cts.sha flow/config.mk:routing flow/grt_setup.tcl flow/parasitics.tcl
-STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha flow/config.mk:detailed\ routing flow/eco.tcl flow/parasitics.tcl
-STAGE_INPUTS_finish = $(FLOW_STAMPS)/route.sha
+STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha flow/config.mk:detailed\ routing
+STAGE_INPUTS_eco = $(FLOW_STAMPS)/route.sha flow/config.mk:repair flow/eco.tcl flow/parasitics.tcl \
+  flow/grt_setup.tcl
+STAGE_INPUTS_finish = $(FLOW_STAMPS)/eco.sha
 
 $(FLOW_STAMPS)/synth.sha: $(FLOW_WORK)/macros.mk FORCE
 $(FLOW_STAMPS)/floorplan.sha: $(FLOW_STAMPS)/synth.sha FORCE
@@ -34,7 +36,8 @@ $(FLOW_STAMPS)/place.sha: $(FLOW_STAMPS)/floorplan.sha FORCE
 $(FLOW_STAMPS)/cts.sha: $(FLOW_STAMPS)/place.sha FORCE
 $(FLOW_STAMPS)/grt.sha: $(FLOW_STAMPS)/cts.sha FORCE
 $(FLOW_STAMPS)/route.sha: $(FLOW_STAMPS)/grt.sha FORCE
-$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/route.sha FORCE
+$(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha FORCE
+$(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco.sha FORCE
 
 $(FLOW_STAMPS)/%.sha:
 	@bash flow/stamp.sh $@ $(STAGE_INPUTS_$*)
@@ -87,12 +90,32 @@ $(FLOW_RESULTS)/5_1_grt.odb: $(FLOW_RESULTS)/4_cts.odb $(FLOW_STAMPS)/grt.sha
 $(FLOW_REPORTS)/5_1_grt_timing.rpt: $(FLOW_RESULTS)/5_1_grt.odb flow/report_stage.tcl
 	REPORT_STAGE=5_1_grt REPORT_PARASITICS=global_routing $(call ORFS_RUN,flow/report_stage.tcl)
 
-# detailed routing, antenna repair, repair against extracted parasitics
-# (flow/eco.tcl) and fill cells
-route: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/5_route_timing.rpt
+# detailed routing and antenna repair; the router's database is kept as
+# 5_2_routed.odb
+route: $(FLOW_RESULTS)/5_2_routed.odb
 
-$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$(FLOW_RESULTS)/5_2_routed.odb: $(FLOW_RESULTS)/5_1_grt.odb $(FLOW_STAMPS)/route.sha
+	$(ORFS) do-5_2_route
+	cp $(FLOW_RESULTS)/5_2_route.odb $@
+
+# Repair against extracted parasitics (flow/eco.tcl), one session a round:
+# round N reads 5_2_eco_<N-1>.odb and writes 5_2_eco_<N>.odb only if it
+# repaired, so the rounds end at the first that writes nothing. The last
+# database written goes on to the fill cells.
+eco: $(FLOW_RESULTS)/5_route.odb $(FLOW_REPORTS)/5_route_timing.rpt
+
+$(FLOW_RESULTS)/5_route.odb: $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_STAMPS)/eco.sha
+	rm -f $(FLOW_RESULTS)/5_2_eco_*
+	cp $(FLOW_RESULTS)/5_2_routed.odb $(FLOW_RESULTS)/5_2_eco_0.odb
+	@set -e; round=1; last=0; \
+	while true; do \
+	  ECO_ROUND=$$round $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=5_2_eco_session_$$round; \
+	  test -f $(FLOW_RESULTS)/5_2_eco_$$round.odb || break; \
+	  last=$$round; round=$$((round + 1)); \
+	done; \
+	echo "eco: $$last repair rounds"; \
+	cp $(FLOW_RESULTS)/5_2_eco_$$last.odb $(FLOW_RESULTS)/5_2_route.odb
+	$(ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $(FLOW_REPORTS)/5_route_timing.rpt: $(FLOW_RESULTS)/5_route.odb flow/report_stage.tcl
 	REPORT_STAGE=5_route REPORT_PARASITICS=extraction $(call ORFS_RUN,flow/report_stage.tcl)
