@@ -445,7 +445,7 @@ These points of the repair were learnt on runs r10 to r12:
 - ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts (4,763 on the first 4,000 nets before it, none after), and the router does not draw them again, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round writes a copy of the database and extracts it in an OpenROAD process of its own; on r11's database that gave the same SPEF, net for net, as extraction in the session, and r12's routed files were clean in every DRC deck.
 - Nets that the repair makes had no estimate (EST-0027), so the resizer took them as wireless: r11's round saw -0.090 ns after its repair and -1.166 ns once routed. The session now estimates every net from placement first and reads the SPEF over it, so new nets get a placement estimate and the rest keep their extracted figures.
 - Runs r10 and r11 repaired inside the router's session, where the router routes again only what changed, as it does after antenna repair. In run r12 the router crashed there (signal 11 in its pin access, which it recomputes for each row in which a cell moves) after the repair's placement step. A new session reads the routed wires back: on r12's routed database a round that changed 810 nets took up 497 wires, and the router started from 4,132 violations where the block's first routing had 71,656. An earlier try on run r08 had routed every net again (739,018 violations 90% through the first pass); its script was not kept, so what differed is not known.
-- In a new session the global router does not count the wires that are there. On r12 its routes for the round's nets overflowed one Metal2 cell, which stops it unless congestion is allowed. With congestion allowed the detailed router routed the round clean, but ``repair_antennas`` then routed its diodes' nets globally again and the router refused those guides as congested (DRT-0352); diodes put in on the global routes before detailed routing met the same refusal. The round now allows congestion for the antenna step's global routing too (``grt::set_allow_congestion``), which has not been run through, so ``ECO_ROUNDS`` is 0 and the stage only extracts and reports the routed database.
+- In a new session the global router does not count the wires that are there. On r12 its routes for the round's nets overflowed one Metal2 cell, which stops it unless congestion is allowed. With congestion allowed the detailed router routed the round clean, but ``repair_antennas`` then routed its diodes' nets globally again and the router refused those guides as congested (DRT-0352); diodes put in on the global routes before detailed routing met the same refusal. Allowing congestion for the antenna step's global routing too (``grt::set_allow_congestion``) met the same refusal. So ``ECO_ROUNDS`` is 0 and the stage only extracts and reports the routed database until the antenna step is solved.
 - A first version of the stage compared only cells, and 18 nets that the repair had changed without moving a cell (merged by a buffer removal, or with swapped input pins) kept a wire that missed a pin; the router stopped on them (DRT-0206). The stage now compares each net's pins before and after the repair.
 - The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times, while setup or hold slack gains 10 ps or the slew or capacitance misses fall. They judge hold at the fast corner only, while sign-off finds r12's worst hold at the slow corner (SRAM address pins); the hold repair itself works on both corners that the flow loads.
 

@@ -220,10 +220,11 @@ proc route_again {round placed} {
   detailed_route {*}$route_args
 
   # Antenna repair routes its diodes' nets globally again. On run r12 the
-  # router then refused those guides as congested (DRT-0352), both after
-  # detailed routing and with the diodes put in on the global routes before
-  # it, so congestion is allowed for that global routing too.
-  grt::set_allow_congestion 1
+  # router then refused those guides as congested (DRT-0352): after detailed
+  # routing, with congestion allowed for that global routing
+  # (grt::set_allow_congestion) or not, and with the diodes put in on the
+  # global routes before it. Until that is solved the rounds are off
+  # (ECO_ROUNDS in flow/config.mk).
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas

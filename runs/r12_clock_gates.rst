@@ -124,8 +124,10 @@ The ``eco`` stage was run by hand on r12's routed database (``5_2_route_unrepair
      - 4,132 violations after the first pass, 0 after the sixth; antenna check found 6 nets, and the router refused the guides of the antenna repair's global routing (DRT-0352)
    * - 4: diodes put in on the global routes before detailed routing
      - DRT-0352 at once (10 antenna violations, 20 diodes)
+   * - 5: as 3, with congestion allowed for the antenna step's global routing (``grt::set_allow_congestion``)
+     - 4,132 violations after the first pass, 0 at the end; 6 antenna nets, 22 diodes, then DRT-0352 again
 
-The committed stage allows congestion for the antenna step's global routing too (``grt::set_allow_congestion``), which none of these tries ran, so its rounds are off (``ECO_ROUNDS = 0``). Run on the same routed database in a folder of its own, the stage as committed extracted it, reported ``eco: 0 slow setup WNS -0.741 ns``, and wrote a ``5_route.odb`` identical byte for byte to r12's.
+So the committed stage keeps try 3's round and its rounds are off (``ECO_ROUNDS = 0``) until the antenna step is solved. Run on the same routed database in a folder of its own, the stage as committed extracted it, reported ``eco: 0 slow setup WNS -0.741 ns``, and wrote a ``5_route.odb`` identical byte for byte to r12's.
 
 .. figure:: r12_route.png
 

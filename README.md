@@ -40,7 +40,7 @@ Closed: the specification, interface and integration documents, the review table
 
 Run r12 was built from commit 09a0b2a with `make finish FLOW_WORK=build/flow_r12`. Its route stage ran the repair round inside the router's session, as runs r10 and r11 did, and the router crashed there (signal 11 in its pin access) after the repair had moved 285 cells. The routed database that the round had saved before its repair was then taken to GDS by hand with the flow's own fill, finish and GDS steps, and `make signoff FLOW_WORK=build/flow_r12 SIGNOFF_ARGS=--record` ran on it. The run record says what was done by hand.
 
-From the next commit on, the router's session runs nothing of the project's own, and the repair is a stage of its own, `eco`, one session a round on a new extraction. A round was run by hand on r12's routed database: it changed 810 nets and routed clean in six iterations, but its antenna repair then stopped the router (DRT-0352, congested guides), and so did antenna diodes put in before routing. The rounds are off (`ECO_ROUNDS = 0`) until one has been run through, and the stage now extracts and reports the routed database only. Run by hand on r12's routed database, the stage as committed wrote a routed database identical, byte for byte, to the one r12's final files were made from; the whole flow at the current commit has not been run end to end.
+From the next commit on, the router's session runs nothing of the project's own, and the repair is a stage of its own, `eco`, one session a round on a new extraction. A round was run by hand on r12's routed database: it changed 810 nets and routed clean in six iterations, but its antenna repair then stopped the router (DRT-0352, congested guides), with congestion allowed for that step or not, and so did antenna diodes put in before routing. The rounds are off (`ECO_ROUNDS = 0`) until one has been run through, and the stage now extracts and reports the routed database only. Run by hand on r12's routed database, the stage as committed wrote a routed database identical, byte for byte, to the one r12's final files were made from; the whole flow at the current commit has not been run end to end.
 
 Open (each with its figure in `signoff/pending`):
 
