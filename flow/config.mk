@@ -51,6 +51,12 @@ export PDN_TCL = $(HOOKS_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
+# Every repair_design from placement on works to 20% inside the slew and
+# capacitance limits: run r12's routed and extracted database broke them on
+# 35 and 21 pins that the repair after global routing had passed on its
+# estimates.
+export SLEW_MARGIN = 20
+export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
 

@@ -64,20 +64,23 @@ proc extract {name} {
 }
 
 # The figures that decide whether a round is due
+# Hold counts at both corners: sign-off found r12's worst hold at the slow
+# corner (an SRAM's address, whose hold time is longest there).
 proc figures {} {
-  return [list [sta::worst_slack -scene slow -max] [sta::worst_slack -scene fast -min] \
+  return [list [sta::worst_slack -scene slow -max] \
+    [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}] \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 }
 
 proc summary {label} {
-  puts [format "eco: %s slow setup WNS %.3f ns TNS %.2f ns, fast hold WNS %.3f ns TNS %.2f ns" $label \
+  puts [format "eco: %s slow setup WNS %.3f ns TNS %.2f ns, hold WNS %.3f ns slow, %.3f ns fast" $label \
     [sta::worst_slack -scene slow -max] [sta::total_negative_slack -scene slow -max] \
-    [sta::worst_slack -scene fast -min] [sta::total_negative_slack -scene fast -min]]
+    [sta::worst_slack -scene slow -min] [sta::worst_slack -scene fast -min]]
   puts [format "eco: %s slew violations %d, capacitance %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
   report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     > $::env(REPORTS_DIR)/5_2_eco_$label.rpt
-  report_checks -path_delay min -scenes fast -group_path_count 3 -fields {slew cap fanout} -digits 3 \
+  report_checks -path_delay min -scenes {slow fast} -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     >> $::env(REPORTS_DIR)/5_2_eco_$label.rpt
 }
 
@@ -161,6 +164,33 @@ proc net_pins {} {
   return $pins
 }
 
+# Each congested guide is destroyed and made again, unmarked, with its
+# layers, box and flags.
+proc unmark_congested_guides {round} {
+  set remade 0
+  foreach net [[ord::get_db_block] getNets] {
+    set congested {}
+    foreach guide [$net getGuides] {
+      if {[$guide isCongested]} {
+        lappend congested $guide
+      }
+    }
+    foreach guide $congested {
+      set layer [$guide getLayer]
+      set via_layer [$guide getViaLayer]
+      set box [$guide getBox]
+      set jumper [$guide isJumper]
+      set connected [$guide isConnectedToTerm]
+      odb::dbGuide_destroy $guide
+      set made [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $connected
+      incr remade
+    }
+  }
+  puts "eco: round $round, $remade congested guides made again unmarked"
+}
+
 # Wires of nets whose pins are new, moved or resized are routed again, and so
 # are the wires of nets that gained or lost a pin. The repair removes buffers
 # (the nets on both sides become one) and swaps the pins of commutative
@@ -206,6 +236,7 @@ proc route_again {round placed} {
   # the wires that are there.
   source $::env(HOOKS_DIR)/grt_setup.tcl
   global_route -verbose -allow_congestion
+  unmark_congested_guides $round
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]
@@ -219,15 +250,17 @@ proc route_again {round placed} {
   append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
   detailed_route {*}$route_args
 
-  # Antenna repair routes its diodes' nets globally again. On run r12 the
-  # router then refused those guides as congested (DRT-0352): after detailed
-  # routing, with congestion allowed for that global routing
-  # (grt::set_allow_congestion) or not, and with the diodes put in on the
-  # global routes before it. Until that is solved the rounds are off
-  # (ECO_ROUNDS in flow/config.mk).
+  # Antenna repair routes its diodes' nets globally again, and the global
+  # router, which does not count the detailed wires around them, marks some
+  # of their guides congested. The detailed router refuses any congested
+  # guide (DRT-0352, on run r12's routed database with congestion allowed for
+  # that global routing or not). Those guides are made again unmarked: the
+  # detailed router routes round what is there, and what it leaves shows as
+  # violations in its report and in the sign-off checks of the final files.
   set antenna_rounds 0
   while {[check_antennas] && $antenna_rounds < $::env(MAX_REPAIR_ANTENNAS_ITER_DRT)} {
     repair_antennas
+    unmark_congested_guides $round
     detailed_route {*}$route_args
     incr antenna_rounds
   }

@@ -40,7 +40,7 @@ $(FLOW_STAMPS)/eco.sha: $(FLOW_STAMPS)/route.sha FORCE
 $(FLOW_STAMPS)/finish.sha: $(FLOW_STAMPS)/eco.sha FORCE
 
 $(FLOW_STAMPS)/%.sha:
-	@bash flow/stamp.sh $@ $(STAGE_INPUTS_$*)
+	@FLOW_WORK=$(FLOW_WORK) bash flow/stamp.sh $@ $(STAGE_INPUTS_$*)
 
 # macro list
 setup: $(FLOW_WORK)/macros.mk

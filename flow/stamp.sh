@@ -9,9 +9,14 @@ out=$1
 shift
 mkdir -p "$(dirname "$out")"
 
+# Inputs are named relative to the build folder ($FLOW_WORK), so that the
+# digest holds content and never the folder's own name.
+work=${FLOW_WORK:?stamp.sh: FLOW_WORK is not set}
+work=${work%/}
+
 inputs() {
   for input in "$@"; do
-    echo "== $input"
+    echo "== ${input#"$work"/}"
     if [[ $input == *:* ]]; then
       file=${input%%:*}
       section=${input#*:}
