@@ -51,12 +51,6 @@ export PDN_TCL = $(HOOKS_DIR)/pdn.tcl
 
 # placement
 export PLACE_DENSITY = 0.60
-# Every repair_design from placement on works to 20% inside the slew and
-# capacitance limits: run r12's routed and extracted database broke them on
-# 35 and 21 pins that the repair after global routing had passed on its
-# estimates.
-export SLEW_MARGIN = 20
-export CAP_MARGIN = 20
 export POST_GLOBAL_PLACE_TCL = $(HOOKS_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(HOOKS_DIR)/supplies.tcl
 
@@ -84,8 +78,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 
 # repair
 # At most this many repair rounds after detailed routing, each in a session of
-# its own on a new extraction (flow/eco.tcl). None until a round has been run
-# through: on run r12's routed database the round routed clean and then
-# stopped in its antenna repair (DRT-0352), and the stage now only extracts
-# and reports the routed database.
-export ECO_ROUNDS = 0
+# its own on a new extraction (flow/eco.tcl). On run r12's routed database one
+# round, about 45 minutes at 8 threads, took hold from -0.230 to +0.033 ns
+# and the slew and capacitance misses from 35 and 21 to 19 and 7.
+export ECO_ROUNDS = 2

@@ -127,6 +127,11 @@ proc repair {} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set ::eco_pins_before [net_pins]
+  # New and rebuffered nets are known only by their placement estimate until
+  # the next round extracts them, so the repair works 20% inside the slew and
+  # capacitance limits.
+  set ::env(SLEW_MARGIN) 20
+  set ::env(CAP_MARGIN) 20
   repair_design_helper
   repair_timing_helper -setup
   repair_timing_helper -hold

@@ -148,64 +148,6 @@ foreach net $tree_nets {
 }
 puts "post_cts: $split buffers for clock loads across an SRAM strip"
 
-# Long leaf nets
-# The tree builder clusters the registers of the port tree (clk_regs) by
-# count, not by distance: in run r12 one leaf net ran 900 um from its driver
-# (clknet_6_31__leaf_clk_regs, 289 fF extracted), and the clock pins at its
-# far end saw 199 ps of slew at the typical corner, against sign-off's
-# 150 ps. On nets that clock a register or an SRAM (the trunk's nets, whose
-# buffers stand apart by design, are left alone), loads more than 400 um
-# (Manhattan) from their driver are taken off the net in groups, each
-# group's loads within 400 um of its first by x, and each group gets a
-# buffer of its own at its centre.
-set tree_nets {}
-foreach net [$block getNets] {
-  set driver [$net getFirstOutput]
-  if {$driver ne "NULL" && [string match clkbuf_* [[$driver getInst] getName]]} {
-    lappend tree_nets $net
-  }
-}
-set reach [ord::microns_to_dbu 400]
-set far_groups 0
-foreach net $tree_nets {
-  set driver [$net getFirstOutput]
-  lassign [centre [$driver getInst]] driver_x driver_y
-  set clocks_sink 0
-  foreach load [$net getITerms] {
-    set master [[$load getInst] getMaster]
-    if {![$load isOutputSignal] && ([$master isSequential] || [$master isBlock])} {
-      set clocks_sink 1
-    }
-  }
-  if {!$clocks_sink} {
-    continue
-  }
-  set far {}
-  foreach load [$net getITerms] {
-    if {[$load isOutputSignal]} {
-      continue
-    }
-    lassign [centre [$load getInst]] load_x load_y
-    if {abs($load_x - $driver_x) + abs($load_y - $driver_y) > $reach} {
-      lappend far [list $load_x $load_y $load]
-    }
-  }
-  set group {}
-  foreach entry [concat [lsort -integer -index 0 $far] {{}}] {
-    if {[llength $group] && ([llength $entry] == 0
-        || abs([lindex $entry 0] - [lindex $group 0 0]) + abs([lindex $entry 1] - [lindex $group 0 1]) > $reach)} {
-      buffer_loads [lmap item $group { lindex $item 2 }] reach_$far_groups
-      incr far_groups
-      set group {}
-    }
-    if {[llength $entry]} {
-      lappend group $entry
-    }
-  }
-}
-puts "post_cts: $far_groups buffers for clock loads over 400 um from their driver"
-estimate_parasitics -placement
-
 # Fanout of the tree
 # The kit's fanout limit of 8 holds on clock nets too, but the tree builder
 # gives the root of a small gated branch all of its sinks (16 on six roots in
