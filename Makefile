@@ -52,7 +52,8 @@ model:
 # either failure stops the target. SIGNOFF_ARGS=--record renews
 # runs/signoff.csv.
 signoff: finish handoff
-	@own=0; $(MAKE) --no-print-directory own-checks own-checks-selftest || own=1; \
+	@own=0; $(MAKE) --no-print-directory own-checks || own=1; \
+	$(MAKE) --no-print-directory own-checks-selftest || own=1; \
 	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) -D flow=$(FLOW_WORK) $(SIGNOFF_ARGS) --out build/signoff/full; status=$$?; \
 	if [ $$own -ne 0 ]; then echo "make signoff: the project's own checks failed"; fi; \
 	test $$own -eq 0 -a $$status -eq 0

@@ -429,6 +429,8 @@ The hook that runs after the tree (``flow/post_cts.tcl``) changes the tree in th
 - The tree builder places its buffers as if the core were open. A buffer that lands on a macro is legalized to one side of its strip, and its loads on the other side are then reached only round the strip. In run r08 such leaf nets had 805 ps of slew at the registers, and one trunk net carried 420 fF. A load of a tree buffer that no straight vertical wire reaches, from the driver's column or its own, now gets a buffer of its own on its side of the strip (68 of them in r10).
 - The kit's fanout limit of 8 holds on clock nets too, but the builder gives the root of a small gated branch all its sinks (16 on six roots in r08). Those loads are split by position into groups of at most eight, each behind its own buffer.
 
+The root net runs from the ``clk`` pin on the south edge (x = 1,010 um) to the first tree buffer at the core's centre, across the SRAM rows, whose only opening near that line is a channel of 20 um between the assembler descriptor SRAM and the link SRAM (x = 1,101 to 1,121 um, y = 578 to 797 um). Nothing reserves that channel. In run r12 the root went through it (0.43 ns to the first buffer at global routing); in the first attempt of run r13, with a slightly different placement, the global router took it 750 um round the west end of the rows (1.50 ns), and 8,747 endpoints missed setup at global routing, since the port-register tree branches off before the detour. A fixed route for the root (a buffer chain in the channel, or a blockage that keeps signal nets out of a part of it) is open.
+
 The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns. Run r04 records how the tree got there.
 
 Repair estimates
@@ -445,9 +447,9 @@ These points of the repair were learnt on runs r10 to r12:
 - ``extract_parasitics`` removes the router's minimum-area patches from the wires that it extracts (4,763 on the first 4,000 nets before it, none after), and the router does not draw them again, so run r10 lost every patch (58,092 minimum-area markers in the kit's maximum rule set). The round writes a copy of the database and extracts it in an OpenROAD process of its own; on r11's database that gave the same SPEF, net for net, as extraction in the session, and r12's routed files were clean in every DRC deck.
 - Nets that the repair makes had no estimate (EST-0027), so the resizer took them as wireless: r11's round saw -0.090 ns after its repair and -1.166 ns once routed. The session now estimates every net from placement first and reads the SPEF over it, so new nets get a placement estimate and the rest keep their extracted figures.
 - Runs r10 and r11 repaired inside the router's session, where the router routes again only what changed, as it does after antenna repair. In run r12 the router crashed there (signal 11 in its pin access, which it recomputes for each row in which a cell moves) after the repair's placement step. A new session reads the routed wires back: on r12's routed database a round that changed 810 nets took up 497 wires, and the router started from 4,132 violations where the block's first routing had 71,656. An earlier try on run r08 had routed every net again (739,018 violations 90% through the first pass); its script was not kept, so what differed is not known.
-- In a new session the global router does not count the wires that are there. On r12 its routes for the round's nets overflowed one Metal2 cell, which stops it unless congestion is allowed. With congestion allowed the detailed router routed the round clean, but ``repair_antennas`` then routed its diodes' nets globally again and the router refused those guides as congested (DRT-0352); diodes put in on the global routes before detailed routing met the same refusal. Allowing congestion for the antenna step's global routing too (``grt::set_allow_congestion``) met the same refusal. So ``ECO_ROUNDS`` is 0 and the stage only extracts and reports the routed database until the antenna step is solved.
+- In a new session the global router does not count the wires that are there. On r12 its routes for the round's nets overflowed one Metal2 cell, which stops it unless congestion is allowed, so the round's global routing allows it. ``repair_antennas`` then routes its diodes' nets globally again, and the global router marks some of their guides congested; the detailed router refuses any congested guide (DRT-0352), whether congestion was allowed for that step (``grt::set_allow_congestion``) or not, and also when the diodes went in on the global routes before detailed routing. The round now destroys each guide marked congested and makes it again, unmarked, with its layers, box and flags, before every detailed routing; what the router cannot resolve shows in its violation report and in the sign-off checks. On r12's routed database the round then ran through: 990 nets touched and 628 wires taken up, 5,563 violations after the router's first pass and none after its last, then antenna repair on 14 nets (33 diodes, 419 guides made again) and on one net (2 diodes, 11 guides), each routed clean. It took about 45 minutes at 8 threads beside another run.
 - A first version of the stage compared only cells, and 18 nets that the repair had changed without moving a cell (merged by a buffer removal, or with swapped input pins) kept a wire that missed a pin; the router stopped on them (DRT-0206). The stage now compares each net's pins before and after the repair.
-- The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times, while setup or hold slack gains 10 ps or the slew or capacitance misses fall. They judge hold at the fast corner only, while sign-off finds r12's worst hold at the slow corner (SRAM address pins); the hold repair itself works on both corners that the flow loads.
+- The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times (2), while setup or hold slack gains 10 ps or the slew or capacitance misses fall. Hold counts at the slow and fast corners alike, since sign-off found r12's worst hold at the slow corner (SRAM address pins). The repair works 20% inside the slew and capacitance limits, since its new and rebuffered nets are known only by their placement estimate until the next round extracts them. On r12's routed database, the next session's extraction read the first round's result as: setup -0.781 ns (TNS -19.63 ns; -0.741 ns before), hold +0.033 ns at the slow corner and 0.000 ns at the fast one (-0.230 and -0.101 ns before), slew misses 19 and capacitance misses 7 (35 and 21 before). The setup repair had estimated -0.560 ns; the window paths read worse once routed. After the second round (run r13): setup -0.738 ns, hold +0.034 and +0.001 ns, 12 slew and 5 capacitance misses, and sign-off found hold met at every corner in both modes.
 
 Floorplan
 ---------

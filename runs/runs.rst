@@ -126,3 +126,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations; kit decks clean (density not checked)
      - 1.295 final (64.1% utilization with the macros)
+   * - :doc:`r13_repair_rounds`
+     - 7ad8a78 (r12's databases to detailed routing; first attempt at fdae86d stopped in detailed routing)
+     - GDS after two repair rounds, whole sign-off run with ``--record``
+     - 42,075 after synthesis without ABC buffers
+     - -0.738 extracted, after two repair rounds (-0.741 before them); first attempt -1.563 at global routing
+     - -19.57 (49 endpoints miss)
+     - +0.001 extracted at the fast corner, +0.034 at the slow corner; met in every sign-off corner and mode
+     - 0
+     - 0 router violations; kit decks clean (density not checked)
+     - 1.301 final (64.2% utilization with the macros)

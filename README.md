@@ -2,31 +2,31 @@
 
 Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signaling-probe ASIC, on IHP SG13G2 at 117 MHz. It takes the tapped SIGTRAN traffic of two full-duplex Gigabit Ethernet links as a 64-bit packet stream, drops duplicate DATA chunks with a 256-TSN window per association direction, reassembles fragmented user messages in a 512-cell chunk buffer, and hands each stream's messages to the host DMA in SSN order. It is one flat block of standard cells and nine SRAM macros (four 512x64 buffer banks, since the 1024x64 macro was withdrawn), built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout, run r12](runs/r12_route.png)
+![Routed layout, run r13](runs/r13_route.png)
 
-The design is **not signed off**. The RTL is frozen. Run r12 was built from an empty build folder and the whole sign-off command ran on its final files: 24 checks passed, among them LVS, antennas, equivalence, gate-level simulation, power and IR drop, and DRC and routing found nothing (they failed only on their pending rows, which had nothing left to cover and are removed). Setup, hold, slew, capacitance and clock-pin slew are open. r12's final files have no repair after routing: the repair round ran inside the router's session, and the router crashed there. The repair is now a flow stage of its own (`make eco`, `flow/eco.tcl`), whose rounds stay off until their antenna step works. See Status.
+The design is **not signed off**. The RTL is frozen. Run r13 took run r12's routed database through two repair rounds after routing (`make eco`, `flow/eco.tcl`), the flow's fill, finish and GDS steps, the hand-off views, the project's own checks and the whole sign-off command: 26 checks passed, among them hold at every corner in both modes, routing, DRC, LVS, antennas, equivalence, gate-level simulation, power and IR drop. Setup (-0.738 ns on 49 endpoints, the worst in the window's update), slew (12 pins), capacitance (5 pins) and clock-pin slew (7 pins at the typical corner) are open, each in `signoff/pending`. See Status.
 
 ## Targets and results
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.55 ns | WNS -0.741 ns, extracted, no repair after routing, 58 of 23,412 endpoints, TNS -23.73 ns | r12, sign-off check `slack` |
-| Hold, every corner | 0 ns or better | -0.230 ns at the slow corner, -0.131 ns at the typical and -0.101 ns at the fast one (bank 2 SRAM address), -0.200 ns in shift, no repair after routing | r12, sign-off check `slack` |
-| Routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations, the router's own rules clean on the final files | r12, sign-off check `routing` |
-| DRC and LVS | clean, no waiver | the kit's decks clean (density not checked by the command), LVS clean with the three SRAM masters as black boxes | r12, sign-off checks `drc`, `lvs` |
+| Core clock, slow corner with OCV | 8.55 ns | WNS -0.738 ns, extracted, after two repair rounds, 49 of 23,412 endpoints, TNS -19.57 ns (worst: the window's W2 to W3 update) | r13, sign-off check `slack` |
+| Hold, every corner | 0 ns or better | met at the slow, typical and fast corners in both modes (+0.034 ns slow and +0.001 ns fast in the flow's own extraction of the final routing) | r13, sign-off check `slack` |
+| Routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations after each repair round, the router's own rules clean on the final files | r13, sign-off check `routing` |
+| DRC and LVS | clean, no waiver | the kit's decks clean (density not checked by the command), LVS clean with the three SRAM masters as black boxes | r13, sign-off checks `drc`, `lvs` |
 | Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | bench `workload` (b846ca0) |
 | Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | bench `small_chunks` (b846ca0) |
 | Buffer read, request to bank-select register | at most 5 cycles | exactly 5 cycles | chunk-buffer bench (b846ca0) |
 | Window update | one cycle | one cycle (W2), no stall for back-to-back chunks | window unit test (b846ca0) |
 | Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | bench `workload` (b846ca0) |
 | Cells | about 30,000 | 42,075 after synthesis without ABC buffers (r08 added 4,214 clock-tree cells and 1,614 hold cells) | r08 |
-| Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um, 64.1% of the core at the end (cells and macros) | r07, r12 `make own-checks` |
-| Withdrawn 1024x64 macro | no instance | none in either netlist or the GDS (`make own-checks`) | r12 |
-| Scan | full scan, 8 chains | 7 core chains of 1,596 to 1,597 flops, 1 AXI chain of 82, shifted through on the final netlist (1,853 shift cycles) | r12, `make own-checks` |
+| Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um, 64.2% of the core at the end (cells and macros) | r07, r13 `make own-checks` |
+| Withdrawn 1024x64 macro | no instance | none in either netlist or the GDS (`make own-checks`) | r13 |
+| Scan | full scan, 8 chains | 7 core chains of 1,596 to 1,597 flops, 1 AXI chain of 82, shifted through on the final netlist (1,853 shift cycles) | r13, `make own-checks` |
 | Line and branch coverage | at least 90% each | 99.2% of lines, 96.8% of branches | bench target (b846ca0) |
-| Static IR drop | at most 3% per rail | 0.07% on VDD, 0.10% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r12, sign-off check `ir` |
-| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r12, `make own-checks` |
-| Clock tree | (no limit given) | `clk` insertion 4.415 ns, skew 2.369 ns at the slow corner, against the project's budgets of 2.5 and 0.35 ns; clock-pin slew 199 ps at the typical corner on 7 pins, against sign-off's 150 ps | r12, `make own-checks`, sign-off check `clocks` |
+| Static IR drop | at most 3% per rail | 0.07% on VDD, 0.10% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r13, sign-off check `ir` |
+| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r13, `make own-checks` |
+| Clock tree | (no limit given) | `clk` insertion 4.431 ns, skew 2.388 ns at the slow corner, against the project's budgets of 2.5 and 0.35 ns; clock-pin slew 198.94 ps at the typical corner on 7 pins, against sign-off's 150 ps | r13, `make own-checks`, sign-off check `clocks` |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -36,19 +36,21 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 ## Status
 
-Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, and the hand-off views. On run r12's final files the sign-off checks of placement, macros, grid, antennas, routing, DRC, LVS, equivalence, crossings, structure, gate-level simulation, power and IR drop pass (routing and DRC after their stale pending rows were removed), and `runs/signoff.csv` holds its figures. The project's own checks pass on r12 but for its clock-tree budgets.
+Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, and the hand-off views. On run r13's final files the sign-off checks of placement, macros, grid, antennas, routing, DRC, LVS, equivalence, crossings, structure, gate-level simulation, power and IR drop pass, hold is met at every corner in both modes, and `runs/signoff.csv` holds its figures. The project's own checks pass on r13 but for its clock-tree budgets, and each of them fails on its planted fault (`make own-checks-selftest`).
 
-Run r12 was built from commit 09a0b2a with `make finish FLOW_WORK=build/flow_r12`. Its route stage ran the repair round inside the router's session, as runs r10 and r11 did, and the router crashed there (signal 11 in its pin access) after the repair had moved 285 cells. The routed database that the round had saved before its repair was then taken to GDS by hand with the flow's own fill, finish and GDS steps, and `make signoff FLOW_WORK=build/flow_r12 SIGNOFF_ARGS=--record` ran on it. The run record says what was done by hand.
+Run r13 (commit 7ad8a78, record in `runs/r13_repair_rounds.rst`) was run as `make signoff FLOW_WORK=build/flow_r13 SIGNOFF_ARGS=--record` on a build folder made from run r12's: at that commit every stage input up to global routing is r12's, and the route stage runs the router steps whose database r12 saved before its crashed repair round, so that database stood in for the route stage. The make started at the `eco` stage. A run from an empty folder at the same commit, started beside it, rebuilt synthesis, floorplan, placement and clock tree byte for byte as r12 had, and its global-routing and detailed-routing logs matched r12's line for line as far as it got; it had not reached the repair stage when this was written, so the whole `make signoff` from an empty folder has still not been run to its end at one commit.
 
-From the next commit on, the router's session runs nothing of the project's own, and the repair is a stage of its own, `eco`, one session a round on a new extraction. A round was run by hand on r12's routed database: it changed 810 nets and routed clean in six iterations, but its antenna repair then stopped the router (DRT-0352, congested guides), with congestion allowed for that step or not, and so did antenna diodes put in before routing. The rounds are off (`ECO_ROUNDS = 0`) until one has been run through, and the stage now extracts and reports the routed database only. Run by hand on r12's routed database, the stage as committed wrote a routed database identical, byte for byte, to the one r12's final files were made from; the whole flow at the current commit has not been run end to end.
+The repair stage's rounds now run (`ECO_ROUNDS = 2`): the detailed router had refused the guides that antenna repair marks congested (DRT-0352), and the round now makes those guides again unmarked. On r12's routed database the two rounds took hold from -0.230 ns to met, slew misses from 35 to 12 and capacitance misses from 21 to 5, and left setup at -0.738 ns.
+
+A first attempt at r13 from an empty folder (commit fdae86d) buffered clock loads far from their leaf driver and repaired slew and capacitance with a 20% margin from placement on. At global routing its clock root net went 750 um round the SRAM rows instead of through the 20 um channel between them, and 8,747 endpoints missed setup; it was stopped in detailed routing and both changes were taken out.
 
 Open (each with its figure in `signoff/pending`):
 
-- Setup -0.741 ns on 58 endpoints (the window's W2 to W3 paths) and hold -0.230 ns at the slow corner (bank 2 SRAM address) on r12's files, which have no repair after routing. The repair stage's rounds need their antenna step to work before they can run (see above).
-- Slew on 35 pins and capacitance on 21 pins at the slow corner, and clock-pin slew of 199 ps on 7 pins at the typical corner (limit 150 ps), all in run r12.
-- The clock tree misses the project's own insertion and skew budgets (clk 4.415 ns and 2.369 ns at the slow corner, against 2.5 and 0.35 ns). The latest pins are the ten registers of the egress descriptor clock gate, whose registers lie on both sides of an SRAM strip, so that moving the gate to their centre left it at the strip's edge.
-- The repair rounds judge hold at the fast corner only, while sign-off finds the worst hold at the slow corner (SRAM address pins); the hold repair itself works on both corners that the flow loads.
-- `flow/stamp.sh` puts each input's path into the digest, and the build folder is part of that path, so a stage folder copied under another name is built again from synthesis.
+- Setup -0.738 ns on 49 endpoints. The fifteen worst (the routed stage report) are all in the window's one-cycle update from W2 to W3, about 55 gate levels on r12's worst path. A path that starts and ends in the W3 registers read -0.569 ns on r12's files, and moving the W3 clock moves both its ends, so no clock skew can close it: the update's logic has to get shorter, which is an RTL change against the freeze, with this report as its reason.
+- Slew on 12 pins and capacitance on 5 pins at the slow corner after two rounds; the worst is a net that crosses the SRAM rows (3.097 ns against 2.507 ns).
+- Clock-pin slew of 198.94 ps on 7 pins at the typical corner (limit 150 ps), on a 900 um leaf net of the port-register tree.
+- The clock tree misses the project's own insertion and skew budgets (clk 4.431 ns and 2.388 ns at the slow corner, against 2.5 and 0.35 ns). The latest pins are the ten registers of the egress descriptor clock gate, whose registers lie on both sides of an SRAM strip, so that moving the gate to their centre left it at the strip's edge.
+- The clock root net crosses the SRAM rows through a 20 um channel that nothing reserves for it (see above and the specification, section Clock tree).
 - The cell count is 42,075 against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
@@ -78,7 +80,7 @@ This runs the lock comparison, `signoff run --only lock,design,bench,coverage` a
 | `make own-checks own-checks-selftest` | the project's own checks on the final files, and each one failing on its planted fault |
 | `make signoff` | the whole flow, the hand-off, the own checks and `signoff run` on the final files; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv` |
 
-Each stage depends on a digest of its inputs (`flow/stamp.sh`), so a stage is redone when the content of a script, a setting or the stage before it changes, never for a new date alone. The digest also holds each input's path, which names the build folder, so a copied folder is built again from synthesis. `build/` is not in the repository, and may be a link to a cache folder made by hand. Every result is rebuilt from committed files.
+Each stage depends on a digest of its inputs (`flow/stamp.sh`), so a stage is redone when the content of a script, a setting or the stage before it changes, never for a new date alone. Inputs are named in the digest relative to the build folder, so a folder copied under another name keeps its stages. `build/` is not in the repository, and may be a link to a cache folder made by hand. Every result is rebuilt from committed files.
 
 ## Layout of the repository
 
