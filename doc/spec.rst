@@ -449,7 +449,7 @@ These points of the repair were learnt on runs r10 to r12:
 - Runs r10 and r11 repaired inside the router's session, where the router routes again only what changed, as it does after antenna repair. In run r12 the router crashed there (signal 11 in its pin access, which it recomputes for each row in which a cell moves) after the repair's placement step. A new session reads the routed wires back: on r12's routed database a round that changed 810 nets took up 497 wires, and the router started from 4,132 violations where the block's first routing had 71,656. An earlier try on run r08 had routed every net again (739,018 violations 90% through the first pass); its script was not kept, so what differed is not known.
 - In a new session the global router does not count the wires that are there. On r12 its routes for the round's nets overflowed one Metal2 cell, which stops it unless congestion is allowed, so the round's global routing allows it. ``repair_antennas`` then routes its diodes' nets globally again, and the global router marks some of their guides congested; the detailed router refuses any congested guide (DRT-0352), whether congestion was allowed for that step (``grt::set_allow_congestion``) or not, and also when the diodes went in on the global routes before detailed routing. The round now destroys each guide marked congested and makes it again, unmarked, with its layers, box and flags, before every detailed routing; what the router cannot resolve shows in its violation report and in the sign-off checks. On r12's routed database the round then ran through: 990 nets touched and 628 wires taken up, 5,563 violations after the router's first pass and none after its last, then antenna repair on 14 nets (33 diodes, 419 guides made again) and on one net (2 diodes, 11 guides), each routed clean. It took about 45 minutes at 8 threads beside another run.
 - A first version of the stage compared only cells, and 18 nets that the repair had changed without moving a cell (merged by a buffer removal, or with swapped input pins) kept a wire that missed a pin; the router stopped on them (DRT-0206). The stage now compares each net's pins before and after the repair.
-- The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times (2), while setup or hold slack gains 10 ps or the slew or capacitance misses fall. Hold counts at the slow and fast corners alike, since sign-off found r12's worst hold at the slow corner (SRAM address pins). The repair works 20% inside the slew and capacitance limits, since its new and rebuffered nets are known only by their placement estimate until the next round extracts them. On r12's routed database, the next session's extraction read the first round's result as: setup -0.781 ns (TNS -19.63 ns; -0.741 ns before), hold +0.033 ns at the slow corner and 0.000 ns at the fast one (-0.230 and -0.101 ns before), slew misses 19 and capacitance misses 7 (35 and 21 before). The setup repair had estimated -0.560 ns; the window paths read worse once routed. After the second round (run r13): setup -0.738 ns, hold +0.034 and +0.001 ns, 12 slew and 5 capacitance misses, and sign-off found hold met at every corner in both modes.
+- The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times (2), while setup or hold slack gains 10 ps or the slew or capacitance misses fall. Hold counts at the slow and fast corners alike, since sign-off found r12's worst hold at the slow corner (SRAM address pins). The repair works 20% inside the slew and capacitance limits, since its new and rebuffered nets are known only by their placement estimate until the next round extracts them. On r12's routed database, the next session's extraction read the first round's result as: setup -0.781 ns (TNS -19.63 ns; -0.741 ns before), hold +0.033 ns at the slow corner and 0.000 ns at the fast one (-0.230 and -0.101 ns before), slew misses 19 and capacitance misses 7 (35 and 21 before). The setup repair had estimated -0.560 ns; the window paths read worse once routed. After the second round (run r13): setup -0.738 ns, hold +0.034 and +0.001 ns, 12 slew and 5 capacitance misses, and sign-off found hold met at every corner in both modes. A third round, run by hand on r13's database, read setup -0.616 ns, 8 slew and 4 capacitance misses, so two rounds stop the repair while it is still gaining.
 
 Floorplan
 ---------

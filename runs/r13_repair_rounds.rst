@@ -75,6 +75,17 @@ Hold is met at both corners after the first round. Setup stays at -0.74 ns: the 
 
 ``_38306_`` (a21oi_2 at y = 858 um) drives one gate and an antenna diode at y = 374 um, across the SRAM rows, so its wire must pass through a channel between them. ``_63125_`` drives the enable of bank 2's data clock gate. Why the repair left these was not traced.
 
+A third round, tried on r13's database
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+After the sign-off run, a third round was run by hand on r13's ``5_2_eco_2.odb`` in a folder of its own (``ECO_ROUND=3``, ``ECO_ROUNDS=3`` on the make line, the committed ``flow/eco.tcl``), and a fourth session extracted its result::
+
+   eco: round 3, 305 nets touched, 238 of their wires taken up
+   eco: 3 slow setup WNS -0.616 ns TNS -16.05 ns, hold WNS 0.033 ns slow, 0.001 ns fast
+   eco: 3 slew violations 8, capacitance 4
+
+The round removed 34 buffers, inserted 67 and sized 37 up for setup, and routed clean (no antenna violation left). So the rounds were still gaining when ``ECO_ROUNDS = 2`` stopped them; r13's final files and figures are those of two rounds, and the third round's database went no further than this extraction.
+
 The final files and the whole sign-off run
 ------------------------------------------
 

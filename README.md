@@ -47,7 +47,7 @@ A first attempt at r13 from an empty folder (commit fdae86d) buffered clock load
 Open (each with its figure in `signoff/pending`):
 
 - Setup -0.738 ns on 49 endpoints. The fifteen worst (the routed stage report) are all in the window's one-cycle update from W2 to W3, about 55 gate levels on r12's worst path. A path that starts and ends in the W3 registers read -0.569 ns on r12's files, and moving the W3 clock moves both its ends, so no clock skew can close it: the update's logic has to get shorter, which is an RTL change against the freeze, with this report as its reason.
-- Slew on 12 pins and capacitance on 5 pins at the slow corner after two rounds; the worst is a net that crosses the SRAM rows (3.097 ns against 2.507 ns).
+- Slew on 12 pins and capacitance on 5 pins at the slow corner after two rounds; the worst is a net that crosses the SRAM rows (3.097 ns against 2.507 ns). A third round, run by hand on r13's database, read 8 and 4 misses and setup -0.616 ns, so the rounds were still gaining when `ECO_ROUNDS = 2` stopped them.
 - Clock-pin slew of 198.94 ps on 7 pins at the typical corner (limit 150 ps), on a 900 um leaf net of the port-register tree.
 - The clock tree misses the project's own insertion and skew budgets (clk 4.431 ns and 2.388 ns at the slow corner, against 2.5 and 0.35 ns). The latest pins are the ten registers of the egress descriptor clock gate, whose registers lie on both sides of an SRAM strip, so that moving the gate to their centre left it at the strip's edge.
 - The clock root net crosses the SRAM rows through a 20 um channel that nothing reserves for it (see above and the specification, section Clock tree).
