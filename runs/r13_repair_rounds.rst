@@ -135,7 +135,7 @@ The sign-off command::
 The run from an empty folder
 ----------------------------
 
-``make eco FLOW_WORK=build/flow_r14`` at the same commit, beside r13 at 8 threads: its synthesis, floorplan, placement and clock-tree databases are byte for byte r12's; its global-routing and detailed-routing logs equal r12's line for line but for times and paths (the global-routing database itself differs in its bytes from r12's, which was not traced); its repair stage's extraction read the figures of r13's (``eco: 0 slow setup WNS -0.741 ns ... 35, capacitance 21``) and its first round touched the same 990 nets. It was still in its first round when this record was written.
+``make eco FLOW_WORK=build/flow_r14`` at the same commit, beside r13 at 8 threads: its synthesis, floorplan, placement and clock-tree databases are byte for byte r12's; its global-routing and detailed-routing logs equal r12's line for line but for times and paths (the global-routing database itself differs in its bytes from r12's, which was not traced); its repair stage's extraction read the figures of r13's (``eco: 0 slow setup WNS -0.741 ns ... 35, capacitance 21``) and its first round touched the same 990 nets. It was stopped in its first round to free the cores for the third-round trial and the landing checks; its databases up to detailed routing stay in its folder.
 
 .. figure:: r13_route.png
 

@@ -38,7 +38,7 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists, and the mutants catch 28 of 30 and 19 of 20 in control logic), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, and the hand-off views. On run r13's final files the sign-off checks of placement, macros, grid, antennas, routing, DRC, LVS, equivalence, crossings, structure, gate-level simulation, power and IR drop pass, hold is met at every corner in both modes, and `runs/signoff.csv` holds its figures. The project's own checks pass on r13 but for its clock-tree budgets, and each of them fails on its planted fault (`make own-checks-selftest`).
 
-Run r13 (commit 7ad8a78, record in `runs/r13_repair_rounds.rst`) was run as `make signoff FLOW_WORK=build/flow_r13 SIGNOFF_ARGS=--record` on a build folder made from run r12's: at that commit every stage input up to global routing is r12's, and the route stage runs the router steps whose database r12 saved before its crashed repair round, so that database stood in for the route stage. The make started at the `eco` stage. A run from an empty folder at the same commit, started beside it, rebuilt synthesis, floorplan, placement and clock tree byte for byte as r12 had, and its global-routing and detailed-routing logs matched r12's line for line as far as it got; it had not reached the repair stage when this was written, so the whole `make signoff` from an empty folder has still not been run to its end at one commit.
+Run r13 (commit 7ad8a78, record in `runs/r13_repair_rounds.rst`) was run as `make signoff FLOW_WORK=build/flow_r13 SIGNOFF_ARGS=--record` on a build folder made from run r12's: at that commit every stage input up to global routing is r12's, and the route stage runs the router steps whose database r12 saved before its crashed repair round, so that database stood in for the route stage. The make started at the `eco` stage. A run from an empty folder at the same commit, started beside it, rebuilt synthesis, floorplan, placement and clock tree byte for byte as r12 had, and its global-routing and detailed-routing logs matched r12's line for line as far as it got; its repair stage's extraction read the same figures as r13's, and it was then stopped in its first round to free the cores, so the whole `make signoff` from an empty folder has still not been run to its end at one commit.
 
 The repair stage's rounds now run (`ECO_ROUNDS = 2`): the detailed router had refused the guides that antenna repair marks congested (DRT-0352), and the round now makes those guides again unmarked. On r12's routed database the two rounds took hold from -0.230 ns to met, slew misses from 35 to 12 and capacitance misses from 21 to 5, and left setup at -0.738 ns.
 
