@@ -476,12 +476,7 @@ On the final layout of run r25, extracted and read as sign-off reads it, without
 
 Insertion and the offsets meet their budgets, and skew misses at the slow corner. The latest 122 registers (1.95 to 2.21 ns) are those that the repair rounds gave a ``sg13g2_buf_8`` of their own for clock-pin slew, and the others spread over about 0.40 ns once routed, against 0.25 ns on placement estimates. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Part of the spread is the balance's step: a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall.
 
-**Clock rounds.** The skew left by routing is taken out on the routed database, in the first rounds of the ``eco`` stage (``ECO_CLOCK_ROUNDS``, 2), before any timing repair. A clock round reads the extraction and measures skew over the balanced registers of ``clk`` at the slow corner; it is due while that reads over 0.30 ns (this session reads the capacitance 14% high and keeps the SDC's derates, about 7% wider than the layout check) or while any register clock pin is over the clock-pin slew limit. It then does two things:
-
-- A leaf whose clock pins are over the slew limit is split: a copy of its driver (a clock gate with the same ``GATE`` and ``SCE`` nets, or a ``buf_1``) takes the pins over the limit, or the far half if all are, at their centroid. Those registers stay one stage below the tree, like their neighbours, where a ``buf_8`` ahead of each pin clocked r25's 122 registers last. A gate's copy carries the gate's name with a ``_clone`` suffix, by which the layout check knows its offset group.
-- Every other leaf is held within a window of 0.26 ns below the latest leaf that has no delay of the round's own: a leaf below the window gets a chain of one to three cells ahead of its driver (``sg13g2_buf_4``, ``_2``, ``_1``, ``dlygate4sd1``, ``sd2``, ``sd3``), each chosen by the timer to bring it nearest the window's middle, and a leaf whose chain put it above the window gets its chain made again. A change ahead of a leaf driver makes the timer estimate the whole upstream clock net from placement, which moves every other load of that net, so arrivals are taken from the extraction before any change, and a chain's effect is read from its head's input to the leaf's latest register.
-
-The timer stops (EST-0104) once the netlist has been changed outside the resizer, so a round delays leaves first and splits last, and the split leaves are judged in the next round on their own extraction. In a trial on r25's routed database (run r27), the first round delayed 1,024 leaves and split 39, and the second delayed 253 leaves again and split 5: skew as the round reads it went from 0.364 ns to 0.297 ns and clock pins over the limit from 113 to 0, while setup went from -0.098 to -0.138 ns and hold from -0.153 to -0.017 ns, which the point rounds after repair. The first of those rounds read each leaf's arrival after the changes to its neighbours, and 18 of its chains came out above the window, which the second made again; the script now reads every arrival from the extraction before it changes anything.
+**Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew, and the spread left by routing stays to be taken out in the tree itself, with finer steps in the balance and a balance on global-route parasitics.
 
 The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns (``flow/post_cts.tcl``). Runs r04, r12, r17 and r21 record the flow's own tree and what limited it.
 

@@ -77,13 +77,7 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # own runs in the router's session (see flow/eco.tcl).
 
 # repair
-# Clock rounds come first: a leaf whose clock pins are over the slew limit
-# is split with a copy of its driver, and a leaf that arrives more than the
-# skew window before the latest gets delay ahead of its driver, all on the
-# extraction. Up to two, since the second reads the first's new nets
-# extracted.
-export ECO_CLOCK_ROUNDS = 2
-# Repair after detailed routing then works in point rounds only, each in a session
+# Repair after detailed routing works in point rounds only, each in a session
 # of its own on a new extraction (flow/eco.tcl): a buffer beside each
 # overloaded driver and ahead of each clock pin over the slew limit, then
 # each failing setup path's slowest stage sized up and a delay ahead of each

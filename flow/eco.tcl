@@ -3,9 +3,8 @@
 # Round N reads 5_2_eco_<N-1>.odb (round 1 reads the router's database,
 # copied as 5_2_eco_0.odb), extracts it and, if a round is due, repairs it,
 # routes what changed and writes 5_2_eco_<N>.odb. A round that is not due
-# writes no database, and the stage ends there. Clock rounds come first and
-# bring the core clock's registers back within the skew budget, then the
-# resizer's rounds and point repairs (see below).
+# writes no database, and the stage ends there. The resizer repairs in the
+# first rounds, and point repairs in the last (see below).
 #
 # Each round is a session of its own, because the router crashed in its pin
 # access (signal 11, FlexPA::genInstRowPattern) when a repair moved cells
@@ -83,20 +82,12 @@ proc clock_slew_misses {} {
   return $pins
 }
 
-# Skew of the core clock
-# The layout check measures skew over the registers of clk that are meant to
-# be balanced: not the SRAM clock pins, and not the registers behind the W3
-# and first-zero clock gates, which are clocked late on purpose. The same
-# registers are taken here, each with the leaf driver of its clock net.
-# This session reads the slow corner's capacitance 14% high and keeps the
-# SDC's derates, so it reads the skew about 7% wider than the check's 0.35 ns
-# budget is read. A clock round is due over 0.30 ns, and it aims each
-# register group that it delays at the middle of a 0.26 ns window below the
-# latest group.
-set ::skew_limit 0.30
-set ::skew_window 0.26
-set ::offset_gates {u_window.u_w3_gate.u_cell u_window.u_stage_gate.u_cell}
-
+# Skew of the core clock, for the rounds' log
+# Taken over the registers of clk that the layout check balances: not the
+# SRAM clock pins, and not the registers behind the W3 and first-zero clock
+# gates, which are clocked late on purpose. This session keeps the SDC's
+# derates and reads the slow corner's capacitance 14% high, so it reads
+# about 7% wider than the layout check.
 proc gate_of {db_net} {
   while {$db_net ne "NULL"} {
     set driver [$db_net getFirstOutput]
@@ -117,295 +108,24 @@ proc gate_of {db_net} {
   return ""
 }
 
-proc find_balanced_pins {} {
-  set ::balanced_pins {}
-  foreach pin [all_registers -clock clk -clock_pins] {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    if {[gate_of [[sta::sta_to_db_pin $pin] getNet]] in $::offset_gates} {
-      continue
-    }
+set ::balanced_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+  if {![[$inst getMaster] isBlock]
+      && [gate_of [[sta::sta_to_db_pin $pin] getNet]] ni {u_window.u_w3_gate.u_cell u_window.u_stage_gate.u_cell}} {
     lappend ::balanced_pins $pin
   }
-  if {[llength $::balanced_pins] == 0} {
-    error "eco: no balanced register of clk"
-  }
 }
-find_balanced_pins
 
 proc clock_skew {} {
   set arrivals [lmap pin $::balanced_pins { get_property $pin arrival_max_rise }]
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
-# The balanced registers by the leaf driver of their clock net
-proc leaves {} {
-  set leaves [dict create]
-  foreach pin $::balanced_pins {
-    set driver [[[sta::sta_to_db_pin $pin] getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      error "eco: no driver on the clock net of [get_full_name $pin]"
-    }
-    dict lappend leaves [[$driver getInst] getName] $pin
-  }
-  return $leaves
-}
-
-proc latest {pins} {
-  return [tcl::mathfunc::max {*}[lmap pin $pins { get_property $pin arrival_max_rise }]]
-}
-
-proc clock_input {inst} {
-  foreach name {A CLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "eco: no clock input on [$inst getName]"
-}
-
-proc clock_output {inst} {
-  foreach name {X GCLK} {
-    set iterm [$inst findITerm $name]
-    if {$iterm ne "NULL"} {
-      return $iterm
-    }
-  }
-  error "eco: no clock output on [$inst getName]"
-}
-
-proc pin_centre {iterm} {
-  set box [$iterm getBBox]
-  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-# The leaf drivers of the register clock pins over the limit, each with its
-# pins over the limit as odb pins
-proc missed_leaves {} {
-  set missed [dict create]
-  foreach pin [clock_slew_misses] {
-    set iterm [sta::sta_to_db_pin $pin]
-    if {[[[$iterm getInst] getMaster] isBlock]} {
-      continue
-    }
-    set driver [[$iterm getNet] getFirstOutput]
-    if {$driver eq "NULL"} {
-      continue
-    }
-    dict lappend missed [[$driver getInst] getName] $iterm
-  }
-  return $missed
-}
-
-# A leaf whose clock pins are over the clock-pin slew limit is split: a copy
-# of its driver (a clock gate with the same enables, or a buffer) takes the
-# pins over the limit, or the far half of the pins if all are over, and is
-# placed at their centroid. The copy's registers sit behind one leaf driver,
-# as their neighbours do, where a buffer ahead of each pin clocked 122
-# registers last (run r25). A copy of a clock gate keeps the gate's name
-# with a _clone suffix, by which the layout check knows its offset group.
-proc split_leaves {} {
-  set block [ord::get_db_block]
-  set missed [missed_leaves]
-  set count 0
-  dict for {name pins} $missed {
-    set driver [$block findInst $name]
-    set master [$driver getMaster]
-    if {[$master getName] ni {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_slgcp_1 sg13g2_lgcp_1}} {
-      puts "eco: [llength $pins] clock pins over the limit on $name ([$master getName]), not a leaf driver; left"
-      continue
-    }
-    set output [clock_output $driver]
-    set loads {}
-    foreach iterm [[$output getNet] getITerms] {
-      if {$iterm ne $output} {
-        lappend loads $iterm
-      }
-    }
-    if {[llength $loads] < 2} {
-      puts "eco: $name drives one clock pin over the limit; left"
-      continue
-    }
-    if {[llength $pins] >= [llength $loads]} {
-      lassign [pin_centre [clock_input $driver]] dx dy
-      set far [lsort -real -decreasing -index 0 [lmap iterm $loads {
-        lassign [pin_centre $iterm] x y
-        list [expr {abs($x - $dx) + abs($y - $dy)}] $iterm
-      }]]
-      set pins [lmap entry [lrange $far 0 [expr {[llength $loads] / 2 - 1}]] { lindex $entry 1 }]
-    }
-    if {[string match *lgcp* [$master getName]]} {
-      regsub {_clone[0-9]+$} $name "" base
-      set index 1000
-      while {[$block findInst ${base}_clone$index] ne "NULL"} {
-        incr index
-      }
-      set copy_name ${base}_clone$index
-    } else {
-      set copy_name ${name}_split
-      set index 1
-      while {[$block findInst $copy_name] ne "NULL"} {
-        set copy_name ${name}_split$index
-        incr index
-      }
-    }
-    set copy [odb::dbInst_create $block $master $copy_name]
-    set copy_net [odb::dbNet_create $block clknet_$copy_name]
-    $copy_net setSigType CLOCK
-    [clock_input $copy] connect [[clock_input $driver] getNet]
-    foreach enable {GATE SCE} {
-      set iterm [$driver findITerm $enable]
-      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-        [$copy findITerm $enable] connect [$iterm getNet]
-      }
-    }
-    [clock_output $copy] connect $copy_net
-    set x 0
-    set y 0
-    foreach iterm $pins {
-      lassign [pin_centre $iterm] px py
-      set x [expr {$x + $px}]
-      set y [expr {$y + $py}]
-      $iterm disconnect
-      $iterm connect $copy_net
-    }
-    set x [expr {round(double($x) / [llength $pins]) - [$master getWidth] / 2}]
-    set y [expr {round(double($y) / [llength $pins]) - [$master getHeight] / 2}]
-    $copy setLocation $x $y
-    $copy setPlacementStatus PLACED
-    puts "eco: $copy_name takes [llength $pins] of [llength $loads] clock pins from $name"
-    incr count
-  }
-  puts "eco: $count leaves split"
-  return $count
-}
-
-# Each leaf whose latest register arrives outside a window of 0.26 ns
-# below the latest leaf gets delay ahead of its driver: a chain of one to
-# three buffers or delay cells beside it, each sized to bring the leaf
-# nearest the middle of the window. A leaf that already has such a chain is
-# judged the same way, from the arrival at the chain's head, and its chain
-# is made again if it lies outside the window, so a chain that came out too
-# long once routed is shortened rather than followed by every other leaf.
-# The latest leaf without a chain sets the window.
-#
-# A change ahead of a leaf driver makes the timer estimate the whole
-# upstream clock net from placement, which moves the arrival at every other
-# load of that net (run r18). So arrivals are taken from the extraction
-# before any change, and a chain's effect is read as the time from its
-# head's input to the leaf's latest register, which that estimate hardly
-# moves. Leaves in skip are left out, and don't set the window.
-# The round's delay cells ahead of a leaf driver, from the driver up
-proc chain_of {inst} {
-  set chain {}
-  set input [clock_input $inst]
-  while {1} {
-    set driver [[$input getNet] getFirstOutput]
-    if {$driver eq "NULL" || ![string match clock_trim_* [[$driver getInst] getName]]} {
-      return $chain
-    }
-    lappend chain [[$driver getInst] getName]
-    set input [clock_input [$driver getInst]]
-  }
-}
-
-proc input_pin {inst} {
-  return [sta::find_pin "[$inst getName]/[[[clock_input $inst] getMTerm] getName]"]
-}
-
-proc trim_leaves {skip} {
-  set block [ord::get_db_block]
-  set leaves [dict remove [leaves] {*}$skip]
-  # extracted arrivals, before any change: each leaf's latest register, and
-  # the arrival at the head of its chain, or at its driver without one
-  set base [dict create]
-  set latest_of [dict create]
-  set target -1e9
-  dict for {name pins} $leaves {
-    set inst [$block findInst $name]
-    set chain [chain_of $inst]
-    set late [latest $pins]
-    dict set latest_of $name $late
-    if {[llength $chain] == 0} {
-      dict set base $name [get_property [input_pin $inst] arrival_max_rise]
-      set target [expr {max($target, $late)}]
-    } else {
-      dict set base $name [get_property [input_pin [$block findInst [lindex $chain end]]] arrival_max_rise]
-    }
-  }
-  set low [expr {$target - $::skew_window}]
-  set aim [expr {$target - $::skew_window / 2}]
-  set high [expr {$target - 0.01}]
-  set cells {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-  set count 0
-  set trimmed 0
-  set removed 0
-  dict for {name pins} $leaves {
-    set before [dict get $latest_of $name]
-    if {$before >= $low && $before <= $target} {
-      continue
-    }
-    set inst [$block findInst $name]
-    set chain [chain_of $inst]
-    if {[llength $chain] == 0 && $before > $target} {
-      continue
-    }
-    set start [dict get $base $name]
-    if {[llength $chain] > 0} {
-      remove_buffers {*}$chain
-      incr removed [llength $chain]
-    }
-    set input [input_pin $inst]
-    set location [instance_location $inst]
-    set head_pin $input
-    set predicted [expr {$start + [latest $pins] - [get_property $input arrival_max_rise]}]
-    set stages 0
-    while {$predicted < $low && $stages < 3} {
-      insert_buffer -load_pins $input -buffer_cell sg13g2_buf_1 -location $location \
-        -buffer_name clock_trim_$count -net_name clock_trim_net_$count
-      set buffer [[driver_of $input] getName]
-      set head_pin [input_pin [$block findInst $buffer]]
-      set input $head_pin
-      incr count
-      incr stages
-      set best ""
-      set best_error 1e9
-      foreach cell $cells {
-        replace_cell $buffer $cell
-        set now [expr {$start + [latest $pins] - [get_property $head_pin arrival_max_rise]}]
-        if {$now > $high} {
-          break
-        }
-        set error [expr {$now < $low ? 1e3 + $low - $now : abs($now - $aim)}]
-        if {$error < $best_error} {
-          set best $cell
-          set best_error $error
-        }
-      }
-      if {$best eq ""} {
-        remove_buffers $buffer
-        incr count -1
-        break
-      }
-      replace_cell $buffer $best
-      set predicted [expr {$start + [latest $pins] - [get_property $head_pin arrival_max_rise]}]
-    }
-    puts [format "eco: %s had %d delay cells and now %d, latest %.3f ns, now about %.3f ns, against %.3f ns" \
-      $name [llength $chain] $stages $before $predicted $target]
-    incr trimmed
-  }
-  puts [format "eco: %d leaves delayed again with %d cells, %d cells taken out, window %.3f to %.3f ns" \
-    $trimmed $count $removed $low $target]
-}
-
 proc figures {} {
   return [list [sta::worst_slack -scene slow -max] \
     [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [clock_slew_misses]] \
-    [clock_skew]]
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [clock_slew_misses]]]
 }
 
 proc summary {label} {
@@ -415,7 +135,7 @@ proc summary {label} {
   puts [format "eco: %s slew violations %d, capacitance %d, clock pins over %.3f ns %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $::clock_slew_limit \
     [llength [clock_slew_misses]]]
-  puts [format "eco: %s clk skew %.3f ns over %d balanced registers at the slow corner, with derates" $label \
+  puts [format "eco: %s clk skew %.3f ns over %d balanced registers, slow corner with derates" $label \
     [clock_skew] [llength $::balanced_pins]]
   report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
     > $::env(REPORTS_DIR)/5_2_eco_$label.rpt
@@ -427,20 +147,15 @@ proc summary {label} {
 # last one gained: a better setup or hold slack by 10 ps, or fewer slew,
 # capacitance or clock-pin slew violations.
 proc missed {now} {
-  lassign $now setup hold slew cap clock skew
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $clock > 0 || $skew > $::skew_limit}]
-}
-
-proc clock_missed {now} {
-  lassign $now setup hold slew cap clock skew
-  return [expr {$clock > 0 || $skew > $::skew_limit}]
+  lassign $now setup hold slew cap clock
+  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $clock > 0}]
 }
 
 proc gained {before now} {
-  lassign $before setup0 hold0 slew0 cap0 clock0 skew0
-  lassign $now setup1 hold1 slew1 cap1 clock1 skew1
+  lassign $before setup0 hold0 slew0 cap0 clock0
+  lassign $now setup1 hold1 slew1 cap1 clock1
   return [expr {$setup1 > $setup0 + 0.010 || $hold1 > $hold0 + 0.010 || $slew1 < $slew0 || $cap1 < $cap0
-                || $clock1 < $clock0 || $skew1 < $skew0 - 0.010}]
+                || $clock1 < $clock0}]
 }
 
 # Extract the current database, keeping its figures for the next round
@@ -452,11 +167,10 @@ puts $file $now
 close $file
 
 # Which round comes next
-# Clock rounds come first, up to ECO_CLOCK_ROUNDS, while the clock is missed
-# and the last one gained. The resizer's rounds follow and go on while they
-# gain. Point rounds follow while anything is still missed, up to
-# ECO_POINT_ROUNDS, and a second one only if the first gained. Each round's
-# kind is kept beside its database.
+# The resizer's rounds come first and go on while they gain. Point rounds
+# follow while anything is still missed, up to ECO_POINT_ROUNDS, and a second
+# one only if the first gained. Each round's kind is kept beside its
+# database.
 proc round_kind {number} {
   set path $::env(RESULTS_DIR)/5_2_eco_$number.kind
   if {![file exists $path]} {
@@ -477,20 +191,16 @@ if {$last > 0} {
   set gain [gained $before $now]
 }
 set point_rounds 0
-set clock_rounds 0
 for {set number 1} {$number < $round} {incr number} {
-  switch [round_kind $number] {
-    points { incr point_rounds }
-    clock { incr clock_rounds }
+  if {[round_kind $number] eq "points"} {
+    incr point_rounds
   }
 }
 
 set kind none
 if {![missed $now]} {
   puts "eco: nothing missed after round $last"
-} elseif {[clock_missed $now] && $clock_rounds < $::env(ECO_CLOCK_ROUNDS) && $previous in {none clock} && $gain} {
-  set kind clock
-} elseif {$round <= $::env(ECO_ROUNDS) + $clock_rounds && $previous in {none clock resizer} && $gain} {
+} elseif {$round <= $::env(ECO_ROUNDS) && $previous in {none resizer} && $gain} {
   set kind resizer
 } elseif {$point_rounds < $::env(ECO_POINT_ROUNDS) && ($previous ne "points" || $gain)} {
   set kind points
@@ -508,16 +218,7 @@ proc repair {kind} {
     dict set placed [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
   }
   set ::eco_pins_before [net_pins]
-  if {$kind eq "clock"} {
-    # Setup and hold are left to the rounds after, which read the new clock
-    # arrivals extracted.
-    # The timer stops on the copies' new nets (EST-0104) once the netlist has
-    # changed outside the resizer, so the leaves are delayed first, and the
-    # ones to be split are left to the next round.
-    set to_split [dict keys [missed_leaves]]
-    trim_leaves $to_split
-    split_leaves
-  } elseif {$kind eq "resizer"} {
+  if {$kind eq "resizer"} {
     # New and rebuffered nets are known only by their placement estimate
     # until the next round extracts them, so the repair works 20% inside the
     # slew and capacitance limits.
@@ -640,6 +341,22 @@ proc instance_location {inst} {
 
 # Each net whose driver or loads are over their slew or capacitance limit
 # gets a sg13g2_buf_8 beside its driver, which then drives only the buffer.
+# An SRAM output's buffer goes 2 um outside the macro edge nearest its pin,
+# since two SRAM data outputs drove up to 81 fF against 64 fF once routed
+# (run r28).
+proc beside_macro_pin {iterm} {
+  set pin [$iterm getBBox]
+  set macro [[$iterm getInst] getBBox]
+  set x [expr {([$pin xMin] + [$pin xMax]) / 2}]
+  set y [expr {([$pin yMin] + [$pin yMax]) / 2}]
+  set gap [ord::microns_to_dbu 2.0]
+  set edges [list [list [expr {$y - [$macro yMin]}] $x [expr {[$macro yMin] - $gap}]] \
+    [list [expr {[$macro yMax] - $y}] $x [expr {[$macro yMax] + $gap}]] \
+    [list [expr {$x - [$macro xMin]}] [expr {[$macro xMin] - $gap}] $y] \
+    [list [expr {[$macro xMax] - $x}] [expr {[$macro xMax] + $gap}] $y]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
+  return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
+}
 proc drive_points {} {
   set report [file tempfile report_path eco_points.rpt]
   close $report
@@ -666,11 +383,14 @@ proc drive_points {} {
     lassign $found pin_name net
     set db_net [sta::sta_to_db_net $net]
     set driver [$db_net getFirstOutput]
-    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock] || [$db_net getSigType] eq "CLOCK"} {
+    if {$driver eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
       puts "eco: $net_name ($pin_name) has no cell to buffer it; left as it is"
       continue
     }
     set location [instance_location [$driver getInst]]
+    if {[[[$driver getInst] getMaster] isBlock]} {
+      set location [beside_macro_pin $driver]
+    }
     insert_buffer -net [$db_net getName] -buffer_cell sg13g2_buf_8 -location $location \
       -buffer_name drive_point_$count -net_name drive_point_net_$count
     puts "eco: sg13g2_buf_8 after [[$driver getInst] getName] on $net_name ($pin_name)"
