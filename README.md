@@ -4,7 +4,7 @@ Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signali
 
 ![Routed layout, run r25](runs/r25_route.png)
 
-The block is **not signed off**. Run r25 builds the project's own clock tree (copies of each clock gate as leaf drivers, a trunk through the centre SRAM rows, delay balancing) and goes from an empty folder to the sign-off verdict in about three hours at 15 threads. The sign-off command gives **SIGNOFF PASS** on its files (29 checks, both modes, slow, typical and fast corners): setup +0.129 ns, hold +0.002 ns at the fast corner, clock-pin slew 130 ps, DRC and LVS clean, IR drop 0.04%. The project's own checks still miss the `clk` skew budget at the slow corner (0.656 ns against 0.35 ns) and find `scan_out[3]` unknown after reset, and r25 is one commit only up to its first repair round (see Status). The RTL is frozen.
+The block is **not signed off**. Run r25 builds the project's own clock tree (copies of each clock gate as leaf drivers, a trunk through the centre SRAM rows, delay balancing) and gives **SIGNOFF PASS** on its files (29 checks, both modes, slow, typical and fast corners): setup +0.129 ns, hold +0.002 ns at the fast corner, clock-pin slew 130 ps, DRC and LVS clean, IR drop 0.04%. The project's own layout check misses the `clk` skew budget (0.656 ns against 0.35 ns at the slow corner). The latest pass of the flow from an empty folder, runs r26 and r28 (commits 2ecd095 and 612ccdb, whose stages up to detailed routing are the same), found the scan chains fixed but tried a repair of the routed tree that made skew and insertion worse and left two SRAM outputs over their capacitance limit; both are taken out or fixed in the current commit, which has not yet run end to end (see Status).
 
 ## Targets and results
 
@@ -29,8 +29,8 @@ The block is **not signed off**. Run r25 builds the project's own clock tree (co
 | Static IR drop | at most 3% per rail | 0.038% on VDD, 0.032% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r25, sign-off check `ir` |
 | Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r25, `make own-checks` |
 | Power | (no limit given) | 76.1 mW (35.6 mW of it in the clock tree) on the sustained workload at the typical corner | r25, sign-off check `power` |
-| Clock tree | the project's budgets of 2.5 ns insertion and 0.35 ns skew | `clk` insertion 2.293 ns, skew **0.656 ns** at the slow corner and 0.303 ns at the fast one, offsets within 0.04 ns of the stated +0.25, +0.15 and -0.25 ns; `axi_clk` insertion 2.183 ns, skew 0.094 ns | r25, `make own-checks` |
-| Four-state check | no control output unknown after reset | **`scan_out[3]` unknown**: chain 3 ends on a gated flop (fixed in the flow at 975fb56, not yet run) | r25, `make own-checks` |
+| Clock tree | the project's budgets of 2.5 ns insertion and 0.35 ns skew | `clk` insertion 2.293 ns, skew **0.656 ns** at the slow corner and 0.303 ns at the fast one, offsets within 0.04 ns of the stated +0.25, +0.15 and -0.25 ns; `axi_clk` insertion 2.183 ns, skew 0.094 ns. Run r28 read skew 0.658 ns and insertion 2.588 ns after a repair round that delayed half the leaves (taken out at f4fdecf) | r25, `make own-checks` |
+| Four-state check | no control output unknown after reset | 14 control outputs known in each of 700 cycles after reset (r25 had `scan_out[3]` unknown, fixed at 975fb56) | r28, `make own-checks` |
 
 Run records are in [runs/](runs/runs.rst).
 
@@ -42,14 +42,25 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, and the hand-off views with a check of the Liberty models against the block at each corner. `runs/signoff.csv` holds the figures of run r25.
 
-Run r25 (record in `runs/r25_own_tree_signoff.rst`) is the first run of the project's own clock tree (`flow/clock_tree.tcl`, described in the specification's clock-tree section) and of the flow at 15 threads. It was started as `make signoff` from a fresh clone of f8a204f and an empty build folder. Synthesis to the routed database took 57 minutes, detailed routing 43 minutes of it (r17: 2 h 17 min at 8 threads). Its second repair round crashed in the global router, so rounds 2 to 5 ran by hand with the repair script of 975fb56, and `make signoff` in the same folder then ran the rest. So no run of one commit from an empty folder to the verdict exists yet, and the current flow (975fb56 onward) has not been run at all.
+Run r25 (record in `runs/r25_own_tree_signoff.rst`) is the first run of the project's own clock tree (`flow/clock_tree.tcl`, described in the specification's clock-tree section) and of the flow at 15 threads, and the last one to give SIGNOFF PASS. Its repair rounds were finished by hand with the next commit's script, so it is not one commit from end to end.
+
+Runs r26 and r28 are the latest pass from an empty folder. Run r26 (`runs/r26_empty_folder_route.rst`) ran `make signoff` of 2ecd095 from a fresh clone and an empty build folder and was stopped once detailed routing had written its database (1 h 29 min at 15 threads, with trials beside it). Commit 612ccdb changed only the repair stage, so run r28 (`runs/r28_clock_rounds_signoff.rst`) ran `make signoff` of 612ccdb in a copy of that folder, and make reused every stage up to detailed routing: repair 1 h 6 min, fill to GDS 5 min, hand-off 6 min, own checks 7 min, sign-off 1 h 18 min. Counting both, synthesis to the last verdict took about 4 h 12 min. Its findings:
+
+- Counting the leaf wire twice (975fb56) left no clock pin over the slew limit once routed (r25: 113), and the scan chains' new ends (975fb56) fixed `scan_out[3]`: the four-state check passes.
+- The repair stage's clock round of 612ccdb, which delayed every leaf more than 0.26 ns early, made skew worse (0.436 to 0.693 ns as the repair session reads it) and took insertion over its budget (2.588 ns). Its cells came out later than sized, more so the farther they were legalized from their leaf, and two trials on the routed databases of r25 and r26 (runs r27 and r29) showed the same. Commit f4fdecf takes the clock rounds out.
+- Two SRAM data outputs of `u_links.u_link.u_sram` drove up to 81 fF against the 64 fF limit, which the repair rounds had left since they did not buffer a macro's output. Commit f4fdecf puts that buffer beside the macro edge; on r28's last repair database one round cleared all five misses with setup (+0.063 ns) and hold (+0.003 ns at the fast corner) unchanged.
+- Sign-off gave SIGNOFF FAIL with 28 checks passed and `electrical` failed on those SRAM outputs: setup +0.123 ns, hold +0.003 ns at the fast corner, clock-pin slew 101 ps, DRC and LVS clean, IR drop 0.06%, power 100.5 mW on the workload (59.7 mW in the clock tree, against 35.6 mW in r25).
+
+The current commit has not been run from an empty folder. Its flow is r26's up to detailed routing and r28's repair rounds without the clock round, plus the SRAM output buffers.
 
 Open:
 
-- Skew of `clk` at the slow corner: 0.656 ns against the project's 0.35 ns (run r25, `signoff/pending`). The 122 registers that the repair rounds gave a buffer of their own for clock-pin slew arrive last, and the rest spread over about 0.40 ns once routed against 0.25 ns on placement estimates. Commit 975fb56 counts the leaf wire twice, so that the repair should no longer need those buffers; balancing again on routed or globally routed parasitics is not written. Insertion (2.293 ns) and the fast-corner skew (0.303 ns) meet their budgets. The tree designs tried so far are listed in runs r21, r22 and r25.
-- The four-state check found `scan_out[3]` unknown after reset in r25, since chain 3 ended on a gated flop. The stitching ends every chain on an ungated flop with a reset from 975fb56, which CI's placement has run but no full run has.
+- Skew of `clk` at the slow corner: 0.656 ns (r25) against the project's 0.35 ns (`signoff/pending`). On r26's routed database, before any repair, the balanced registers spread over about 0.41 ns without derates. The tree's balance leaves a leaf up to one step (0.17 ns) short, routing adds detours that the placement estimate does not see, and neither a second balance on a global route (run r30: 77 ps less spread on the global routes for 2,602 more delay cells, and setup 0.125 ns short after global routing) nor delay added after routing (runs r27 to r29) met the budget. The designs tried so far are in runs r21, r22, r25 and r27 to r30.
+- Insertion of `clk` was 2.293 ns in r25; r26's tree has one more level in band A (2.622 ns against 2.431 ns on placement estimates), which leaves about 0.3 ns of the 2.5 ns budget.
+- Detailed routing took 50 min in r26 against 30 min in r25, with 44% more clock gate copies and a trial beside it; Metal2 and Metal3 still carry nine tenths of the wire (36% and 39% used at global routing, Metal4 and Metal5 8% and 6%).
 - The clock trunk crosses the SRAM rows through the 40 um channel between `u_link` and `u_bank1` with double width and spacing, but signal wires share the channel, and the repair rounds take the double width off (the router's connectivity check failed on it, DRT-0206).
-- Hold at the fast corner is met by 2.3 ps (r25).
+- Hold at the fast corner is met by 2.3 ps (r25) and 2.9 ps (r28).
+- The hand-off's Liberty models are timed on the nominal extraction, while sign-off reads the capacitance 12% high at the slow corner and 12% low at the fast one. In r28 the slow model's `clk` latency is 0.12 ns shorter than sign-off's reading for that reason (integration notes, Clock latency).
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The cell count is about 43,600 logic cells against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
