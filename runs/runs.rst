@@ -256,3 +256,53 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations; DRC and LVS clean
      - 1.302
+   * - :doc:`r26_empty_folder_route`
+     - 2ecd095 from an empty folder
+     - detailed routing, then carried on by r28
+     - 43,573 logic cells
+     - -0.050 extracted, before repair
+     - -0.08
+     - -0.076 at the fast corner, before repair
+     - 0
+     - 0 router violations
+     - see r28
+   * - :doc:`r27_clock_rounds_trial`
+     - working tree between 2ecd095 and 612ccdb, on r25's routed database
+     - two clock rounds, stopped in the first point round
+     - as r25
+     - -0.138 after the clock rounds
+     - -1.90
+     - -0.023 at the fast corner
+     - 0
+     - 0 router violations
+     - not measured
+   * - :doc:`r28_clock_rounds_signoff`
+     - 612ccdb, from r26's routed database
+     - sign-off: SIGNOFF FAIL, 28 passed, electrical failed (SRAM output capacitance); the project's own layout check missed
+     - 43,573 logic cells
+     - +0.123 at sign-off
+     - 0
+     - +0.0029 at the fast corner, +0.021 at the slow corner
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1.409
+   * - :doc:`r29_legalized_clock_round`
+     - working tree between 612ccdb and f4fdecf, on r26's routed database
+     - two clock rounds
+     - as r26
+     - -0.310 after the clock rounds
+     - -4.22
+     - -0.076 at the fast corner
+     - 0
+     - 0 router violations
+     - not measured
+   * - :doc:`r30_global_route_balance`
+     - working tree after f4fdecf, on r26's placement
+     - detailed routing; the project's layout check on the router's database: skew 0.354 ns (r26: 0.416 ns)
+     - as r26
+     - -0.125 after the global route stage
+     - see the record
+     - see the record
+     - 0
+     - 0 router violations
+     - not measured
