@@ -55,7 +55,7 @@ The current commit has not been run from an empty folder. Its flow is r26's up t
 
 Open:
 
-- Skew of `clk` at the slow corner: 0.656 ns (r25) against the project's 0.35 ns (`signoff/pending`). On r26's routed database, before any repair, the balanced registers spread over about 0.41 ns without derates. The tree's balance leaves a leaf up to one step (0.17 ns) short, routing adds detours that the placement estimate does not see, and delay added after routing (runs r27 to r29) made it worse. Two more balance passes on a global route of the placed tree (run r30, not in the flow) took the routed skew from 0.416 to 0.354 ns before any repair, 4 ps over the budget, with insertion 2.359 ns; they leave the SRAM clock pins spread over 0.381 ns and setup 0.125 ns short after global routing, which the next run has to settle first. The designs tried so far are in runs r21, r22, r25 and r27 to r30.
+- Skew of `clk` at the slow corner: 0.656 ns (r25) against the project's 0.35 ns (`signoff/pending`). On r26's routed database, before any repair, the layout check reads 0.416 ns. The tree's balance leaves a leaf up to one step (0.17 ns) short, routing adds detours that the placement estimate does not see, and delay added after routing (runs r27 to r29) made it worse. Two more balance passes on a global route of the placed tree (run r30, not in the flow) took the routed skew from 0.416 to 0.354 ns before any repair, 4 ps over the budget, with insertion 2.359 ns; they leave the SRAM clock pins spread over 0.381 ns and setup 0.125 ns short after global routing, which the next run has to settle first. The designs tried so far are in runs r21, r22, r25 and r27 to r30.
 - Insertion of `clk` was 2.293 ns in r25; r26's tree has one more level in band A (2.622 ns against 2.431 ns on placement estimates), which leaves about 0.3 ns of the 2.5 ns budget.
 - Detailed routing took 50 min in r26 against 30 min in r25, with 44% more clock gate copies and a trial beside it; Metal2 and Metal3 still carry nine tenths of the wire (36% and 39% used at global routing, Metal4 and Metal5 8% and 6%).
 - The clock trunk crosses the SRAM rows through the 40 um channel between `u_link` and `u_bank1` with double width and spacing, but signal wires share the channel, and the repair rounds take the double width off (the router's connectivity check failed on it, DRT-0206).
