@@ -306,3 +306,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations
      - not measured
+   * - :doc:`r31_empty_folder_signoff`
+     - 65cf1e5, from an empty folder in 3 h 5 min
+     - sign-off: SIGNOFF PASS, 29 passed; the project's own layout check missed (``clk`` skew 0.403 ns at the slow corner)
+     - 43,573 logic cells
+     - +0.130 at sign-off
+     - 0
+     - +0.0052 at the fast corner, +0.059 at the slow corner
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1.371
