@@ -453,7 +453,7 @@ The balance aims each offset group at its offset above the latest balanced regis
 
 **AXI clock.** ``s_axi_aclk`` has 82 registers behind its own leaf drivers, one buffer level and a ``sg13g2_buf_16`` beside its pin. Every register access crosses between the two clocks, so the AXI tree is delayed as a whole to the latest balanced ``clk`` arrival.
 
-On the final layout of run r25, extracted and read as sign-off reads it, without derates, the trees came to these figures (the project's layout check):
+On the final layout of run r31, extracted and read as sign-off reads it, without derates, the trees came to these figures (the project's layout check):
 
 .. list-table::
    :header-rows: 1
@@ -462,19 +462,19 @@ On the final layout of run r25, extracted and read as sign-off reads it, without
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, min, mean and max
-     - 1.542, 1.863, 2.293 ns
-     - 0.662, 0.830, 1.011 ns
+     - 1.632, 1.987, 2.294 ns
+     - 0.715, 0.862, 0.995 ns
    * - ``clk`` skew over the balanced registers
-     - 0.656 ns
-     - 0.303 ns
+     - 0.403 ns
+     - 0.154 ns
    * - W3, stage and SRAM offsets
-     - +0.247, +0.117, -0.269 ns
-     - +0.104, +0.062, -0.111 ns
+     - +0.167, +0.073, -0.268 ns
+     - +0.082, +0.043, -0.107 ns
    * - ``axi_clk`` insertion max and skew
-     - 2.183 ns, 0.094 ns
-     - 0.915 ns, 0.030 ns
+     - 2.300 ns, 0.101 ns
+     - 0.976 ns, 0.051 ns
 
-Insertion and the offsets meet their budgets, and skew misses at the slow corner. The latest 122 registers (1.95 to 2.21 ns) are those that the repair rounds gave a ``sg13g2_buf_8`` of their own for clock-pin slew, and the others spread over about 0.40 ns once routed, against 0.25 ns on placement estimates. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Part of the spread is the balance's step: a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall.
+Insertion and the offsets meet their budgets, and skew misses at the slow corner. The tree stage left the leaves spread over 0.298 ns on placement estimates with derates, and the repair stage did not touch a clock net, so the rest of the spread came with routing. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Part of the spread is the balance's step: a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall. Run r25's final layout read 0.656 ns, because its repair rounds gave 122 registers a ``sg13g2_buf_8`` of their own for clock-pin slew; counting the leaf wire twice (from run r26) left no clock pin over the slew limit, so r31's rounds gave none.
 
 **Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). They are not in the flow yet, because the balance looks only at the registers and the SRAM clock pins then spread over 0.381 ns, and because the global-route stage's repair ended 0.125 ns short of setup.
 
