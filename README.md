@@ -51,7 +51,7 @@ Open:
 - Two electrical figures sit within 1.5% of their limits in r31: an SRAM output of `u_assembler.u_desc.u_sram` at 63.82 fF (64 fF) and an address pin of `u_queues.u_stream.u_sram` at 0.587 ns of slew (0.595 ns).
 - Metal2 and Metal3 carry about four fifths of the wire (r31: 1.35 and 2.38 m of 4.74 m), and the router's first pass leaves about 61,000 violations.
 - The clock trunk crosses the SRAM rows through the 40 um channel between `u_link` and `u_bank1` with double width and spacing, but signal wires share the channel, and the repair rounds take the double width off (the router's connectivity check failed on it, DRT-0206).
-- The hand-off's Liberty models are timed on the nominal extraction, while sign-off reads the capacitance 12% high at the slow corner and 12% low at the fast one, so the slow model's `clk` latency falls short of sign-off's reading (integration notes, Clock latency).
+- The hand-off's Liberty models are timed on the nominal extraction, while sign-off reads the capacitance 12% high at the slow corner and 12% low at the fast one, so the slow model's `clk` latency falls 0.06 ns short of sign-off's reading in r31 (integration notes, Clock latency).
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The cell count is about 43,600 logic cells against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - The GDS has no density fill, and the sign-off command's DRC does not check density.
