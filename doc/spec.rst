@@ -476,7 +476,7 @@ On the final layout of run r31, extracted and read as sign-off reads it, without
 
 Insertion and the offsets meet their budgets, and skew misses at the slow corner. The tree stage left the leaves spread over 0.298 ns on placement estimates with derates, and the repair stage did not touch a clock net, so the rest of the spread came with routing. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Part of the spread is the balance's step: a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall. Run r25's final layout read 0.656 ns, because its repair rounds gave 122 registers a ``sg13g2_buf_8`` of their own for clock-pin slew; counting the leaf wire twice (from run r26) left no clock pin over the slew limit, so r31's rounds gave none.
 
-**Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). They are not in the flow yet, because the balance looks only at the registers and the SRAM clock pins then spread over 0.381 ns, and because the global-route stage's repair ended 0.125 ns short of setup.
+**Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). They are not in the flow yet, because the balance looks only at the registers and the SRAM clock pins then spread over 0.381 ns, and because the global-route stage's repair ended 0.125 ns short of setup. With the SRAM clock pins balanced as leaves at their offset, where a pin may be delayed up to its branch's target but never sets it, the same passes gave a final layout that meets every budget of the layout check (run r32: skew 0.334 ns slow and 0.138 ns fast, insertion 2.372 ns, SRAM pins spread over 0.327 ns), and the repair rounds after routing cleared the global-route stage's setup shortfall in one round. That form is the next whole run's tree and is not in this flow yet.
 
 The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns (``flow/post_cts.tcl``). Runs r04, r12, r17 and r21 record the flow's own tree and what limited it.
 

@@ -316,3 +316,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations; DRC and LVS clean
      - 1.371
+   * - :doc:`r32_sram_pins_balanced`
+     - 415bd5d (branch ``tree-sram``), from r31's placement
+     - final layout and the project's layout check: passes at both corners (``clk`` skew 0.334 ns slow, 0.138 ns fast, insertion 2.372 ns); sign-off not run
+     - as r31
+     - +0.083 after the repair rounds (their extraction)
+     - 0
+     - +0.002 at the fast corner (repair rounds)
+     - 0
+     - 0 router violations
+     - 1.390

@@ -46,7 +46,7 @@ Run r31 (record in `runs/r31_empty_folder_signoff.rst`) is `make signoff` of com
 
 Open:
 
-- Skew of `clk` at the slow corner: 0.403 ns on r31's final layout against the project's 0.35 ns (`signoff/pending`); the fast corner reads 0.154 ns, and insertion and every stated offset are within budget. The tree's balance on placement estimates leaves 0.298 ns of spread, and the routes add detours that those estimates do not see. Delay added after routing (runs r27 to r29) made it worse. Two more balance passes on a global route of the placed tree (run r30, not in the flow) read 0.354 ns on the router's database, but spread the SRAM clock pins over 0.381 ns and left setup 0.125 ns short after global routing. The designs tried so far are in runs r21, r22, r25 and r27 to r30.
+- Skew of `clk` at the slow corner: 0.403 ns on r31's final layout against the project's 0.35 ns (`signoff/pending`); the fast corner reads 0.154 ns, and insertion and every stated offset are within budget. The tree's balance on placement estimates leaves 0.298 ns of spread, and the routes add detours that those estimates do not see. Delay added after routing (runs r27 to r29) made it worse. Two more balance passes on a global route of the placed tree, with the SRAM clock pins balanced as leaves at their -0.25 ns offset (run r32, commit 415bd5d on the branch `tree-sram`), passed the layout check at both corners on the final layout: skew 0.334 ns slow and 0.138 ns fast, insertion 2.372 ns, SRAM pins spread over 0.327 ns, for 2,610 more delay cells. That change is not in this commit's flow, and the sign-off command has not read its database (fast hold +0.002 ns as the repair rounds read it).
 - Hold at the fast corner is met by 5.2 ps (r31), on a path from `u_csr.rsp_rdata[23]` to `u_axi.s_axi_rdata[23]`.
 - Two electrical figures sit within 1.5% of their limits in r31: an SRAM output of `u_assembler.u_desc.u_sram` at 63.82 fF (64 fF) and an address pin of `u_queues.u_stream.u_sram` at 0.587 ns of slew (0.595 ns).
 - Metal2 and Metal3 carry about four fifths of the wire (r31: 1.35 and 2.38 m of 4.74 m), and the router's first pass leaves about 61,000 violations.
