@@ -89,6 +89,6 @@ Layout check
      - 66.0%
      - 66.5%
 
-This is the first final layout whose ``clk`` tree meets every budget of the layout check at both corners. The margins are small: skew is 16 ps under its budget, the SRAM clock pins spread over 0.327 ns (0.023 ns under), and insertion leaves 0.128 ns. The 2,610 extra delay cells raise the cell area by 1.4%. The sign-off command has not read this database, so setup, hold, the electrical limits, clock power and DRC are known only from the repair rounds' own extraction. The next whole run carries the change.
+This is the first final layout whose ``clk`` tree meets every budget of the layout check at both corners. The margins are small: skew is 16 ps under its budget, the SRAM clock pins spread over 0.327 ns (0.023 ns under), and insertion leaves 0.128 ns. The 2,610 extra delay cells raise the cell area by 1.4%. The sign-off command was then started on r32's files alone (``signoff run`` at 15 jobs, without the hand-off or the own checks). It had passed its first 22 checks when this record was written, among them ``slack``, ``electrical``, ``clocks``, ``gatesim`` and ``mutants``, and its reports read setup +0.163 ns at the slow corner and hold +0.0024 ns at the fast corner (+0.069 ns slow). Routing, power, IR, LVS and DRC had not ended, so r32 has no verdict. The next whole run carries the change.
 
 .. image:: r32_route.png
