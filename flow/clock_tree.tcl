@@ -51,6 +51,9 @@ set offsets {
   u_window.u_w3_gate.u_cell 0.25
   u_window.u_stage_gate.u_cell 0.15
 }
+# The SRAM clock pins are early by this much (the specification's
+# clock-tree section), and are balanced to it like the gated groups.
+set sram_offset -0.25
 
 # geometry
 set macro_boxes {}
@@ -250,6 +253,10 @@ foreach clock_port {clk s_axi_aclk} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       lappend sinks($clock_port) [item $iterm]
+      set name [$inst getName]
+      set leaf_pins($name) [sta_pins [list [item $iterm]]]
+      set leaf_offset($name) $sram_offset
+      set sram_input($name) $iterm
     } elseif {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
       lappend gates $inst
     } else {
@@ -339,10 +346,7 @@ proc build_levels {items input_net label} {
       set name clkbuf_${label}_${level}_$::buffer_count
       set driver [new_driver [buffer_for [load $group]] $name $input_net $group]
       foreach load $group {
-        set inst [[lindex $load 3] getInst]
-        if {![[$inst getMaster] isBlock]} {
-          record $inst $name
-        }
+        record [[lindex $load 3] getInst] $name
       }
       lappend next [item [input_of $driver]]
       incr ::buffer_count
@@ -359,10 +363,7 @@ proc new_root {name input_net loads x y} {
   set driver [new_driver sg13g2_buf_16 $name $input_net $loads]
   $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
   foreach load $loads {
-    set inst [[lindex $load 3] getInst]
-    if {![[$inst getMaster] isBlock]} {
-      record $inst $name
-    }
+    record [[lindex $load 3] getInst] $name
   }
   return $driver
 }
@@ -422,10 +423,7 @@ set trunk_south [new_root clkbuf_trunk_south $clk_net [list [item [input_of $tru
   $channel_x [dbu [expr {$centre_low - 12}]]]
 set south_driver [new_driver sg13g2_buf_16 clkbuf_south_top $clk_net $south_top]
 foreach load $south_top {
-  set inst [[lindex $load 3] getInst]
-  if {![[$inst getMaster] isBlock]} {
-    record $inst clkbuf_south_top
-  }
+  record [[lindex $load 3] getInst] clkbuf_south_top
 }
 set root [new_root clkbuf_root $clk_net [list [item [input_of $south_driver]] [item [input_of $trunk_south]]] \
   [pin_x clk] [expr {[$core yMin] + [dbu 4]}]]
@@ -466,8 +464,13 @@ proc lateness {name} {
     if {![info exists ::children($name)]} {
       set ::children($name) {}
     }
+    # An SRAM clock pin is brought up to its branch's arrival but never sets
+    # it, since delay can be added ahead of a pin and not taken away.
     foreach child $::children($name) {
-      set latest [expr {max($latest, [lateness $child])}]
+      set child_late [lateness $child]
+      if {![info exists ::sram_input($child)]} {
+        set latest [expr {max($latest, $child_late)}]
+      }
     }
     set ::late($name) $latest
   }
@@ -476,8 +479,14 @@ proc lateness {name} {
 
 proc delay_ahead {name delay} {
   set inst [$::block findInst $name]
-  set input [input_of $inst]
-  set location [$inst getLocation]
+  if {[info exists ::sram_input($name)]} {
+    # at the macro's clock pin; the legalizer moves it to the nearest row
+    set input $::sram_input($name)
+    set location [pin_location $input]
+  } else {
+    set input [input_of $inst]
+    set location [$inst getLocation]
+  }
   while {$delay >= $::tolerance} {
     set cell ""
     foreach {candidate estimate} $::delay_cells {
@@ -565,6 +574,53 @@ foreach name [array names leaf_pins] {
   set spread [expr {max($spread, $late(clkbuf_root) - $late($name))}]
 }
 puts [format "clock_tree: %d delay cells, latest leaf %.3f ns, earliest %.3f ns before it" \
+  $delay_count $late(clkbuf_root) $spread]
+
+# Balance on a global route
+# Once routed, the leaves' arrivals followed the global-route estimate
+# more closely than the placement estimate (correlation 0.87 against 0.69,
+# run r27), so two more passes are made on a global route of the tree. The
+# routing stage routes the whole block again.
+source $::env(HOOKS_DIR)/grt_setup.tcl
+set access_args {}
+append_env_var access_args dbProcessNode -db_process_node 1
+append_env_var access_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var access_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+pin_access {*}$access_args
+global_route -allow_congestion
+foreach pass {4 5} {
+  estimate_parasitics -global_routing
+  foreach top [list clkbuf_root clkbuf_axi_root] {
+    lateness $top
+  }
+  if {$pass == 4} {
+    set target $late(clkbuf_root)
+  }
+  set spread 0
+  foreach name [array names leaf_pins] {
+    set spread [expr {max($spread, $late(clkbuf_root) - $late($name))}]
+  }
+  set axi_short [expr {$target - $late(clkbuf_axi_root)}]
+  puts [format "clock_tree: pass %d on global routes, latest leaf %.3f ns, earliest %.3f ns before it, AXI %.3f ns early" \
+    $pass $late(clkbuf_root) $spread $axi_short]
+  global_route -start_incremental
+  if {$axi_short > $tolerance} {
+    delay_ahead clkbuf_axi_root $axi_short
+  }
+  balance clkbuf_root [expr {$target - $late(clkbuf_root)}]
+  balance clkbuf_axi_root 0.0
+  detailed_placement
+  global_route -end_incremental
+}
+estimate_parasitics -global_routing
+foreach top [list clkbuf_root clkbuf_axi_root] {
+  lateness $top
+}
+set spread 0
+foreach name [array names leaf_pins] {
+  set spread [expr {max($spread, $late(clkbuf_root) - $late($name))}]
+}
+puts [format "clock_tree: %d delay cells, latest leaf %.3f ns, earliest %.3f ns before it, on global routes" \
   $delay_count $late(clkbuf_root) $spread]
 
 global_connect
