@@ -429,7 +429,7 @@ The tree has three parts: leaf drivers next to the registers, buffer levels abov
 
 **Trunk.** A ``sg13g2_buf_16`` beside the ``clk`` pin (south edge, x = 1,010 um) drives band B's top buffer and a trunk buffer at the south mouth of the widest channel that runs straight through both rows of the centre strip, the 40 um channel between ``u_link`` and ``u_bank1`` (x = 1,524 to 1,564 um). A second trunk buffer at the channel's north mouth drives band A's top level. The root and trunk nets have a non-default rule of double width and double spacing. Nothing else is placed in the channel, which is narrower than 60 um and so carries a hard placement blockage, but signal wires share its routing tracks with the trunk.
 
-**Balance.** The leaf drivers' arrivals are then evened out from the root down. For each driver, the latest arrival among its loads' registers is the target, and a load whose registers come earlier gets delay cells ahead of its input: ``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` and ``sg13g2_buf_1``, taken as 0.68, 0.38, 0.30 and 0.17 ns at the slow corner, slightly more than each adds in the tree. A shortfall under the smallest cell is carried down to the loads below, where it adds to their own, so that it is made up as soon as the sum reaches a cell's delay and never adds up from level to level. The latest leaf of the first pass stays the target, so that a cell that adds a little more than its estimate does not make every other branch follow it. Three passes with placement estimates are enough. In run r25 the balance placed 3,282 delay cells, most of them one buf_1 ahead of a gate copy, and left the leaves within 0.215 ns of the target on placement estimates, with derates.
+**Balance.** The leaf drivers' arrivals are then evened out from the root down. For each driver, the latest arrival among its loads' registers is the target, and a load whose registers come earlier gets delay cells ahead of its input: ``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` and ``sg13g2_buf_1``, taken as 0.68, 0.38, 0.30 and 0.17 ns at the slow corner, slightly more than each adds in the tree. A shortfall under the smallest cell is carried down to the loads below, where it adds to their own, so that it is made up as soon as the sum reaches a cell's delay and never adds up from level to level. The latest leaf of the first pass stays the target, so that a cell that adds a little more than its estimate does not make every other branch follow it. The nine SRAMs' twelve clock pins are leaves of the balance with their offset below. A pin can be delayed up to its branch's target but never sets that target, because delay can be added ahead of a pin and not taken away, and its delay cells are placed at the pin. Three passes run on placement estimates, and two more on a global route of the placed tree, because routed arrivals follow the global-route estimate more closely (see the figures after the table below). In run r33 the first three passes placed 3,334 delay cells, most of them one buf_1 ahead of a gate copy, and left the leaves within 0.298 ns of the target on placement estimates, with derates. The two passes on global routes added 2,607 cells (5,941 in all) and left them within 0.258 ns on global-route estimates.
 
 **Deliberate offsets.** These are stated at the slow corner. At the fast corner each is 0.45 of its slow value, since it is made of cell delays.
 
@@ -453,7 +453,7 @@ The balance aims each offset group at its offset above the latest balanced regis
 
 **AXI clock.** ``s_axi_aclk`` has 82 registers behind its own leaf drivers, one buffer level and a ``sg13g2_buf_16`` beside its pin. Every register access crosses between the two clocks, so the AXI tree is delayed as a whole to the latest balanced ``clk`` arrival.
 
-On the final layout of run r31, extracted and read as sign-off reads it, without derates, the trees came to these figures (the project's layout check):
+On the final layout of run r33, extracted and read as sign-off reads it, without derates, the trees came to these figures (the project's layout check):
 
 .. list-table::
    :header-rows: 1
@@ -462,21 +462,24 @@ On the final layout of run r31, extracted and read as sign-off reads it, without
      - Slow corner
      - Fast corner
    * - ``clk`` insertion, min, mean and max
-     - 1.632, 1.987, 2.294 ns
-     - 0.715, 0.862, 0.995 ns
+     - 1.696, 2.079, 2.372 ns
+     - 0.757, 0.902, 1.036 ns
    * - ``clk`` skew over the balanced registers
-     - 0.403 ns
-     - 0.154 ns
+     - 0.334 ns
+     - 0.138 ns
    * - W3, stage and SRAM offsets
-     - +0.167, +0.073, -0.268 ns
-     - +0.082, +0.043, -0.107 ns
+     - +0.187, +0.083, -0.231 ns
+     - +0.091, +0.048, -0.091 ns
+   * - spread of the SRAM clock pins
+     - 0.327 ns
+     - 0.096 ns
    * - ``axi_clk`` insertion max and skew
-     - 2.300 ns, 0.101 ns
-     - 0.976 ns, 0.051 ns
+     - 2.304 ns, 0.106 ns
+     - 0.976 ns, 0.052 ns
 
-Insertion and the offsets meet their budgets, and skew misses at the slow corner. The tree stage left the leaves spread over 0.298 ns on placement estimates with derates, and the repair stage did not touch a clock net, so the rest of the spread came with routing. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Part of the spread is the balance's step: a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall. Run r25's final layout read 0.656 ns, because its repair rounds gave 122 registers a ``sg13g2_buf_8`` of their own for clock-pin slew; counting the leaf wire twice (from run r26) left no clock pin over the slew limit, so r31's rounds gave none.
+Every figure meets its budget at both corners, with small margins at the slow corner: skew is 0.016 ns under its budget, the SRAM pins spread over 0.327 ns against 0.35 ns, and insertion leaves 0.128 ns. The passes on global routes came from reading where the spread arises. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Balanced on placement estimates alone, run r31's final layout read 0.403 ns. Part of the spread is the balance's step, since a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall. Run r25's final layout read 0.656 ns, because its repair rounds gave 122 registers a ``sg13g2_buf_8`` of their own for clock-pin slew. Counting the leaf wire twice (from run r26) left no clock pin over the slew limit, so later rounds gave none.
 
-**Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). They are not in the flow yet, because the balance looks only at the registers and the SRAM clock pins then spread over 0.381 ns, and because the global-route stage's repair ended 0.125 ns short of setup. With the SRAM clock pins balanced as leaves at their offset, where a pin may be delayed up to its branch's target but never sets it, the same passes gave a final layout that meets every budget of the layout check (run r32: skew 0.334 ns slow and 0.138 ns fast, insertion 2.372 ns, SRAM pins spread over 0.327 ns), and the repair rounds after routing cleared the global-route stage's setup shortfall in one round. That form is the next whole run's tree and is not in this flow yet.
+**Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). In r30 the balance looked only at the registers, and the SRAM clock pins spread over 0.381 ns. With the pins balanced as leaves at their offset, the same passes gave a final layout within every budget of the layout check (trial r32, then run r33), and the first repair round after routing cleared the global-route stage's setup shortfall (0.125 ns on 14 clock-gate enable pins).
 
 The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns (``flow/post_cts.tcl``). Runs r04, r12, r17 and r21 record the flow's own tree and what limited it.
 
