@@ -326,3 +326,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations
      - 1.390
+   * - :doc:`r33_balanced_tree_signoff`
+     - f026f91, from an empty folder; sign-off with ``--record`` in a run of its own on r33's files
+     - sign-off: SIGNOFF PASS, 29 passed; every own check passes, the layout check at both corners (``clk`` skew 0.334 ns slow, 0.138 ns fast)
+     - 43,573 logic cells
+     - +0.163 at sign-off
+     - 0
+     - +0.0024 at the fast corner, +0.069 at the slow corner
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1.390
