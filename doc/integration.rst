@@ -1,12 +1,12 @@
 Biarritz-SEQ integration
 ========================
 
-Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r31 (commit 65cf1e5), from the hand-off views written from that run's final database, from timing sessions on the same database and from its sign-off, and each names the run.
+Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r33 (commit f026f91), from the hand-off views written from that run's final database, from timing sessions on the same database and from the sign-off command on that run's files, and each names the run.
 
 Edges and pins
 --------------
 
-The die is 2,508.48 x 1,576.26 um (run r31). The pins are placed by the floorplan on the routing tracks of their layer, beside the logic that uses them. In run r31 each pin is 0.24 um wide and reaches 1.0 um into the block from the die edge, and the edges hold these pins:
+The die is 2,508.48 x 1,576.26 um (run r33). The pins are placed by the floorplan on the routing tracks of their layer, beside the logic that uses them. In run r33 each pin is 0.24 um wide and reaches 1.0 um into the block from the die edge, and the edges hold these pins:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The die is 2,508.48 x 1,576.26 um (run r31). The pins are placed by the floorpla
      - 135
      - Metal4
 
-The west pins lie along band A and the east pins beside the east channel. On the south edge they run west to east from the scan ports to ``irq``, all of them west of ``u_bank3``. Each edge has a pin order file, one line a pin in order along the edge, north to south on the west and east edges and west to east on the south edge. The coordinates are the pin centre in um from the block origin. For example, the west file of run r31 begins as follows:
+The west pins lie along band A and the east pins beside the east channel. On the south edge they run west to east from the scan ports to ``irq``, all of them west of ``u_bank3``. Each edge has a pin order file, one line a pin in order along the edge, north to south on the west and east edges and west to east on the south edge. The coordinates are the pin centre in um from the block origin. For example, the west file of run r33 begins as follows:
 
 .. code-block:: text
 
@@ -43,7 +43,7 @@ The west pins lie along band A and the east pins beside the east channel. On the
 Supplies
 --------
 
-The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). Their pins are the block's TopMetal1 straps, which run north to south over the whole core. In run r31 they are:
+The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). Their pins are the block's TopMetal1 straps, which run north to south over the whole core. In run r33 they are:
 
 .. list-table::
    :header-rows: 1
@@ -69,7 +69,7 @@ The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corne
 
 The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2, which belongs to the chip grid. The chip joins the straps from TopMetal2 with TopVia2 where its own straps, whose preferred direction is east to west, cross them. The chip may also route signals over the block on TopMetal2.
 
-The block's IR drop figure at sign-off was 0.040% on ``VDD`` and 0.027% on ``VSS`` at the typical corner, on the sustained workload at 86.0 mW (run r31). That estimate feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.5 mA of the workload's 71.7 mA, spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.94 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.07 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 1.0 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
+The block's IR drop figure at run r33's sign-off was 0.042% on ``VDD`` and 0.025% on ``VSS`` at the typical corner, on the sustained workload at 91.6 mW. That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.6 mA of the workload's 76.3 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 1.00 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.07 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 1.1 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
 Clocks and resets
 -----------------
@@ -99,7 +99,7 @@ Each domain releases its reset through its own ``reset_sync``, so the chip may a
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. The models of run r31 give:
+The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. The figures are estimates, because the models rest on the nominal extraction. The models of run r33 give:
 
 .. list-table::
    :header-rows: 1
@@ -111,43 +111,43 @@ The models carry the latency of each clock from its pin to the registers as a cl
      - ``s_axi_aclk`` max
      - ``clk`` pin capacitance
    * - slow
-     - 1.525 ns
-     - 2.180 ns
-     - 2.149 ns
-     - 2.247 ns
+     - 1.566 ns
+     - 2.252 ns
+     - 2.146 ns
+     - 2.248 ns
      - 0.0188 pF
    * - typ
-     - 1.018 ns
-     - 1.435 ns
-     - 1.362 ns
+     - 1.070 ns
+     - 1.486 ns
+     - 1.361 ns
      - 1.434 ns
      - 0.0199 pF
    * - fast
-     - 0.720 ns
-     - 1.005 ns
-     - 0.925 ns
+     - 0.778 ns
+     - 1.063 ns
+     - 0.924 ns
      - 0.978 ns
      - 0.0212 pF
 
-These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive within 0.018 ns of them, and those of ``s_axi_aclk`` between 0.001 ns earlier and 0.067 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 6.0 to 6.3 fF (run r31).
+These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive within 0.028 ns of them, and those of ``s_axi_aclk`` between 0.001 ns earlier and 0.071 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 6.9 to 7.3 fF (run r33).
 
-The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. It reads 1.632 to 2.294 ns there, mean 1.987 ns over the balanced registers (run r31). Run r31's database was timed again the way the check times it, with the driver and without it, to split the 0.114 ns between the check's maximum and the model's:
+The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. It reads 1.696 to 2.372 ns there, mean 2.079 ns over the balanced registers (run r33). Run r33's database was timed again the way the check times it, with the driver and without it, to split the 0.120 ns between the check's maximum and the model's:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the difference
-     - Slow corner, run r31
+     - Slow corner, run r33
    * - the 12% higher capacitance, which the models do not carry
-     - 0.059 ns
+     - 0.065 ns
    * - the buffer itself driving the pin, 0.055 ns slew at the pin
      - 0.025 ns
    * - the slower edge at the block's root buffer
      - 0.030 ns
 
-The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. The capacitance comes from the corners. The models are computed from the nominal extraction (see Corners), while sign-off reads the slow corner's capacitance 12% high, so read that way the block's tree at the slow corner is about 0.06 ns later than the slow model says.
+The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. The capacitance comes from the corners. The models are computed from the nominal extraction (see Corners), while sign-off reads the slow corner's capacitance 12% high, so read that way the block's tree at the slow corner is about 0.065 ns later than the slow model says.
 
-The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r31's fast model asks ``in_data[0]`` to hold 0.491 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.720 to 1.005 ns after the pin, needs none.
+The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r33's fast model asks ``in_data[0]`` to hold 0.552 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.778 to 1.063 ns after the pin, needs none.
 
 Port budgets
 ------------
@@ -208,13 +208,13 @@ The block was closed against these budgets in functional mode. Each counts from 
      - no hold check
      - driven by ``sg13g2_buf_4``
 
-The ``out_ready`` budget has the least margin behind it. At run r31's sign-off the worst setup path from any port started at ``out_ready`` (to ``u_egress.credit_used[3]``), with 0.299 ns to spare at the slow corner with derates and uncertainty. The next is ``in_valid``, with 0.974 ns. The block's worst setup path at that corner is internal (0.130 ns), and at the typical and fast corners the path from ``out_ready`` is the worst of the whole block.
+The ``out_ready`` budget has the least margin behind it. At run r33's sign-off the worst setup path from any port started at ``out_ready`` (to ``u_egress.credit_used[3]``), with 0.297 ns to spare at the slow corner with derates and uncertainty. The next is ``in_valid``, with 0.898 ns. The block's worst setup path at that corner is internal (0.163 ns), and at the typical and fast corners the path from ``out_ready`` is the worst of the whole block.
 
 What the chip adds
 ------------------
 
-- **Antenna protection at the edge.** The abstract carries no antenna data. Of the block's 472 antenna diodes one sits on a port net (the input ``s_axi_araddr[8]``, about 170 um west of its pin), which the abstract does not show (run r31). The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The GDS of run r31 holds no density fill on any layer (no shape on the kit's fill datatype 22, and the filler cells in the rows are not density fill), because the flow's density fill step is not enabled, and the sign-off DRC of run r31 did not check density. The chip's fill covers the block's area on every layer that the kit's density rules count.
+- **Antenna protection at the edge.** The abstract carries no antenna data. Of the block's 377 antenna diodes one sits on a port net (the input ``s_axi_araddr[8]``, about 170 um west of its pin), which the abstract does not show (run r33, with the location read from its sign-off layout). The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
+- **Fill.** The GDS of run r33 holds no density fill on any layer (no shape on the kit's fill datatype 22, and the filler cells in the rows are not density fill), because the flow's density fill step is not enabled, and the DRC of run r33's sign-off did not check density. The chip's fill covers the block's area on every layer that the kit's density rules count.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
@@ -272,7 +272,7 @@ Corners
      - 1.32 V, -40 C
      - 1.32 V, -55 C
 
-The kit ships the SRAMs' fast views at -55 C, and the fast model uses them beside the cells at -40 C as the flow does. Each model is written in an OpenROAD session that has only its own corner loaded. With the slow corner loaded as well, a fast model written from run r31's database gave ``out_valid`` 2.415 ns after ``clk`` where the block's own fast timing reads 1.091 ns, which would hide hold misses at the chip.
+The kit ships the SRAMs' fast views at -55 C, and the fast model uses them beside the cells at -40 C as the flow does. Each model is written in an OpenROAD session that has only its own corner loaded. With the slow corner loaded as well, a fast model written from run r33's database gave ``out_valid`` 2.425 ns after ``clk`` where the block's own fast timing reads 1.096 ns, which would hide hold misses at the chip.
 
 The kit's extraction rules hold one nominal corner, so there is a single SPEF and all three models are computed from it. There is no separate slow or fast SPEF. A chip that times with maximum and minimum RC must scale the nominal values itself.
 
@@ -297,16 +297,16 @@ Checks
 
 ``make handoff`` then compares each model with the block's own timing (``make handoff-arcs`` on the views already written). For each corner an OpenROAD session loads only that corner, reads the database and the hand-off SPEF, and times the block as ``write_timing_model`` does: the functional SDC without its driving cells, propagated clocks, no source latency, no port delays or loads, no derates and no clock uncertainty. With the port delay at zero, an input's setup is then the period less the worst setup slack from the pin, its hold the worst hold slack negated, and an output's delay the period less the worst slack to the pin. These arcs are compared, rising and falling: the setup of ``in_valid`` and the hold of ``in_data[0]`` against ``clk``, the clock-to-output of ``out_valid`` and ``out_data[0]`` from ``clk``, the setup of ``s_axi_awvalid`` against ``s_axi_aclk`` and the clock-to-output of ``s_axi_rvalid`` from it. The check fails where the model and the block differ by more than 0.002 ns, where an arc is missing from the model, or where the session or the comparison cannot run.
 
-The tolerance was set on run r20, and run r31 bears it out. The three models of run r31 agreed with the block to 0.00009 ns in the output tables, which are interpolated at the pin's own load, and to the fifth decimal in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0001 to 1.76 ns an arc, and one written with the SDC's driving cells kept by 0.001 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay.
+The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay.
 
 ``make handoff-arcs-selftest`` needs no database, so it can run in CI. Its case is run r20's fast model cut to the compared arcs, with the block's figures from that run. The check must pass the case as it is. On a copy that counts the 0.26 ns setup uncertainty into ``in_valid``, carries the slow corner's ``out_valid`` table, moves the hold of ``in_data[0]`` by 0.0025 ns on the rising edge and 0.0015 ns on the falling one, and relates ``s_axi_rvalid`` to ``clk``, the check must report every change but the one within tolerance, and nothing else.
 
 Status
 ------
 
-``make handoff`` ran on the final database of run r31 (commit 65cf1e5), within ``make signoff``, and wrote all twelve views, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The sign-off command then passed on that database (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``), with 0.130 ns of setup slack and 0.005 ns of hold slack. Its electrical check finds no pin over its limit at any corner. The SRAM output nearest the 64 fF capacitance limit is ``A_DOUT[37]`` of ``u_assembler.u_desc.u_sram``, at 63.82 fF at the slow corner. ``make signoff`` as a whole still ended in failure (``make signoff: the project's own checks failed``), on the layout check below.
+``make handoff`` ran on the final database of run r33 (commit f026f91), within ``make signoff``, and wrote all twelve views, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The sign-off command within ``make signoff`` was given ``--record`` and ``--release`` together, refused them and checked nothing (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``make signoff`` ended in failure. The sign-off command was then run again on the same files with ``--record`` alone. Run r33's sign-off passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``), with 0.163 ns of setup slack at the slow corner and 0.0024 ns of hold slack at the fast corner. It wrote the run's figures to the record and compared none, and it ran without the release bars. Its electrical check finds no pin over its limit at any corner. The SRAM output nearest the 64 fF capacitance limit is ``A_DOUT[10]`` of ``u_window.u_bitmap_lo.u_sram``, at 63.01 fF at the slow corner.
 
-The project's own checks ran in the same ``make signoff``. The scan, X-check, withdrawn macro, TopMetal2 and clock slew checks pass, and every self-test fails on its bad input as it should. The layout check passes at the fast corner and fails at the slow corner on the ``clk`` skew budget alone (``FAIL layout slow: clk skew 0.403 ns over 0.350 ns (extracted parasitics)``). The check accepts the offsets of the W3 and stage clock gate groups at both corners. The slow model's ``clk`` latency (2.180 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.294 ns). The models carry the latency as built.
+The project's own checks ran in the same ``make signoff`` and all passed, and every self-test fails on its bad input as it should. The layout check passes at both corners (``PASS layout slow: utilization 66.5 %, clk insertion 2.372 ns skew 0.334 ns, axi_clk insertion 2.304 ns skew 0.106 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.016 ns under its budget of 0.35 ns, and at the fast corner it is 0.138 ns. The tree now balances the SRAM clock pins as leaves at their -0.25 ns offset, and at the slow corner the check reads them at -0.231 ns, spread over 0.327 ns, within the same budget. It accepts the offsets of the W3 and stage clock gate groups and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.252 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.372 ns). The models carry the latency as built.
 
 The model comparison ran within ``make handoff`` on the same views, and every arc passed:
 
@@ -320,63 +320,63 @@ The model comparison ran within ``make handoff`` on the same views, and every ar
      - fast, model and block
    * - ``in_valid`` setup
      - rise
-     - 1.45673, 1.45673
-     - 0.79972, 0.79972
-     - 0.42624, 0.42624
+     - 1.43276, 1.43276
+     - 0.77772, 0.77772
+     - 0.40789, 0.40789
    * - ``in_valid`` setup
      - fall
-     - 0.95098, 0.95098
-     - 0.46249, 0.46249
-     - 0.22164, 0.22164
+     - 0.90760, 0.90760
+     - 0.43095, 0.43095
+     - 0.19321, 0.19321
    * - ``in_data[0]`` hold
      - rise
-     - 0.90183, 0.90183
-     - 0.64941, 0.64941
-     - 0.48652, 0.48652
+     - 1.00382, 1.00382
+     - 0.72436, 0.72436
+     - 0.54680, 0.54680
    * - ``in_data[0]`` hold
      - fall
-     - 0.88871, 0.88871
-     - 0.63867, 0.63867
-     - 0.49064, 0.49064
+     - 0.99490, 0.99490
+     - 0.71618, 0.71618
+     - 0.55150, 0.55150
    * - ``out_valid`` clock-to-output
      - rise
-     - 2.41503, 2.41504
-     - 1.57379, 1.57380
-     - 1.09077, 1.09078
+     - 2.42521, 2.42506
+     - 1.58055, 1.58045
+     - 1.09562, 1.09555
    * - ``out_valid`` clock-to-output
      - fall
-     - 2.40064, 2.40065
-     - 1.56516, 1.56517
-     - 1.08421, 1.08422
+     - 2.41220, 2.41207
+     - 1.57311, 1.57302
+     - 1.08966, 1.08961
    * - ``out_data[0]`` clock-to-output
      - rise
-     - 2.51141, 2.51150
-     - 1.61988, 1.61994
-     - 1.09579, 1.09582
+     - 2.75605, 2.75600
+     - 1.77640, 1.77637
+     - 1.19664, 1.19662
    * - ``out_data[0]`` clock-to-output
      - fall
-     - 2.49784, 2.49792
-     - 1.61073, 1.61078
-     - 1.09070, 1.09074
+     - 2.73375, 2.73371
+     - 1.75983, 1.75980
+     - 1.18774, 1.18773
    * - ``s_axi_awvalid`` setup
      - rise
-     - -0.21254, -0.21254
-     - -0.16950, -0.16950
-     - -0.13084, -0.13084
+     - -0.22189, -0.22189
+     - -0.17562, -0.17562
+     - -0.13557, -0.13557
    * - ``s_axi_awvalid`` setup
      - fall
-     - -0.61579, -0.61579
-     - -0.40994, -0.40994
-     - -0.30309, -0.30309
+     - -0.62240, -0.62240
+     - -0.41382, -0.41382
+     - -0.30604, -0.30605
    * - ``s_axi_rvalid`` clock-to-output
      - rise
-     - 3.04310, 3.04318
-     - 1.91950, 1.91955
-     - 1.28604, 1.28607
+     - 3.03682, 3.03682
+     - 1.91577, 1.91577
+     - 1.28394, 1.28395
    * - ``s_axi_rvalid`` clock-to-output
      - fall
-     - 2.99036, 2.99044
-     - 1.88057, 1.88061
-     - 1.26414, 1.26417
+     - 2.98494, 2.98494
+     - 1.87709, 1.87710
+     - 1.26198, 1.26198
 
-All figures are in ns. The two wrong fast models of the Checks section were written from run r31's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of the run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make handoff-selftest`` and ``make handoff-arcs-selftest`` pass at commit 65cf1e5.
+All figures are in ns. The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of the run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make handoff-selftest`` and ``make handoff-arcs-selftest`` pass at commit f026f91.
