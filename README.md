@@ -30,7 +30,7 @@ Run r33 took commit f026f91 from a fresh clone and an empty build folder through
 | Static IR drop | at most 3% per rail | 0.042% on VDD, 0.025% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r33, sign-off check `ir` |
 | Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r33, `make own-checks` |
 | Power | (no limit given) | 91.6 mW (50.8 mW of it in the clock tree) on the sustained workload at the typical corner | r33, sign-off check `power` |
-| Clock tree | the project's budgets of 2.5 ns insertion and 0.35 ns skew | `clk` insertion 2.372 ns, skew 0.334 ns at the slow corner and 0.138 ns at the fast one; offsets +0.187, +0.083 and -0.231 ns against the stated +0.25, +0.15 and -0.25 ns (each within 0.10 ns), SRAM clock pins spread over 0.327 ns; `axi_clk` insertion 2.304 ns, skew 0.106 ns | r33, `make own-checks` |
+| Clock tree | the project's budgets of 2.5 ns insertion and 0.35 ns skew | `clk` insertion 2.372 ns, skew 0.334 ns at the slow corner and 0.138 ns at the fast one; offsets +0.187, +0.083 and -0.231 ns against the stated +0.25, +0.15 and -0.25 ns (each within 0.10 ns), SRAM clock pins spread over 0.327 ns; `axi_clk` insertion 2.304 ns, skew 0.106 ns. The sign-off command's own `clock_skew_ns` figure, on which it sets no limit and which is not measured as the budget is (the budget leaves out the offset groups), reads 0.419 ns (r31: 0.476 ns) | r33, `make own-checks` |
 
 Run records are in [runs/](runs/runs.rst).
 
