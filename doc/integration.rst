@@ -306,6 +306,8 @@ Status
 
 ``make handoff`` ran on the final database of run r33 (commit f026f91), within ``make signoff``, and wrote all twelve views, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The sign-off command within ``make signoff`` was given ``--record`` and ``--release`` together, refused them and checked nothing (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``make signoff`` ended in failure. The sign-off command was then run again on the same files with ``--record`` alone. Run r33's sign-off passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``), with 0.163 ns of setup slack at the slow corner and 0.0024 ns of hold slack at the fast corner. It wrote the run's figures to the record and compared none, and it ran without the release bars. Its electrical check finds no pin over its limit at any corner. The SRAM output nearest the 64 fF capacitance limit is ``A_DOUT[10]`` of ``u_window.u_bitmap_lo.u_sram``, at 63.01 fF at the slow corner.
 
+Release 1.0 (commit 43358b9) is signed off by run r34, which built the flow again from a fresh clone and an empty build folder and ended with the sign-off command's release bars: ``SIGNOFF PASS biarritz_seq: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with every figure equal to r33's record. Its twelve views equal r33's byte for byte apart from the write dates in the SPEF header and the GDS structure records, and KLayout's layout comparison finds the two GDS files equal, so every figure above holds for the release views.
+
 The project's own checks ran in the same ``make signoff`` and all passed, and every self-test fails on its bad input as it should. The layout check passes at both corners (``PASS layout slow: utilization 66.5 %, clk insertion 2.372 ns skew 0.334 ns, axi_clk insertion 2.304 ns skew 0.106 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.016 ns under its budget of 0.35 ns, and at the fast corner it is 0.138 ns. The tree now balances the SRAM clock pins as leaves at their -0.25 ns offset, and at the slow corner the check reads them at -0.231 ns, spread over 0.327 ns, within the same budget. It accepts the offsets of the W3 and stage clock gate groups and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.252 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.372 ns). The models carry the latency as built.
 
 The model comparison ran within ``make handoff`` on the same views, and every arc passed:

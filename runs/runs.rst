@@ -336,3 +336,13 @@ Each row is a run of the flow that decided something. Slack is at the slow corne
      - 0
      - 0 router violations; DRC and LVS clean
      - 1.390
+   * - :doc:`r34_release`
+     - 43358b9 (release 1.0), from an empty folder, with ``--release``
+     - sign-off: SIGNOFF PASS, 30 passed with the release bars and the record comparison; every own check passes; layout and figures equal to r33's
+     - 43,573 logic cells
+     - +0.163 at sign-off
+     - 0
+     - +0.0024 at the fast corner, +0.069 at the slow corner
+     - 0
+     - 0 router violations; DRC and LVS clean
+     - 1.390

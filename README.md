@@ -2,9 +2,17 @@
 
 Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signaling-probe ASIC, on IHP SG13G2 at 117 MHz. It takes the tapped SIGTRAN traffic of two full-duplex Gigabit Ethernet links as a 64-bit packet stream, drops duplicate DATA chunks with a 256-TSN window per association direction, reassembles fragmented user messages in a 512-cell chunk buffer, and hands each stream's messages to the host DMA in SSN order. It is one flat block of standard cells and nine SRAM macros (four 512x64 buffer banks, since the 1024x64 macro was withdrawn), built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout, run r33](runs/r33_route.png)
+![Routed layout, runs r33 and r34 (release 1.0)](runs/r33_route.png)
 
 Run r33 took commit f026f91 from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record` on its files, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.163 ns, hold +0.0024 ns at the fast corner, no slew, capacitance or clock-pin slew miss, DRC and LVS clean, IR drop 0.042%. The project's own checks all pass, the clock-tree budgets of the layout check at both corners among them, and `signoff/pending` is empty.
+
+## Release 1.0
+
+Release 1.0 is commit 43358b9 (tag `v1.0`). It is signed off by run r34 (`runs/r34_release.rst`): `make signoff SIGNOFF_ARGS=--release` built from a fresh clone and an empty build folder at 15 threads, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, nothing pending, every figure within 2% of `runs/signoff.csv`). The flow part ran in the clone before it was fast-forwarded from f026f91 to the release commit, which adds only the record and a document, and make redid no stage after that. Every own check passed, and r34's layout and figures equal those of run r33, so the table below holds for the release.
+
+Closed at the release: every target of the specification in the table below, with the buffer read latency unchanged at five cycles on the new memory release, the project's clock-tree budgets at both corners, no instance of the withdrawn 1024x64 macro in either netlist or the GDS, DRC and LVS clean, and the hand-off views. `make handoff` wrote them from r34's final database under `build/handoff`: the GDS, the LEF abstract, Liberty models at the slow, typical and fast corners (one session a corner, each checked against the block on 12 arcs within 0.002 ns), the netlist, the SPEF, the SDC of the functional and shift modes, and the pin order files of the west, east and south edges. They equal r33's byte for byte apart from write dates, and `doc/integration.rst` gives their figures.
+
+Still open, each with its figure and cause in Status below: hold at the fast corner met by only 2.4 ps, a slew 0.45% and a capacitance 1.5% under their limits at SRAM pins, the clock-tree skew 0.016 ns under its budget, Liberty models timed on the nominal extraction, no density fill (and no density check), and 43,573 logic cells against the planned 30,000. The release DRC ran 590 of the kit's rules, leaving out its extra rules as the command does for a release of over 10,000 cells; r33's sign-off ran all 862 on an equal GDS and passed.
 
 ## Targets and results
 
