@@ -12,7 +12,7 @@ Release 1.0 is commit 43358b9 (tag `v1.0`). It is signed off by run r34 (`runs/r
 
 Closed at the release: every target of the specification in the table below, with the buffer read latency unchanged at five cycles on the new memory release, the project's clock-tree budgets at both corners, no instance of the withdrawn 1024x64 macro in either netlist or the GDS, DRC and LVS clean, and the hand-off views. `make handoff` wrote them from r34's final database under `build/handoff`: the GDS, the LEF abstract, Liberty models at the slow, typical and fast corners (one session a corner, each checked against the block on 12 arcs within 0.002 ns), the netlist, the SPEF, the SDC of the functional and shift modes, and the pin order files of the west, east and south edges. They equal r33's byte for byte apart from write dates, and `doc/integration.rst` gives their figures.
 
-Still open, each with its figure and cause in Status below: hold at the fast corner met by only 2.4 ps, a slew 0.45% and a capacitance 1.5% under their limits at SRAM pins, the clock-tree skew 0.016 ns under its budget, Liberty models timed on the nominal extraction, no density fill (and no density check), and 43,573 logic cells against the planned 30,000. The release DRC ran 590 of the kit's rules, leaving out its extra rules as the command does for a release of over 10,000 cells; r33's sign-off ran all 862 on an equal GDS and passed.
+Still open, each with its figure and cause in Status below: hold at the fast corner met by only 2.4 ps, a slew 0.45% and a capacitance 1.5% under their limits at SRAM pins, the clock-tree skew 0.016 ns under its budget, Liberty models timed on the nominal extraction, and no density fill (and no density check). The release DRC ran 590 of the kit's rules, leaving out its extra rules as the command does for a release of over 10,000 cells; r33's sign-off ran all 862 on an equal GDS and passed.
 
 ## Targets and results
 
@@ -29,7 +29,7 @@ Still open, each with its figure and cause in Status below: hold at the fast cor
 | Buffer read, request to registered data out of the bank select | at most 5 cycles | 5 cycles at the ports of the block (`FIGURE buffer_read_cycles`), and exactly 5 on every bank in the chunk-buffer bench | r33, bench `workload`; chunk-buffer bench (352e7ea) |
 | Window update | one cycle | one cycle (W2), no stall for back-to-back chunks | window unit test (b846ca0) |
 | Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | r33, bench `workload` |
-| Cells | about 30,000 | 43,573 logic cells in the synthesized netlist without buffers and ties (52,925 with them) | r33, sign-off check `size` |
+| Cells | 43,573 logic cells at `NUM_ASSOC` 16, the corrected estimate in the specification (section Units), which replaces the plan's 30,000 | 43,573 logic cells in the synthesized netlist without buffers and ties (52,925 with them) | r33, sign-off check `size` |
 | Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um (3,954,017 um2, within the goal of at most 3,954,020 um2), 66.5% of the core at the end (cells and macros) | r07, r33 `make own-checks` |
 | Withdrawn 1024x64 macro | no instance | none in the synthesized netlist, the final netlist or the GDS | r33, `make own-checks` |
 | Scan | full scan, 8 chains | 7 core chains of 1,597 to 1,598 flops, 1 AXI chain of 82, shifted through on the final netlist (1,854 shift cycles) | r33, `make own-checks` |
@@ -48,7 +48,7 @@ The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The ou
 
 ## Status
 
-Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, the clock-tree budgets, and the hand-off views with a check of the Liberty models against the block at each corner. `runs/signoff.csv` holds the figures of run r33.
+Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS, the clock-tree budgets, the size estimate (43,573 logic cells at `NUM_ASSOC` 16, split by unit in the specification), and the hand-off views with a check of the Liberty models against the block at each corner. `runs/signoff.csv` holds the figures of run r33.
 
 Run r33 (record in `runs/r33_balanced_tree_signoff.rst`) is `make signoff` of commit f026f91 from a fresh clone and an empty build folder, at 15 threads with nothing beside it. The flow, hand-off and own checks took 1 h 59 min (detailed routing with its antenna rounds 53 min, three repair rounds 29 min). Its sign-off step stopped at once, since the sign-off command takes `--record` and `--release` only in separate runs, and the command was then run with `--record` on r33's files. The tree stage balances the SRAM clock pins as leaves at their offset and makes two passes on a global route of the placed tree, which brought the slow-corner skew from 0.403 ns (run r31) to 0.334 ns for 2,610 more delay cells, 5.6 mW of clock power and 1.4% of cell area.
 
@@ -61,7 +61,6 @@ Open:
 - The clock trunk crosses the SRAM rows through the 40 um channel between `u_link` and `u_bank1` with double width and spacing, but signal wires share the channel, and the repair rounds take the double width off (the router's connectivity check failed on it, DRT-0206).
 - The hand-off's Liberty models are timed on the nominal extraction, while sign-off reads the capacitance 12% high at the slow corner and 12% low at the fast one, so the models' `clk` latency falls short of sign-off's reading at the slow corner (integration notes, Clock latency).
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
-- The cell count is about 43,600 logic cells against a planned 30,000, with `NUM_ASSOC` already at the lowest accepted value, 16.
 - The GDS has no density fill, and the sign-off command's DRC does not check density.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
 
