@@ -3,6 +3,8 @@ Runs
 
 Each row is a run of the flow that decided something. Slack is at the slow corner with 5% derates and 0.26 ns setup uncertainty, hold at the fast corner, before any hold repair up to r03 and after it from r04 on. Overflow is the global router's. Area is the standard-cell area with scan flops and placement repair, without the macros (1.182 mm2).
 
+Releases, each named by its commit with the run that signed it off, are listed in :doc:`releases`.
+
 .. list-table::
    :header-rows: 1
 

@@ -8,7 +8,7 @@ Run r33 took commit f026f91 from a fresh clone and an empty build folder through
 
 ## Release 1.0
 
-Release 1.0 is commit 43358b9 (tag `v1.0`). It is signed off by run r34 (`runs/r34_release.rst`): `make signoff SIGNOFF_ARGS=--release` built from a fresh clone and an empty build folder at 15 threads, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, nothing pending, every figure within 2% of `runs/signoff.csv`). The flow part ran in the clone before it was fast-forwarded from f026f91 to the release commit, which adds only the record and a document, and make redid no stage after that. Every own check passed, and r34's layout and figures equal those of run r33, so the table below holds for the release.
+Release 1.0 is commit 43358b9, signed off by run r34 ([r34: release 1.0](runs/r34_release.rst)): `make signoff SIGNOFF_ARGS=--release` built from a fresh clone and an empty build folder at 15 threads, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, nothing pending, every figure within 2% of `runs/signoff.csv`). The flow part ran in the clone before it was fast-forwarded from f026f91 to the release commit, which adds only the record and a document, and make redid no stage after that. Every own check passed, and r34's layout and figures equal those of run r33, so the table below holds for the release. Releases are listed by commit, with the runs that signed them off, in the [releases table](runs/releases.rst).
 
 Closed at the release: every target of the specification in the table below, with the buffer read latency unchanged at five cycles on the new memory release, the project's clock-tree budgets at both corners, no instance of the withdrawn 1024x64 macro in either netlist or the GDS, DRC and LVS clean, and the hand-off views. `make handoff` wrote them from r34's final database under `build/handoff`: the GDS, the LEF abstract, Liberty models at the slow, typical and fast corners (one session a corner, each checked against the block on 12 arcs within 0.002 ns), the netlist, the SPEF, the SDC of the functional and shift modes, and the pin order files of the west, east and south edges. They equal r33's byte for byte apart from write dates, and `doc/integration.rst` gives their figures.
 
