@@ -36,7 +36,8 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 # Every landing: the function checks with coverage, the unit benches, and
 # the flow through global placement with its floorplan and constraint checks.
-ci: lock bench mutants unit place check-floorplan check-floorplan-selftest early handoff-selftest handoff-arcs-selftest
+ci: lock bench mutants unit place check-floorplan check-floorplan-selftest early handoff-selftest handoff-arcs-selftest \
+  handoff-corners-selftest
 
 unit:
 	@set -e; for test in $(UNIT_TESTS) tests/chunk_buffer/run.sh tests/cases/buffer_latency/run.sh; do \

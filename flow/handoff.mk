@@ -10,6 +10,15 @@ HANDOFF_MODES = func shift
 HANDOFF_OBSTRUCTED = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 HANDOFF_PYTHON = $(or $(PYTHON_EXE),python3)
 
+# Sign-off extracts with the kit's nominal rules and reads the capacitance
+# 1.12 times at the slow corner and 0.88 times at the fast one, by the
+# SPEF's unit. Each model is written, and its arcs timed, on a copy of the
+# hand-off SPEF with that corner's unit.
+HANDOFF_CAPACITANCE_slow = 1.12
+HANDOFF_CAPACITANCE_typ = 1
+HANDOFF_CAPACITANCE_fast = 0.88
+HANDOFF_CORNER_SPEFS = $(HANDOFF_CORNERS:%=$(HANDOFF_WORK)/$(HANDOFF_NAME)_%.spef)
+
 HANDOFF_VIEWS = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HANDOFF_NAME).spef \
   $(HANDOFF_CORNERS:%=$(HANDOFF_NAME)_%.lib) $(HANDOFF_MODES:%=$(HANDOFF_NAME)_%.sdc) \
   $(HANDOFF_NAME)_west.pins $(HANDOFF_NAME)_east.pins $(HANDOFF_NAME)_south.pins
@@ -19,11 +28,13 @@ HANDOFF_VIEWS = $(HANDOFF_NAME).gds $(HANDOFF_NAME).lef $(HANDOFF_NAME).v $(HAND
 HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
   $(call ORFS_RUN,$(1)) WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=4
 
-.PHONY: handoff handoff-check handoff-selftest handoff-arcs handoff-arcs-selftest
+.PHONY: handoff handoff-check handoff-selftest handoff-arcs handoff-arcs-selftest handoff-corners \
+  handoff-corners-selftest
 
-handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS))
+handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CORNER_SPEFS)
 	@$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_NAME),$(HANDOFF_VIEWS),$(HANDOFF_OBSTRUCTED))
 	@$(handoff_arcs)
+	@$(handoff_corners)
 
 # the views already written, without rebuilding them
 handoff-check:
@@ -48,12 +59,31 @@ $(addprefix $(HANDOFF_DIR)/$(HANDOFF_NAME),.lef .v .spef _west.pins _east.pins _
 	rm -f $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
 	$(call HANDOFF_RUN,flow/write_views.tcl)
 
+# The hand-off SPEF with its capacitance unit set to one corner's factor,
+# made again when this file changes, since it holds the factors. The recipe
+# fails unless it finds the nominal unit line. A placed database has no
+# SPEF, and its sessions estimate the parasitics instead.
+define handoff_scale_spef
+if test -f $(1); then \
+  awk -v unit="*C_UNIT $(2) PF" 'found == 0 && $$0 == "*C_UNIT 1 PF" {print unit; found = 1; next} \
+    {print} END {exit !found}' $(1) > $(3).part \
+    || { echo "FAIL $(1) holds no *C_UNIT 1 PF line"; rm -f $(3).part; exit 1; }; \
+  mv $(3).part $(3); \
+else \
+  echo "handoff: no $(1), so the sessions estimate parasitics"; \
+fi
+endef
+
+$(HANDOFF_WORK)/$(HANDOFF_NAME)_%.spef: $(HANDOFF_DIR)/$(HANDOFF_NAME).spef flow/handoff.mk
+	mkdir -p $(@D)
+	@$(call handoff_scale_spef,$<,$(HANDOFF_CAPACITANCE_$*),$@)
+
 # Timing models in functional mode, one session a corner. With several
 # corners loaded, the fast model gets the slow clock-to-output delays.
-$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME).v flow/write_timing_model.tcl flow/handoff_session.tcl \
-  constraints/func.sdc constraints/common.sdc
-	HANDOFF_SDC=constraints/func.sdc $(call HANDOFF_RUN,flow/write_timing_model.tcl) \
-	  CORNERS=$* RUN_LOG_NAME_STEM=write_timing_model_$*
+$(HANDOFF_DIR)/$(HANDOFF_NAME)_%.lib: $(HANDOFF_DIR)/$(HANDOFF_NAME).v $(HANDOFF_WORK)/$(HANDOFF_NAME)_%.spef \
+  flow/write_timing_model.tcl flow/handoff_session.tcl constraints/func.sdc constraints/common.sdc
+	HANDOFF_SDC=constraints/func.sdc HANDOFF_SPEF=$(abspath $(HANDOFF_WORK))/$(HANDOFF_NAME)_$*.spef \
+	  $(call HANDOFF_RUN,flow/write_timing_model.tcl) CORNERS=$* RUN_LOG_NAME_STEM=write_timing_model_$*
 
 # mode constraints, with the port delays' reference pins taken on this layout
 $(HANDOFF_DIR)/$(HANDOFF_NAME)_%.sdc: $(HANDOFF_DIR)/$(HANDOFF_NAME).v flow/write_sdc.tcl flow/handoff_session.tcl \
@@ -155,7 +185,7 @@ handoff-selftest:
 HANDOFF_ARCS = setup:in_valid:clk hold:in_data[0]:clk clock_to_output:out_valid:clk \
   clock_to_output:out_data[0]:clk setup:s_axi_awvalid:s_axi_aclk clock_to_output:s_axi_rvalid:s_axi_aclk
 
-# A model is written from the netlist and parasitics that the block is
+# A model is written from the netlist and corner SPEF that the block is
 # timed on here, so the two should agree to the error of interpolating an
 # output table at the pin's own load (0.00012 ns on run r20). Wrong fast
 # models written from the same database missed an arc by 0.0009 to 2.1 ns
@@ -170,6 +200,7 @@ failed=0; for corner in $(HANDOFF_CORNERS); do \
   figures=$(abspath $(HANDOFF_WORK))/model_arcs_$$corner.txt; \
   rm -f $$figures; \
   HANDOFF_SDC=constraints/func.sdc HANDOFF_ARCS="$(HANDOFF_ARCS)" HANDOFF_FIGURES=$$figures \
+    HANDOFF_SPEF=$(abspath $(HANDOFF_WORK))/$(HANDOFF_NAME)_$$corner.spef \
     $(call HANDOFF_RUN,scripts/time_model_arcs.tcl) CORNERS=$$corner \
     RUN_LOG_NAME_STEM=time_model_arcs_$$corner > $${figures%.txt}.log 2>&1 || \
     echo "FAIL model arcs: the $$corner session failed, see $${figures%.txt}.log"; \
@@ -181,7 +212,7 @@ if test $$failed -gt 0; then \
 fi
 endef
 
-handoff-arcs: $(HANDOFF_WORK)/macros.mk
+handoff-arcs: $(HANDOFF_WORK)/macros.mk $(HANDOFF_CORNER_SPEFS)
 	@$(handoff_arcs)
 
 # The self-test needs no database. The planted case is run r20's fast model
@@ -221,3 +252,76 @@ handoff-arcs-selftest:
 	test $$(awk '$$1 == "FAIL" && $$2 != "model"' $(HANDOFF_WORK)/arcs_selftest.log | wc -l) -eq $$planted || \
 	  { echo "handoff-arcs-selftest: failures beyond the planted ones"; exit 1; }
 	@echo "handoff-arcs-selftest: every planted fault reported, the change within tolerance passed"
+
+# Models against sign-off's parasitics at each corner
+
+# Clock tree paths of both clocks, and for each interface of the interface
+# document an input's setup and hold and an output's delay: ingress, egress,
+# the AXI4-Lite port with its interrupt, the scan chains of either clock, and
+# the resets, whose one arc is the setup of their release.
+HANDOFF_CORNER_ARCS = min_latency:clk:clk max_latency:clk:clk \
+  min_latency:s_axi_aclk:s_axi_aclk max_latency:s_axi_aclk:s_axi_aclk \
+  setup:in_data[0]:clk hold:in_data[0]:clk clock_to_output:in_ready:clk \
+  setup:out_ready:clk hold:out_ready:clk clock_to_output:out_valid:clk \
+  setup:s_axi_wdata[0]:s_axi_aclk hold:s_axi_wdata[0]:s_axi_aclk \
+  clock_to_output:s_axi_rvalid:s_axi_aclk clock_to_output:irq:s_axi_aclk \
+  setup:scan_in[0]:clk hold:scan_in[0]:clk clock_to_output:scan_out[0]:clk \
+  setup:scan_in[7]:s_axi_aclk hold:scan_in[7]:s_axi_aclk clock_to_output:scan_out[7]:s_axi_aclk \
+  release:rst_n:clk:rise release:s_axi_aresetn:s_axi_aclk:rise
+HANDOFF_CORNER_TOLERANCE = 0.01
+
+# Each session reads a copy of the hand-off SPEF that the check scales
+# itself, in a folder of its own, and never the model writer's copy, so a
+# model written from another extraction differs from the block. The copy
+# is removed after its session.
+define handoff_corners
+failed=0; folder=$(abspath $(HANDOFF_WORK))/corner_check; mkdir -p $$folder; \
+for pair in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_CAPACITANCE_$(corner))); do \
+  corner=$${pair%%:*}; factor=$${pair#*:}; \
+  figures=$$folder/figures_$$corner.txt; spef=$$folder/$(HANDOFF_NAME)_$$corner.spef; \
+  rm -f $$figures; \
+  ($(call handoff_scale_spef,$(HANDOFF_DIR)/$(HANDOFF_NAME).spef,$$factor,$$spef)) && \
+  HANDOFF_SDC=constraints/func.sdc HANDOFF_ARCS="$(HANDOFF_CORNER_ARCS)" HANDOFF_FIGURES=$$figures \
+    HANDOFF_SPEF=$$spef $(call HANDOFF_RUN,scripts/time_model_arcs.tcl) CORNERS=$$corner \
+    RUN_LOG_NAME_STEM=corner_check_$$corner > $${figures%.txt}.log 2>&1 || \
+    echo "FAIL corner check: the $$corner session failed, see $${figures%.txt}.log"; \
+  rm -f $$spef; \
+  $(HANDOFF_PYTHON) scripts/check_model_arcs.py $(HANDOFF_DIR)/$(HANDOFF_NAME)_$$corner.lib $$figures \
+    --tolerance $(HANDOFF_CORNER_TOLERANCE) --label "corner check" --arcs "$(HANDOFF_CORNER_ARCS)" || failed=$$((failed + 1)); \
+done; \
+if test $$failed -gt 0; then \
+  echo "handoff-corners: $$failed of $(words $(HANDOFF_CORNERS)) models differ from the block at their corner"; exit 1; \
+fi
+endef
+
+handoff-corners: $(HANDOFF_WORK)/macros.mk
+	@$(handoff_corners)
+
+# The self-test needs no database. Its case is run r34's slow and fast
+# models cut to the compared arcs, as r34 wrote them from the nominal
+# extraction and as written again at each corner's capacitance (run r36),
+# with the block's figures that this check timed on r36. The check must pass
+# the models of r36 and fail those of r34 on the latest clk arrival.
+CORNERS_CASE = tests/cases/handoff/corners_case
+CORNERS_FAULTS = "max_latency clk clk rise"
+
+handoff-corners-selftest:
+	@mkdir -p $(HANDOFF_WORK)
+	@for corner in slow fast; do \
+	  log=$(HANDOFF_WORK)/corners_selftest_$$corner.log; \
+	  $(HANDOFF_PYTHON) scripts/check_model_arcs.py $(CORNERS_CASE)_$$corner.lib $(CORNERS_CASE)_$$corner.txt \
+	    --tolerance $(HANDOFF_CORNER_TOLERANCE) --label "corner check" --arcs "$(HANDOFF_CORNER_ARCS)" > $$log || \
+	    { cat $$log; echo "handoff-corners-selftest: the check failed the $$corner model of run r36"; exit 1; }; \
+	  echo "$$corner, run r36: $$(tail -n 1 $$log)"; \
+	  if $(HANDOFF_PYTHON) scripts/check_model_arcs.py $(CORNERS_CASE)_nominal_$$corner.lib \
+	    $(CORNERS_CASE)_$$corner.txt --tolerance $(HANDOFF_CORNER_TOLERANCE) --label "corner check" --arcs "$(HANDOFF_CORNER_ARCS)" > $$log; then \
+	    cat $$log; echo "handoff-corners-selftest: the check passed the nominal $$corner model of run r34"; exit 1; \
+	  fi; \
+	  echo "$$corner, run r34: $$(tail -n 1 $$log)"; \
+	  for fault in $(CORNERS_FAULTS); do \
+	    awk -v fault="$$fault" '$$1 == "FAIL" && $$2 " " $$3 " " $$4 " " $$5 == fault {found = 1} \
+	      END {exit !found}' $$log || \
+	      { cat $$log; echo "handoff-corners-selftest: no failure for $$fault at $$corner"; exit 1; }; \
+	  done; \
+	done
+	@echo "handoff-corners-selftest: the models of r36 passed and the nominal ones failed at both corners"

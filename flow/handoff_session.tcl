@@ -27,5 +27,10 @@ proc annotate {routed spef} {
     estimate_parasitics -placement
   }
 }
+
+# the hand-off SPEF, or a copy of it at one corner's capacitance
 set spef $out/$name.spef
+if {[info exists ::env(HANDOFF_SPEF)]} {
+  set spef $::env(HANDOFF_SPEF)
+}
 annotate $routed $spef

@@ -6,6 +6,9 @@ set corner $::env(CORNERS)
 if {[llength $corner] != 1} {
   error "write_timing_model: one corner a session, not $corner"
 }
+if {![info exists ::env(HANDOFF_SPEF)]} {
+  error "write_timing_model: no SPEF at the $corner corner's capacitance (HANDOFF_SPEF)"
+}
 
 # The SDC's set_driving_cell is dropped while the model's constraints are
 # read. write_timing_model would otherwise add the clock port's driver into

@@ -5,7 +5,10 @@ import argparse
 import re
 import sys
 
-TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge"}
+TIMING_TYPES = {"setup": "setup_rising", "hold": "hold_rising", "clock_to_output": "rising_edge",
+                "release": "setup_rising", "min_latency": "min_clock_tree_path",
+                "max_latency": "max_clock_tree_path"}
+LATENCIES = ("min_latency", "max_latency")
 TIME_UNITS = {"ps": 0.001, "ns": 1.0, "us": 1000.0}
 
 
@@ -108,12 +111,23 @@ def model_value(pins, time_scale, kind, port, clock_port, edge):
     if pin is None:
         raise CheckError(f"no pin {port} in the model")
     timing_type = TIMING_TYPES[kind]
-    arcs = [timing for timing in pin.children("timing")
-            if unquote(timing.attribute("related_pin") or "") == clock_port
-            and timing.attribute("timing_type") == timing_type]
+
+    # A clock tree path sits on the clock pin itself, with no related pin,
+    # and only its positive unate arc follows the edge at the pin.
+    if kind in LATENCIES:
+        if port != clock_port:
+            raise CheckError(f"a latency of {clock_port} asked of {port}")
+        arcs = [timing for timing in pin.children("timing")
+                if timing.attribute("related_pin") is None
+                and timing.attribute("timing_type") == timing_type
+                and (timing.attribute("timing_sense") or "positive_unate") == "positive_unate"]
+    else:
+        arcs = [timing for timing in pin.children("timing")
+                if unquote(timing.attribute("related_pin") or "") == clock_port
+                and timing.attribute("timing_type") == timing_type]
     if len(arcs) != 1:
         raise CheckError(f"{len(arcs)} {timing_type} arcs from {clock_port} in the model, not one")
-    table_kind = f"cell_{edge}" if kind == "clock_to_output" else f"{edge}_constraint"
+    table_kind = f"cell_{edge}" if kind in ("clock_to_output",) + LATENCIES else f"{edge}_constraint"
     tables = arcs[0].children(table_kind)
     if len(tables) != 1:
         raise CheckError(f"no {table_kind} table in the {timing_type} arc")
@@ -162,7 +176,8 @@ def main():
     parser.add_argument("model", help="Liberty model of the block")
     parser.add_argument("figures", help="the block's own figures: kind port clock-port edge ns")
     parser.add_argument("--tolerance", type=float, required=True, help="largest difference passed, ns")
-    parser.add_argument("--arcs", default="", help="arcs that must be there, kind:port:clock-port")
+    parser.add_argument("--label", default="model arcs", help="the check's name on its summary lines")
+    parser.add_argument("--arcs", default="", help="arcs that must be there, kind:port:clock-port[:rise]")
     args = parser.parse_args()
 
     try:
@@ -177,22 +192,22 @@ def main():
         pins = model_pins(cells[0])
         figures = read_figures(args.figures)
     except CheckError as error:
-        print(f"FAIL model arcs: {error}")
+        print(f"FAIL {args.label}: {error}")
         return 1
 
     failures = 0
     timed = {(kind, port, clock_port, edge) for kind, port, clock_port, edge, _ in figures}
     for arc in args.arcs.split():
-        kind, port, clock_port = (arc.split(":") + ["", ""])[:3]
-        for edge in ("rise", "fall"):
+        kind, port, clock_port, edges = (arc.split(":") + ["", "", ""])[:4]
+        for edge in edges.split(",") if edges else ("rise", "fall"):
             if (kind, port, clock_port, edge) not in timed:
                 print(f"FAIL {kind} {port} {clock_port} {edge}: not timed on the block")
                 failures += 1
     if not figures:
-        print(f"FAIL model arcs: no figures in {args.figures}")
+        print(f"FAIL {args.label}: no figures in {args.figures}")
         return 1
 
-    print(f"model arcs of {args.model} against {args.figures}, tolerance {args.tolerance:.3f} ns")
+    print(f"{args.label} of {args.model} against {args.figures}, tolerance {args.tolerance:.3f} ns")
     print(f"     {'arc':<16} {'port':<14} {'clock':<11} {'edge':<5} {'model':>9} {'block':>9} {'diff':>9}")
     for kind, port, clock_port, edge, block in figures:
         label = f"{kind:<16} {port:<14} {clock_port:<11} {edge:<5}"
@@ -208,10 +223,10 @@ def main():
         print(f"{verdict} {label} {model:9.5f} {block:9.5f} {difference:+9.5f}")
 
     if failures:
-        print(f"FAIL model arcs: {failures} of {len(figures)} arcs of {args.model} differ from the block "
+        print(f"FAIL {args.label}: {failures} of {len(figures)} arcs of {args.model} differ from the block "
               f"by more than {args.tolerance:.3f} ns or are missing")
         return 1
-    print(f"PASS model arcs: {len(figures)} arcs of {args.model} within {args.tolerance:.3f} ns of the block")
+    print(f"PASS {args.label}: {len(figures)} arcs of {args.model} within {args.tolerance:.3f} ns of the block")
     return 0
 
 
