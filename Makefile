@@ -15,6 +15,7 @@ help:
 	@echo "make place     flow through global placement"
 	@echo "make finish    flow to the routed database and GDS"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and pin order for integration"
+	@echo "make handoff-latency  clock latency table of the timing models"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 include flow/flow.mk

@@ -29,7 +29,7 @@ HANDOFF_RUN = HANDOFF_DB=$(abspath $(HANDOFF_DB)) HANDOFF_DIR=$(abspath $(HANDOF
   $(call ORFS_RUN,$(1)) WORK_HOME=$(abspath $(HANDOFF_WORK)) NUM_CORES=4
 
 .PHONY: handoff handoff-check handoff-selftest handoff-arcs handoff-arcs-selftest handoff-corners \
-  handoff-corners-selftest
+  handoff-corners-selftest handoff-latency
 
 handoff: $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_VIEWS)) $(HANDOFF_CORNER_SPEFS)
 	@$(call handoff_check,$(HANDOFF_DIR),$(HANDOFF_NAME),$(HANDOFF_VIEWS),$(HANDOFF_OBSTRUCTED))
@@ -325,3 +325,7 @@ handoff-corners-selftest:
 	  done; \
 	done
 	@echo "handoff-corners-selftest: the models of r36 passed and the nominal ones failed at both corners"
+
+# the clock latency table of the integration notes, from the models
+handoff-latency:
+	@$(HANDOFF_PYTHON) scripts/model_latency.py $(foreach corner,slow typ fast,$(HANDOFF_DIR)/$(HANDOFF_NAME)_$(corner).lib)
