@@ -1,7 +1,7 @@
 Biarritz-SEQ integration
 ========================
 
-Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r33 (commit f026f91), from the hand-off views written from that run's final database, from timing sessions on the same database and from the sign-off command on that run's files, and each names the run.
+Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r33 (commit f026f91), from the hand-off views written from that run's final database, from timing sessions on the same database and from the sign-off command on that run's files, and each names the run. The clock latency and the corner check come from trial r36, which wrote the models again from run r34's final database, equal to r33's, at each corner's capacitance.
 
 Edges and pins
 --------------
@@ -99,7 +99,7 @@ Each domain releases its reset through its own ``reset_sync``, so the chip may a
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. The figures are estimates, because the models rest on the nominal extraction. The models of run r33 give:
+The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. Each model is written at its corner's capacitance as sign-off reads it (see Corners). The table comes from the models of trial r36, the hand-off of run r34's final database with the models written that way, and ``make handoff-latency`` prints it from the models in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -111,11 +111,11 @@ The models carry the latency of each clock from its pin to the registers as a cl
      - ``s_axi_aclk`` max
      - ``clk`` pin capacitance
    * - slow
-     - 1.566 ns
-     - 2.252 ns
-     - 2.146 ns
-     - 2.248 ns
-     - 0.0188 pF
+     - 1.641 ns
+     - 2.317 ns
+     - 2.167 ns
+     - 2.273 ns
+     - 0.0191 pF
    * - typ
      - 1.070 ns
      - 1.486 ns
@@ -123,31 +123,31 @@ The models carry the latency of each clock from its pin to the registers as a cl
      - 1.434 ns
      - 0.0199 pF
    * - fast
-     - 0.778 ns
-     - 1.063 ns
-     - 0.924 ns
-     - 0.978 ns
-     - 0.0212 pF
+     - 0.737 ns
+     - 1.016 ns
+     - 0.916 ns
+     - 0.968 ns
+     - 0.0209 pF
 
-These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive within 0.028 ns of them, and those of ``s_axi_aclk`` between 0.001 ns earlier and 0.071 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 6.9 to 7.3 fF (run r33).
+These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive between 0.034 ns earlier and 0.005 ns later, and those of ``s_axi_aclk`` up to 0.068 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 6.7 to 7.5 fF. The pin loads include the wire to the first cell, so they follow the corner's capacitance too.
 
-The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. It reads 1.696 to 2.372 ns there, mean 2.079 ns over the balanced registers (run r33). Run r33's database was timed again the way the check times it, with the driver and without it, to split the 0.120 ns between the check's maximum and the model's:
+The models of run r34 (and r33) were written from the nominal extraction at every corner. Their typical model equals r36's, while their slow model gave ``clk`` 1.566 to 2.252 ns and their fast model 0.778 to 1.063 ns, so at the slow corner the latest ``clk`` register is 0.065 ns later than r34's model says, and at the fast corner 0.046 ns earlier.
+
+The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. It reads 1.696 to 2.372 ns there, mean 2.079 ns over the balanced registers (run r33, whose database equals r34's). Run r33's database was timed again the way the check times it, with the driver and without it, to split the 0.120 ns between the check's maximum and the nominal slow model's (2.252 ns). The capacitance part is now in the slow model (2.317 ns), and the remaining 0.055 ns are these:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the difference
      - Slow corner, run r33
-   * - the 12% higher capacitance, which the models do not carry
-     - 0.065 ns
    * - the buffer itself driving the pin, 0.055 ns slew at the pin
      - 0.025 ns
    * - the slower edge at the block's root buffer
      - 0.030 ns
 
-The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. The capacitance comes from the corners. The models are computed from the nominal extraction (see Corners), while sign-off reads the slow corner's capacitance 12% high, so read that way the block's tree at the slow corner is about 0.065 ns later than the slow model says.
+The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r33's timing.
 
-The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r33's fast model asks ``in_data[0]`` to hold 0.552 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.778 to 1.063 ns after the pin, needs none.
+The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, trial r36's fast model asks ``in_data[0]`` to hold 0.511 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.737 to 1.016 ns after the pin, needs none.
 
 Port budgets
 ------------
@@ -245,7 +245,7 @@ Hand-off views
      - pin order of each edge
      - ``flow/write_views.tcl``
    * - ``biarritz_seq_slow.lib``, ``_fast.lib``, ``_typ.lib``
-     - timing model in functional mode
+     - timing model in functional mode, at the corner's capacitance
      - ``flow/write_timing_model.tcl``, one session a corner
    * - ``biarritz_seq_func.sdc``, ``_shift.sdc``
      - mode constraints as read on the final database
@@ -262,19 +262,23 @@ Corners
    * - Model
      - Cells
      - SRAMs
+     - Wire capacitance
    * - ``slow``
      - 1.08 V, 125 C
      - 1.08 V, 125 C
+     - 1.12 x nominal
    * - ``typ``
      - 1.20 V, 25 C
      - 1.20 V, 25 C
+     - nominal
    * - ``fast``
      - 1.32 V, -40 C
      - 1.32 V, -55 C
+     - 0.88 x nominal
 
 The kit ships the SRAMs' fast views at -55 C, and the fast model uses them beside the cells at -40 C as the flow does. Each model is written in an OpenROAD session that has only its own corner loaded. With the slow corner loaded as well, a fast model written from run r33's database gave ``out_valid`` 2.425 ns after ``clk`` where the block's own fast timing reads 1.096 ns, which would hide hold misses at the chip.
 
-The kit's extraction rules hold one nominal corner, so there is a single SPEF and all three models are computed from it. There is no separate slow or fast SPEF. A chip that times with maximum and minimum RC must scale the nominal values itself.
+The kit's extraction rules hold one nominal corner, so the hand-off has a single SPEF, the nominal one. The sign-off command reads that extraction with the capacitance 1.12 times higher at the slow corner and 0.88 times at the fast one, by the SPEF's capacitance unit, and takes it as it is at the typical corner. Each model is therefore written from a copy of the hand-off SPEF whose ``*C_UNIT`` line carries its corner's factor (``build/handoff_work/biarritz_seq_slow.spef`` and so on, which are not hand-off views). On run r34 the slow copy equals the sign-off command's slow SPEF apart from the write date, and the hand-off SPEF its typical one. A chip that times the block flat with maximum and minimum RC scales the nominal SPEF the same way, by setting ``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. Resistance is not scaled at any corner.
 
 Abstract
 ~~~~~~~~
@@ -284,7 +288,7 @@ The LEF is written by ``write_abstract_lef -bloat_occupied_layers``, whose obstr
 Timing models and constraints
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The models are made from the functional constraints (``constraints/func.sdc``) on the extracted parasitics, with the clocks propagated through the block's tree and their source latency set to zero. The SDC's driving cells are dropped while the model is written, because ``write_timing_model`` would otherwise add the clock pin's driver into every arc and the chip's own driver would count twice. While it times the block, ``write_timing_model`` also sets the SDC's port delays, port loads and derates aside, and its setup and hold figures hold no clock uncertainty. The chip's own derates and uncertainty therefore apply on top of the models.
+The models are made from the functional constraints (``constraints/func.sdc``) on the extracted parasitics at the corner's capacitance, with the clocks propagated through the block's tree and their source latency set to zero. The SDC's driving cells are dropped while the model is written, because ``write_timing_model`` would otherwise add the clock pin's driver into every arc and the chip's own driver would count twice. While it times the block, ``write_timing_model`` also sets the SDC's port delays, port loads and derates aside, and its setup and hold figures hold no clock uncertainty. The chip's own derates and uncertainty therefore apply on top of the models.
 
 Setup and hold of an input count from the clock pin, with the block's tree included. The clock-to-output tables are indexed by the load the chip puts on the pin, and at the pin's own capacitance in the model they equal the block's delay with no load outside. The functional case analysis holds ``scan_en`` and ``test_mode`` constant, so they carry no arcs. ``scan_in`` and ``scan_out`` carry the arcs of functional mode against their chain's clock, ``s_axi_aclk`` for chain 7 and ``clk`` for the rest. ``rst_n`` and ``s_axi_aresetn`` carry a setup arc to their clock and no hold arc, which is the bound of one core cycle to the synchronizer. The supply ports that ``write_timing_model`` lists as plain inputs are taken out, so the model's pins match the netlist.
 
@@ -295,11 +299,52 @@ Checks
 
 ``make handoff`` fails unless every view is present and not empty, the pins of the LEF, of each Liberty model and of the three pin order files equal the netlist's ports bit by bit, the west file holds the ``in_*`` ports and the east file the ``out_*`` ports and no others, and the LEF obstructs Metal1 to TopMetal1 and no other layer. ``make handoff-check`` runs the same check on the views already written. ``make handoff-selftest`` runs it on the small case in ``tests/cases/handoff``, whose LEF lacks the pin of ``in_data[2]`` and whose Liberty model has a pin (``in_error``) that the netlist lacks, and it fails unless these two, and nothing else, are reported.
 
-``make handoff`` then compares each model with the block's own timing (``make handoff-arcs`` on the views already written). For each corner an OpenROAD session loads only that corner, reads the database and the hand-off SPEF, and times the block as ``write_timing_model`` does: the functional SDC without its driving cells, propagated clocks, no source latency, no port delays or loads, no derates and no clock uncertainty. With the port delay at zero, an input's setup is then the period less the worst setup slack from the pin, its hold the worst hold slack negated, and an output's delay the period less the worst slack to the pin. These arcs are compared, rising and falling: the setup of ``in_valid`` and the hold of ``in_data[0]`` against ``clk``, the clock-to-output of ``out_valid`` and ``out_data[0]`` from ``clk``, the setup of ``s_axi_awvalid`` against ``s_axi_aclk`` and the clock-to-output of ``s_axi_rvalid`` from it. The check fails where the model and the block differ by more than 0.002 ns, where an arc is missing from the model, or where the session or the comparison cannot run.
+``make handoff`` then compares each model with the block's own timing (``make handoff-arcs`` on the views already written). For each corner an OpenROAD session loads only that corner, reads the database and the same copy of the hand-off SPEF at the corner's capacitance that the model was written from, and times the block as ``write_timing_model`` does: the functional SDC without its driving cells, propagated clocks, no source latency, no port delays or loads, no derates and no clock uncertainty. With the port delay at zero, an input's setup is then the period less the worst setup slack from the pin, its hold the worst hold slack negated, and an output's delay the period less the worst slack to the pin. These arcs are compared, rising and falling: the setup of ``in_valid`` and the hold of ``in_data[0]`` against ``clk``, the clock-to-output of ``out_valid`` and ``out_data[0]`` from ``clk``, the setup of ``s_axi_awvalid`` against ``s_axi_aclk`` and the clock-to-output of ``s_axi_rvalid`` from it. The check fails where the model and the block differ by more than 0.002 ns, where an arc is missing from the model, or where the session or the comparison cannot run.
 
-The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay.
+The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay. On the models of trial r36, written at each corner's capacitance, the check reads at most 0.00021 ns in the output tables and 0.00000 ns in the setup and hold arcs.
 
 ``make handoff-arcs-selftest`` needs no database, so it can run in CI. Its case is run r20's fast model cut to the compared arcs, with the block's figures from that run. The check must pass the case as it is. On a copy that counts the 0.26 ns setup uncertainty into ``in_valid``, carries the slow corner's ``out_valid`` table, moves the hold of ``in_data[0]`` by 0.0025 ns on the rising edge and 0.0015 ns on the falling one, and relates ``s_axi_rvalid`` to ``clk``, the check must report every change but the one within tolerance, and nothing else.
+
+Since the arc check times the block on the model writer's own copy of the SPEF, it cannot see a model written from the wrong extraction. ``make handoff`` therefore ends with the corner check (``make handoff-corners`` on the views already written), which compares each model with the block as sign-off reads it. For each corner the check writes its own copy of the hand-off SPEF with the corner's factor (see Corners) in ``build/handoff_work/corner_check``, and an OpenROAD session with that corner alone loaded times the block on it under the conditions above. Two kinds of figures are compared, rising and falling:
+
+- The earliest and latest clock arrival of ``clk`` and ``s_axi_aclk`` against the model's clock tree paths. The arrival is read at every register clock pin of the clock, the SRAM clock pins included, with an ideal edge at the port, no source latency and no derates, which is how the model defines the paths.
+- An input's setup and hold and an output's delay for each interface of the interface document, as below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Input, setup and hold
+     - Output, delay from the clock
+   * - ingress
+     - ``clk``
+     - ``in_data[0]``
+     - ``in_ready``
+   * - egress
+     - ``clk``
+     - ``out_ready``
+     - ``out_valid``
+   * - AXI4-Lite
+     - ``s_axi_aclk``
+     - ``s_axi_wdata[0]``
+     - ``s_axi_rvalid``, ``irq``
+   * - scan, chains 0 to 6
+     - ``clk``
+     - ``scan_in[0]``
+     - ``scan_out[0]``
+   * - scan, chain 7
+     - ``s_axi_aclk``
+     - ``scan_in[7]``
+     - ``scan_out[7]``
+   * - resets
+     - ``clk``, ``s_axi_aclk``
+     - ``rst_n``, ``s_axi_aresetn``, setup of the rising edge alone
+     -
+
+A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the recovery check at the synchronizer against the clock tree. The check therefore takes the latest data arrival at a synchronizer flop less that flop's clock arrival, plus its recovery margin. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. On trial r36 the right models agree with the block to 0.00021 ns, and the nominal models of run r34 differ by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates the two widely.
+
+``make handoff-corners-selftest`` needs no database and runs in ``make ci``. Its case in ``tests/cases/handoff`` holds run r34's slow and fast models, written from the nominal extraction, and trial r36's, each cut to the compared pins, with the block's figures that the corner check timed on r36. The folder's ``make_corners_case.sh`` wrote all six files, and each file's first line says so. The check must pass r36's models and fail r34's, with the latest rising ``clk`` arrival among the failures.
 
 Status
 ------
@@ -310,7 +355,7 @@ Release 1.0 (commit 43358b9) is signed off by run r34, which built the flow agai
 
 The project's own checks ran in the same ``make signoff`` and all passed, and every self-test fails on its bad input as it should. The layout check passes at both corners (``PASS layout slow: utilization 66.5 %, clk insertion 2.372 ns skew 0.334 ns, axi_clk insertion 2.304 ns skew 0.106 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.016 ns under its budget of 0.35 ns, and at the fast corner it is 0.138 ns. The tree now balances the SRAM clock pins as leaves at their -0.25 ns offset, and at the slow corner the check reads them at -0.231 ns, spread over 0.327 ns, within the same budget. It accepts the offsets of the W3 and stage clock gate groups and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.252 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.372 ns). The models carry the latency as built.
 
-The model comparison ran within ``make handoff`` on the same views, and every arc passed:
+The model comparison ran within ``make handoff`` on the same views, and every arc passed. Run r33's models were still written from the nominal extraction at every corner, so its slow and fast figures below are those of that extraction:
 
 .. list-table::
    :header-rows: 1
@@ -382,3 +427,5 @@ The model comparison ran within ``make handoff`` on the same views, and every ar
      - 1.26198, 1.26198
 
 All figures are in ns. The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of the run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make handoff-selftest`` and ``make handoff-arcs-selftest`` pass at commit f026f91.
+
+Trial r36 is ``make handoff`` on run r34's final database and views with the models written at each corner's capacitance (run record r36, timing models at each corner's capacitance). It wrote the three models and the two mode SDCs again. The SDCs and the typical model equal r34's byte for byte, while the slow and fast models changed as the Clock latency section shows. The pin check, the arc check (36 arcs within 0.002 ns) and the corner check passed (``PASS corner check: 42 arcs of build/handoff/biarritz_seq_slow.lib within 0.010 ns of the block``, and the same at the typical and fast corners). The release views of run r34 are not rewritten, so their slow and fast models are still those of the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures).

@@ -348,3 +348,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0
      - 0 router violations; DRC and LVS clean
      - 1.390
+   * - :doc:`r36_corner_models`
+     - 0ddc5d5's hand-off files, on r34's final database and views
+     - hand-off only: the models written again at each corner's capacitance; pin, arc and corner checks pass
+     - as r34
+     - as r34
+     - as r34
+     - as r34
+     - as r34
+     - not run
+     - as r34

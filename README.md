@@ -59,7 +59,7 @@ Open:
 - The clock-tree margins are small at the slow corner: skew 0.016 ns under its budget, the SRAM clock pins spread over 0.327 ns against 0.35 ns.
 - Metal2 and Metal3 carry about four fifths of the wire (r33: 1.36 and 2.39 m of 4.78 m), and the router's first pass leaves about 63,000 violations.
 - The clock trunk crosses the SRAM rows through the 40 um channel between `u_link` and `u_bank1` with double width and spacing, but signal wires share the channel, and the repair rounds take the double width off (the router's connectivity check failed on it, DRT-0206).
-- The hand-off's Liberty models are timed on the nominal extraction, while sign-off reads the capacitance 12% high at the slow corner and 12% low at the fast one, so the models' `clk` latency falls short of sign-off's reading at the slow corner (integration notes, Clock latency).
+- The release's Liberty models (r34) are timed on the nominal extraction, while sign-off reads the capacitance 12% high at the slow corner and 12% low at the fast one, so their `clk` latency is 0.065 ns early at the slow corner. `make handoff` now writes each model at its corner's capacitance and checks it against the block as sign-off reads it. Trial r36 did so on r34's final database (run record r36), but the release views are not rewritten.
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density.
 - Known weaknesses and the three surviving mutants are listed in the specification, section Verification.
@@ -86,7 +86,8 @@ This runs the lock comparison, `signoff run --only lock,design,bench,coverage` a
 | `make setup synth floorplan place cts grt route eco finish` | the flow stage by stage, one database per stage under `build/flow` (or `FLOW_WORK`); `eco` repairs the routed database against extracted parasitics, one session a round (`flow/eco.tcl`) |
 | `make check-floorplan` | floorplan and scan targets on the placed database |
 | `make early` | constraint checks on the placed database |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, mode SDCs and pin order files under `build/handoff`, then the Liberty arcs checked against the block at each corner |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, mode SDCs and pin order files under `build/handoff`, then the Liberty arcs checked against the block at each corner, and the models against the block on sign-off's parasitics of their corner |
+| `make handoff-latency` | the clock latency table of the integration notes, from the models under `build/handoff` |
 | `make own-checks own-checks-selftest` | the project's own checks on the final files, and each one failing on its planted fault |
 | `make signoff` | the whole flow, the hand-off, the own checks and `signoff run` on the final files; `SIGNOFF_ARGS=--record` renews `runs/signoff.csv`, and `SIGNOFF_ARGS=--release` applies the release bars and compares the run's figures with that record (the command takes the two flags only in separate runs) |
 
