@@ -268,6 +268,10 @@ HANDOFF_CORNER_ARCS = min_latency:clk:clk max_latency:clk:clk \
   setup:scan_in[0]:clk hold:scan_in[0]:clk clock_to_output:scan_out[0]:clk \
   setup:scan_in[7]:s_axi_aclk hold:scan_in[7]:s_axi_aclk clock_to_output:scan_out[7]:s_axi_aclk \
   release:rst_n:clk:rise release:s_axi_aresetn:s_axi_aclk:rise
+
+# On run r34's database the models written at their corner's capacitance
+# agree with the block to 0.0002 ns, and the nominal slow and fast models
+# miss 36 and 28 of the 42 figures by up to 0.175 ns (trial r36).
 HANDOFF_CORNER_TOLERANCE = 0.01
 
 # Each session reads a copy of the hand-off SPEF that the check scales

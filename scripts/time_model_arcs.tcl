@@ -64,9 +64,9 @@ proc worst_slack {arc args} {
 
 # A reset's release is bounded in the SDC by set_max_delay
 # -ignore_clock_latency, whose slack holds no clock arrival. The model
-# counts it as the recovery check against the clock tree instead: the data
-# arrival less the clock's arrival plus the recovery margin, the latest over
-# the synchronizer's flops.
+# counts it as the recovery check against the clock tree instead, so the
+# figure is the data arrival less the clock's arrival plus the recovery
+# margin, the latest over the synchronizer's flops.
 proc latest_release {arc args} {
   set value ""
   foreach path_end [find_timing_paths {*}$args -path_delay max -group_path_count 1000 -endpoint_path_count 1] {
