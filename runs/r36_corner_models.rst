@@ -10,7 +10,7 @@ How it ran
 
 The build folder holds copies of r34's ``flow``, ``handoff`` and ``handoff_work`` folders. The hand-off rules go by file dates, and a fresh clone dates its files later than the copied views, so every tracked file of the clone was dated 08:00 UTC, before r34's build, with ``touch``. Make then redid only what the changed scripts feed. The first lines of its output show no flow stage and no ``stamp.sh`` line, and ``write_views.tcl`` did not run, so the hand-off SPEF, netlist, LEF, GDS and pin files are r34's.
 
-A first ``make handoff`` wrote the corner copies, the three models and the two mode SDCs (``flow/handoff_session.tcl`` had changed), and the arc check passed. Its corner check failed, because every session stopped with ``time_model_arcs: no path -fall_from ...`` on the falling edge of a reset, for which the model has no arc either. The arcs were then given an optional ``:rise`` and the resets their own kind, ``release``, as described below. The second ``make handoff``, on the flow and script files that commit 0ddc5d5 holds, ran from 16:33 to 16:39 UTC at 4 threads a session and wrote the copies and the models again, then ran the pin, arc and corner checks. It exited 0.
+A first ``make handoff`` wrote the corner copies, the three models and the two mode SDCs (``flow/handoff_session.tcl`` had changed), and the arc check passed. Its corner check failed, because every session stopped with ``time_model_arcs: no path -fall_from ...`` on the falling edge of a reset, for which the model has no arc either. The arcs were then given an optional ``:rise`` and the resets their own kind, ``release``, as described below. The second ``make handoff``, on the flow and script files that commit 0ddc5d5 holds, ran from 16:33 to 16:39 UTC at 4 threads a session and wrote the copies and the models again, then ran the pin, arc and corner checks. It exited 0. A third ``make handoff`` at commit a23b60e, whose hand-off files differ from 0ddc5d5's in comments only, ran from 16:41 to 16:47 UTC, passed the same checks and wrote the three models and the corner check's figures byte for byte as before.
 
 The SDCs equal r34's byte for byte, and so does the typical model. The slow and fast models differ from r34's.
 
