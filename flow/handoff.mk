@@ -277,10 +277,13 @@ HANDOFF_CORNER_TOLERANCE = 0.01
 # Each session reads a copy of the hand-off SPEF that the check scales
 # itself, in a folder of its own, and never the model writer's copy, so a
 # model written from another extraction differs from the block. The copy
-# is removed after its session.
+# is removed after its session. The check keeps its own list of sign-off's
+# factors, so that a wrong factor of the model writer shows too.
+HANDOFF_CHECK_CAPACITANCE = slow:1.12 typ:1 fast:0.88
+
 define handoff_corners
 failed=0; folder=$(abspath $(HANDOFF_WORK))/corner_check; mkdir -p $$folder; \
-for pair in $(foreach corner,$(HANDOFF_CORNERS),$(corner):$(HANDOFF_CAPACITANCE_$(corner))); do \
+for pair in $(HANDOFF_CHECK_CAPACITANCE); do \
   corner=$${pair%%:*}; factor=$${pair#*:}; \
   figures=$$folder/figures_$$corner.txt; spef=$$folder/$(HANDOFF_NAME)_$$corner.spef; \
   rm -f $$figures; \

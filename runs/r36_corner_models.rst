@@ -115,5 +115,5 @@ Not checked
 - The release views of run r34 are not rewritten. Their slow and fast models are still the nominal ones, which the corner check fails.
 - ``make signoff`` and the sign-off command were not run on r36's views, and ``make ci`` was not run whole (its flow part needs the placement). Its hand-off self-tests were run alone.
 - The corner check compares scalar figures at an ideal clock edge and the output tables at the pin's own load only. The table slopes, the slew into the clock pin and the other ports of each interface are not compared.
-- The corner check takes the sign-off factors from ``flow/handoff.mk``, the same place as the model writer, so a wrong factor there would pass both. The factors were read from the sign-off command's corners note and its SPEFs of run r34.
+- In this trial the corner check took the sign-off factors from the same variables of ``flow/handoff.mk`` as the model writer, so a wrong factor there would have passed both. The factors were read from the sign-off command's corners note and its SPEFs of run r34. The check has since kept its own list of the factors (``HANDOFF_CHECK_CAPACITANCE``), so a wrong factor of the model writer shows as a difference.
 - Resistance is not scaled at any corner, by sign-off or here.
