@@ -88,3 +88,13 @@ export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
 # global router (run r25).
 export ECO_ROUNDS = 0
 export ECO_POINT_ROUNDS = 4
+
+# fill
+# Decap cells go into the row gaps first (flow/decap.tcl, run r35), at each
+# spot where their Metal1 keeps the kit's spacing to the neighbours' and the
+# router's Metal1; FILL_CELLS above then fills the rest with plain fill. The
+# note there on M1.b did not hold: every master of the design is clean beside
+# either decap in both row orientations (tests/cases/decap), and no Via1
+# enclosure of run r34 reaches within 0.135 um of a cell's edge.
+export PRE_FILLCELL_TCL = $(HOOKS_DIR)/decap.tcl
+export BIARRITZ_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4

@@ -27,7 +27,7 @@ STAGE_INPUTS_cts = $(FLOW_STAMPS)/place.sha flow/config.mk:clock\ tree flow/cloc
 STAGE_INPUTS_grt = $(FLOW_STAMPS)/cts.sha flow/config.mk:routing flow/grt_setup.tcl flow/parasitics.tcl
 STAGE_INPUTS_route = $(FLOW_STAMPS)/grt.sha flow/config.mk:detailed\ routing
 STAGE_INPUTS_eco = $(FLOW_STAMPS)/route.sha flow/config.mk:repair flow/eco.tcl flow/parasitics.tcl \
-  flow/grt_setup.tcl
+  flow/grt_setup.tcl flow/config.mk:fill flow/decap.tcl
 STAGE_INPUTS_finish = $(FLOW_STAMPS)/eco.sha
 
 $(FLOW_STAMPS)/synth.sha: $(FLOW_WORK)/macros.mk FORCE
