@@ -10,7 +10,7 @@ Cause
 
 The note in ``flow/config.mk``, "Plain fill only: the kit's decap cells break M1.b beside some neighbours", came with the first flow commit (3059e1d) and repeats the sign-off command's own advice (``signoff help decks``: "On IHP, decap cells can break M1.b: use plain fill cells"). No run recorded a marker for it, and on this layout it does not hold:
 
-- **Cell pairs.** ``tests/cases/decap/run.sh pairs`` draws each decap beside each of the 55 masters of r34, beside the other decap, itself and ``sg13g2_fill_1``: on its left and on its right, in N and FS rows, and the decap as filler placement puts it and mirrored (FN, S), 16 pairs a neighbour and 912 in all, each in a row of its own. The kit's main deck (front end in deep mode, back end flat, as the sign-off command runs them) and its extra rules give no marker at any abutment. The only markers are in the controls: ``pSD.k`` on ``sg13g2_fill_1`` alone. A planted neighbour with a Via1 enclosure's Metal1 (0.29 x 0.21 um) touching its edge is marked M1.b in all 16 of its pairs, so the test sees the failure when it is there. The nearest approach of two cells' Metal1 across an abutment is 0.235 um (``sg13g2_and2_1``, 0.105 um from its left edge, beside ``sg13g2_decap_4``, whose fingers stand 0.13 um in), against 0.18 um for M1.b.
+- **Cell pairs.** ``tests/cases/decap/run.sh pairs`` draws each decap beside each of the 55 masters in r34's layout (51 logic, antenna and tie masters and the four plain fill cells) and beside the other decap and itself: on its left and on its right, in N and FS rows, and the decap as filler placement puts it and mirrored (FN, S), 16 pairs a neighbour and 912 in all, each in a row of its own. The kit's main deck (front end in deep mode, back end flat, as the sign-off command runs them) and its extra rules give no marker at any abutment. The only markers are in the controls: ``pSD.k`` on ``sg13g2_fill_1`` alone. A planted neighbour with a Via1 enclosure's Metal1 (0.29 x 0.21 um) touching its edge is marked M1.b in all 16 of its pairs, so the test sees the failure when it is there. The nearest approach of two cells' Metal1 across an abutment is 0.235 um (``sg13g2_and2_1``, 0.105 um from its left edge, beside ``sg13g2_decap_4``, whose fingers stand 0.13 um in), against 0.18 um for M1.b.
 - **Router shapes.** With Metal2 as the lowest routing layer, the router's Metal1 in r34 is Via1 enclosures only: 247,617 of them, no Metal1 wire and no patch. None crosses a cell's edge; the closest stands 0.135 um inside it (two on ``sg13g2_nand2b_1``, one on ``sg13g2_dlygate4sd2_1``), so 0.265 um or more from a decap's fingers.
 - **The real layout.** The platform's own fill list (``sg13g2_decap_8 sg13g2_decap_4 sg13g2_fill_2 sg13g2_fill_1``) on the same database places 87,194 decaps too, and the kit's Metal1 table (M1.a to M1.i, deep mode) gives no marker on its GDS (``run.sh metal1``, 5 min 26 s).
 
@@ -77,16 +77,16 @@ DRC and LVS
 ::
 
    PASS  lvs          12 of 12 items passed, 2246 s
-        note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
-PASS  drc          3 of 3 items passed, 3940 s
-        note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
-        note: density was not checked
-SIGNOFF PARTIAL biarritz_seq (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+   PASS  drc          3 of 3 items passed, 3940 s
+           note: black boxes, not checked inside: RM_IHPSG13_1P_512x64_c2_bm_bist, RM_IHPSG13_2P_256x32_c2_bm_bist, RM_IHPSG13_2P_512x16_c2_bm_bist (the kit's)
+           note: density was not checked
+   SIGNOFF PARTIAL biarritz_seq (not signed off): 2 passed; not run: lock, design, bench, coverage, mutants, gatesim, size, equiv, rtl, structure, crossings, frozen, placement, macros, grid, routing, antenna, power, ir, corners, parasitics, slack, clocks, electrical, sdc, constrained, exceptions, rebuilt, levels, goals, faults, record
 
-drc:  gds/wires 0 shapes of the database are missing from the GDS; gds/cells 0 cells differ between the GDS and the
-      database; deck ran 862 KLayout rules (main and extra), drc_violations 0
-lvs:  opens 0, shorts 0, cell_pins 0, ports 0 port faults, devices 0 devices or device layers are drawn outside the
-      netlist's cells; top/biarritz_seq compared 194284 instances, 73921 nets and 295 ports
+   drc:  gds/wires 0 shapes of the database are missing from the GDS; gds/cells 0 cells differ between the GDS and the
+         database; deck ran 862 KLayout rules (main and extra), drc_violations 0
+   lvs:  opens 0, shorts 0, cell_pins 0, ports 0 port faults, devices 0 devices or device layers are drawn outside the
+         netlist's cells; top/biarritz_seq compared 194284 instances, 73921 nets and 295 ports
 
 Stage times
 -----------
@@ -388,8 +388,8 @@ Each neighbour was drawn beside each decap on both sides, in N and FS rows, with
      - 0.175
      - 0.155
      - 0
-   * - ``sg13g2_fill_1``
-     - 18,661 (r34)
+   * - ``sg13g2_fill_1``, ``_2``, ``_4``, ``_8``
+     - 113,586 (r34)
      - no Metal1 between the rails
      - no Metal1 between the rails
      - 0
