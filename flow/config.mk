@@ -69,20 +69,18 @@ export PRE_GLOBAL_ROUTE_TCL = $(HOOKS_DIR)/grt_setup.tcl
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
 
-# Plain fill only: the kit's decap cells break M1.b beside some neighbours.
-export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1
-
 # detailed routing
 # The flow's router settings and antenna rounds; nothing of the project's
 # own runs in the router's session (see flow/eco.tcl).
 
 # repair
 # Repair after detailed routing works in point rounds only, each in a session
-# of its own on a new extraction (flow/eco.tcl): a buffer beside each
-# overloaded driver and ahead of each clock pin over the slew limit, then
-# each failing setup path's slowest stage sized up and a delay ahead of each
-# failing hold endpoint, all judged on the extraction. A round that buffers a
-# clock pin leaves timing to the next. The resizer's round is left out: its
+# of its own on a new extraction (flow/eco.tcl): a buffer beside each driver
+# within 7% of a slew or capacitance limit and ahead of each clock pin over
+# the slew limit, then each failing setup path's slowest stage sized up and a
+# delay ahead of each hold endpoint under 30 ps, all judged on the
+# extraction, and in the first round the trunk drivers sized to the routed
+# trunk. A round that buffers a clock pin leaves timing to the next. The resizer's round is left out: its
 # new buffers were legalized far from their nets among the locked cells and
 # took setup from -0.098 to -1.319 ns, and its second round crashed in the
 # global router (run r25).
@@ -92,9 +90,9 @@ export ECO_POINT_ROUNDS = 4
 # fill
 # Decap cells go into the row gaps first (flow/decap.tcl, run r35), at each
 # spot where their Metal1 keeps the kit's spacing to the neighbours' and the
-# router's Metal1; FILL_CELLS above then fills the rest with plain fill. The
-# note there on M1.b did not hold: every master of the design is clean beside
-# either decap in both row orientations (tests/cases/decap), and no Via1
-# enclosure of run r34 reaches within 0.135 um of a cell's edge.
+# router's Metal1, and plain fill takes the rest. Every master of the design
+# is clean beside either decap in both row orientations (tests/cases/decap),
+# and no Via1 enclosure of run r34 reaches within 0.135 um of a cell's edge.
 export PRE_FILLCELL_TCL = $(HOOKS_DIR)/decap.tcl
 export BIARRITZ_DECAP_CELLS = sg13g2_decap_8 sg13g2_decap_4
+export FILL_CELLS = sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1

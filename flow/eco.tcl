@@ -13,11 +13,14 @@
 set round $::env(ECO_ROUND)
 set last [expr {$round - 1}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_2_eco_$last.odb 5_1_grt.sdc
 
+# The constraints are read once the extraction is in (below), not those
+# that the global route wrote.
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/5_2_eco_$last.odb
+source $::env(PLATFORM_DIR)/setRC.tcl
 source $::env(HOOKS_DIR)/parasitics.tcl
 set_dont_use $::env(DONT_USE_CELLS)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 
 # Nets that a repair makes or changes are estimated from their placement.
@@ -72,6 +75,16 @@ proc extract {name} {
 # at the slow corner stands for about 140 ps at typical.
 set ::clock_slew_limit 0.210
 
+# Sign-off should read every pin at least 5% inside its slew and capacitance
+# limit. This session reads the slow corner 2% higher than sign-off does, and
+# repairs any pin within 7% of a limit.
+set ::electrical_margin 0.07
+
+# Hold is repaired up to 30 ps at both corners. Endpoints between zero and
+# that margin count as missed too, because sign-off read hold at +2.4 ps on
+# an endpoint that the rounds had left at +0.002 ns (run r33).
+set ::hold_margin 0.030
+
 proc clock_slew_misses {} {
   set pins {}
   foreach pin [all_registers -clock_pins] {
@@ -80,6 +93,40 @@ proc clock_slew_misses {} {
     }
   }
   return $pins
+}
+
+# Pins within the margin of their slew or capacitance limit, as
+# {pin kind limit value}. The timer reports the worst pins first, whether
+# they are over or not.
+proc electrical_near {} {
+  set report [file tempfile report_path eco_electrical.rpt]
+  close $report
+  report_check_types -max_slew -max_capacitance -max_count 2000 -scenes {slow fast} -digits 4 > $report_path
+  set file [open $report_path]
+  set lines [split [read $file] "\n"]
+  close $file
+  file delete $report_path
+
+  set near {}
+  set kind ""
+  foreach line $lines {
+    if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+      continue
+    }
+    if {[regexp {^\s*$|^Pin\s+Limit|^-+$} $line]} {
+      continue
+    }
+    if {![regexp {^(\S+)\s+([-0-9.e]+)\s+([-0-9.e]+)\s+([-0-9.e]+) \((VIOLATED|MET)\)$} $line -> name limit value slack]} {
+      error "eco: cannot read '$line' in the slew and capacitance report"
+    }
+    if {$kind eq "" } {
+      error "eco: '$line' comes before any section of the slew and capacitance report"
+    }
+    if {$value > $limit * (1.0 - $::electrical_margin)} {
+      lappend near [list $name $kind $limit $value]
+    }
+  }
+  return $near
 }
 
 # Skew of the core clock, for the rounds' log
@@ -108,12 +155,21 @@ proc gate_of {db_net} {
   return ""
 }
 
-set ::balanced_pins {}
-foreach pin [all_registers -clock clk -clock_pins] {
-  set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-  if {![[$inst getMaster] isBlock]
-      && [gate_of [[sta::sta_to_db_pin $pin] getNet]] ni {u_window.u_w3_gate.u_cell u_window.u_stage_gate.u_cell}} {
-    lappend ::balanced_pins $pin
+proc clock_groups {} {
+  set ::balanced_pins {}
+  set ::offset_pins [dict create u_window.u_w3_gate.u_cell {} u_window.u_stage_gate.u_cell {} sram {}]
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {[[$inst getMaster] isBlock]} {
+      dict lappend ::offset_pins sram $pin
+      continue
+    }
+    set gate [gate_of [[sta::sta_to_db_pin $pin] getNet]]
+    if {[dict exists $::offset_pins $gate]} {
+      dict lappend ::offset_pins $gate $pin
+    } else {
+      lappend ::balanced_pins $pin
+    }
   }
 }
 
@@ -122,10 +178,27 @@ proc clock_skew {} {
   return [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]
 }
 
+# The tree's figures that the layout check holds to its budgets: skew over
+# the balanced registers, and each offset group's mean against theirs with
+# its spread.
+proc tree_figures {} {
+  set arrivals [lmap pin $::balanced_pins { get_property $pin arrival_max_rise }]
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set figures [list skew [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}]]
+  dict for {group pins} $::offset_pins {
+    set times [lmap pin $pins { get_property $pin arrival_max_rise }]
+    lappend figures $group [list [expr {[tcl::mathop::+ {*}$times] / [llength $times] - $mean}] \
+      [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
+  }
+  return $figures
+}
+
 proc figures {} {
+  set near [electrical_near]
   return [list [sta::worst_slack -scene slow -max] \
     [expr {min([sta::worst_slack -scene slow -min], [sta::worst_slack -scene fast -min])}] \
-    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [llength [clock_slew_misses]]]
+    [llength [lsearch -all -index 1 -exact $near slew]] [llength [lsearch -all -index 1 -exact $near capacitance]] \
+    [llength [clock_slew_misses]]]
 }
 
 proc summary {label} {
@@ -135,6 +208,14 @@ proc summary {label} {
   puts [format "eco: %s slew violations %d, capacitance %d, clock pins over %.3f ns %d" $label \
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] $::clock_slew_limit \
     [llength [clock_slew_misses]]]
+  set near [electrical_near]
+  puts [format "eco: %s pins within %.0f%% of the slew limit %d, of the capacitance limit %d" $label \
+    [expr {100 * $::electrical_margin}] [llength [lsearch -all -index 1 -exact $near slew]] \
+    [llength [lsearch -all -index 1 -exact $near capacitance]]]
+  foreach item [lrange $near 0 9] {
+    lassign $item name kind limit value
+    puts [format "eco: %s   %s %s %.4f of %.4f" $label $name $kind $value $limit]
+  }
   puts [format "eco: %s clk skew %.3f ns over %d balanced registers, slow corner with derates" $label \
     [clock_skew] [llength $::balanced_pins]]
   report_checks -path_delay max -scenes slow -group_path_count 3 -fields {slew cap fanout} -digits 3 \
@@ -144,11 +225,11 @@ proc summary {label} {
 }
 
 # A round is due while anything is missed, and is repeated only while the
-# last one gained: a better setup or hold slack by 10 ps, or fewer slew,
-# capacitance or clock-pin slew violations.
+# last one gained: a better setup or hold slack by 10 ps, or fewer pins near
+# a slew or capacitance limit or clock pins over the slew limit.
 proc missed {now} {
   lassign $now setup hold slew cap clock
-  return [expr {$setup < 0 || $hold < 0 || $slew > 0 || $cap > 0 || $clock > 0}]
+  return [expr {$setup < 0 || $hold < $::hold_margin || $slew > 0 || $cap > 0 || $clock > 0}]
 }
 
 proc gained {before now} {
@@ -160,6 +241,16 @@ proc gained {before now} {
 
 # Extract the current database, keeping its figures for the next round
 extract 5_2_eco_$last
+
+# Each port delay counts from the register whose clock arrival is the mean,
+# found when the SDC is read. The global route's constraints kept the
+# registers chosen on the tree's placement estimates, and sign-off, which
+# reads the SDC over its extraction, found hold 50 ps short of what the
+# rounds saw at a scan input (trial r37).
+set ::clock_tree_built 1
+read_sdc $::env(BIARRITZ_SDC)
+set_propagated_clock [all_clocks]
+clock_groups
 summary $last
 set now [figures]
 set file [open $::env(RESULTS_DIR)/5_2_eco_$last.figures w]
@@ -231,13 +322,19 @@ proc repair {kind} {
   } else {
     # A changed clock net loses its extracted figures, and the placement
     # estimate of the rest of it moves the arrival at its other loads, so
-    # timing is left to the next round, which extracts it (run r18). Setup is
-    # repaired to a margin because routing the changed nets again moved setup
-    # by up to 40 ps against the resizer's estimate in run r17's rounds.
+    # timing is left to the next round, which extracts it (run r18). Setup
+    # is repaired to a margin because routing the changed nets again moved
+    # setup by up to 40 ps against the resizer's estimate in run r17's rounds.
     drive_points
     if {[clock_points] == 0} {
       setup_points 0.050
-      hold_points 0.030
+      hold_points $::hold_margin
+    }
+
+    # The resizer's next insertion after a trunk driver is resized stops on
+    # the estimator's state (EST-0104), so the trunk comes last.
+    if {$::round == 1} {
+      trunk_points
     }
   }
 
@@ -339,11 +436,10 @@ proc instance_location {inst} {
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
 
-# Each net whose driver or loads are over their slew or capacitance limit
-# gets a sg13g2_buf_8 beside its driver, which then drives only the buffer.
-# An SRAM output's buffer goes 2 um outside the macro edge nearest its pin,
+# A buffer at an SRAM pin goes 2 um outside the macro edge nearest the pin,
 # since two SRAM data outputs drove up to 81 fF against 64 fF once routed
-# (run r28).
+# (run r28), and a buffer at the macro's origin took up to 1.2 ns of hold on
+# its wire alone (trial r37).
 proc beside_macro_pin {iterm} {
   set pin [$iterm getBBox]
   set macro [[$iterm getInst] getBBox]
@@ -357,46 +453,120 @@ proc beside_macro_pin {iterm} {
   lassign [lindex [lsort -integer -index 0 $edges] 0] distance x y
   return [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]]
 }
-proc drive_points {} {
-  set report [file tempfile report_path eco_points.rpt]
-  close $report
-  report_check_types -max_slew -max_capacitance -violators > $report_path
-  set file [open $report_path]
-  set lines [split [read $file] "\n"]
-  close $file
-  file delete $report_path
 
+proc pin_location {iterm} {
+  if {[[[$iterm getInst] getMaster] isBlock]} {
+    return [beside_macro_pin $iterm]
+  }
+  return [instance_location [$iterm getInst]]
+}
+
+# Each net whose driver or loads are within the margin of their slew or
+# capacitance limit gets a sg13g2_buf_8 beside its driver, which then drives
+# only the buffer.
+proc drive_points {} {
   set nets [dict create]
-  foreach line $lines {
-    if {[regexp {^\s*$|^max (slew|capacitance)$|^Pin\s+Limit|^-+$} $line]} {
-      continue
-    }
-    if {![regexp {^(\S+)\s+[-0-9.e]+\s+[-0-9.e]+\s+[-0-9.e]+ \(VIOLATED\)$} $line -> name]} {
-      error "eco: cannot read '$line' in the slew and capacitance report"
-    }
+  foreach item [electrical_near] {
+    set name [lindex $item 0]
     set net [get_nets -of_objects [get_pins $name]]
-    dict set nets [get_full_name $net] [list $name $net]
+    dict lappend nets [get_full_name $net] $name
   }
 
   set count 0
-  dict for {net_name found} $nets {
-    lassign $found pin_name net
-    set db_net [sta::sta_to_db_net $net]
+  dict for {net_name pin_names} $nets {
+    set db_net [sta::sta_to_db_net [get_nets $net_name]]
     set driver [$db_net getFirstOutput]
     if {$driver eq "NULL" || [$db_net getSigType] eq "CLOCK"} {
-      puts "eco: $net_name ($pin_name) has no cell to buffer it; left as it is"
+      puts "eco: $net_name ([lindex $pin_names 0]) has no cell to buffer it; left as it is"
       continue
     }
-    set location [instance_location [$driver getInst]]
-    if {[[[$driver getInst] getMaster] isBlock]} {
-      set location [beside_macro_pin $driver]
+
+    # An SRAM input behind a buffer already gets a buffer of its own beside
+    # the macro, since a still stronger driver at the far end of a long net
+    # leaves the wire's own slew.
+    set loads {}
+    if {[string match sg13g2_buf_* [[[$driver getInst] getMaster] getName]]} {
+      foreach pin_name $pin_names {
+        set iterm [sta::sta_to_db_pin [get_pins $pin_name]]
+        if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+          lappend loads $iterm
+        }
+      }
     }
-    insert_buffer -net [$db_net getName] -buffer_cell sg13g2_buf_8 -location $location \
+    if {[llength $loads] > 0} {
+      foreach iterm $loads {
+        set pin_name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        insert_buffer -load_pins [get_pins $pin_name] -buffer_cell sg13g2_buf_8 \
+          -location [beside_macro_pin $iterm] -buffer_name drive_point_$count -net_name drive_point_net_$count
+        puts "eco: sg13g2_buf_8 ahead of $pin_name on $net_name"
+        incr count
+      }
+      continue
+    }
+
+    insert_buffer -net [$db_net getName] -buffer_cell sg13g2_buf_8 -location [pin_location $driver] \
       -buffer_name drive_point_$count -net_name drive_point_net_$count
-    puts "eco: sg13g2_buf_8 after [[$driver getInst] getName] on $net_name ($pin_name)"
+    puts "eco: sg13g2_buf_8 after [[$driver getInst] getName] on $net_name ([lindex $pin_names 0])"
     incr count
   }
   puts "eco: $count drive points"
+}
+
+# Trunk drivers
+# The tree stage balances on global-route estimates, which leave out the
+# trunk's double width. Routed with its rule, the north half came 0.033 ns
+# earlier and the south half 0.015 ns later than routed at single width, and
+# skew and the SRAM spread grew from 0.334 and 0.327 ns to 0.383 and 0.377 ns
+# (run r34's router database against its final one, trial r37). Each set of
+# sizes of the two trunk drivers and band B's top buffer is timed on the
+# extracted trunk, and the set with the least of the larger of skew and SRAM
+# spread is kept, with every offset group within 0.08 ns of its stated
+# offset. A smaller south trunk driver delays band A, and a smaller top
+# buffer delays band B. Only the masters change, and the trunk nets are
+# routed again in every round anyway. This is done in the first round only,
+# after its timing repairs, so that the next round repairs timing on the new
+# arrivals.
+set ::stated_offsets {u_window.u_w3_gate.u_cell 0.25 u_window.u_stage_gate.u_cell 0.15 sram -0.25}
+
+proc trunk_score {} {
+  set figures [tree_figures]
+  set score [expr {max([dict get $figures skew], [lindex [dict get $figures sram] 1])}]
+  dict for {group stated} $::stated_offsets {
+    if {abs([lindex [dict get $figures $group] 0] - $stated) > 0.08} {
+      set score [expr {$score + 1.0}]
+    }
+  }
+  return $score
+}
+
+proc trunk_points {} {
+  set drivers {clkbuf_trunk_south clkbuf_trunk_north clkbuf_south_top}
+  set kept {}
+  foreach name $drivers {
+    lappend kept [[[[ord::get_db_block] findInst $name] getMaster] getName]
+  }
+  set kept_score [trunk_score]
+  set best $kept
+  set best_score $kept_score
+  foreach south {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4} {
+    foreach north {sg13g2_buf_16 sg13g2_buf_8} {
+      foreach band {sg13g2_buf_16 sg13g2_buf_8} {
+        foreach name $drivers cell [list $south $north $band] {
+          replace_cell $name $cell
+        }
+        set score [trunk_score]
+        puts [format "eco: trunk %s %s, band B top %s, skew or SRAM spread %.3f ns" $south $north $band $score]
+        if {$score < $best_score - 0.005} {
+          set best [list $south $north $band]
+          set best_score $score
+        }
+      }
+    }
+  }
+  foreach name $drivers cell $best {
+    replace_cell $name $cell
+  }
+  puts [format "eco: trunk drivers %s, %.3f ns, were %s, %.3f ns" $best $best_score $kept $kept_score]
 }
 
 # A register or SRAM clock pin over the clock-pin slew limit gets a
@@ -407,7 +577,7 @@ proc clock_points {} {
   foreach pin [clock_slew_misses] {
     set slew [get_property $pin slew_max]
     insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_8 \
-      -location [instance_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] \
+      -location [pin_location [sta::sta_to_db_pin $pin]] \
       -buffer_name clock_point_$count -net_name clock_point_net_$count
     puts [format "eco: sg13g2_buf_8 %s ahead of %s (%.3f ns), now %.3f ns" [[driver_of $pin] getName] \
       [get_full_name $pin] $slew [get_property $pin slew_max]]
@@ -469,7 +639,7 @@ proc setup_points {margin} {
     } else {
       set change "sg13g2_buf_4 after $cell"
       insert_buffer -net [[$output getNet] getName] -buffer_cell sg13g2_buf_4 \
-        -location [instance_location [$output getInst]] -buffer_name setup_point_$changes \
+        -location [pin_location $output] -buffer_name setup_point_$changes \
         -net_name setup_point_net_$changes
     }
     set path_now [get_property $endpoint slack_max]
@@ -496,24 +666,23 @@ proc setup_points {margin} {
   puts "eco: $changes setup points"
 }
 
-# Each failing hold endpoint gets a buffer ahead of it, then longer delay
-# cells, until hold is met with the margin or setup at the endpoint would
-# fail.
+# Each hold endpoint under the margin gets a buffer ahead of it, then longer
+# delay cells, until hold is met with the margin or setup at the endpoint
+# would fail.
 proc hold_points {margin} {
   # Path ends don't outlive a change to the netlist, so the endpoints are
   # taken first.
-  set endpoints [lmap path_end [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 100 \
-                                  -endpoint_path_count 1 -sort_by_slack -slack_max 0] {
+  set endpoints [lmap path_end [find_timing_paths -path_delay min -scenes {slow fast} -group_path_count 1000 \
+                                  -endpoint_path_count 1 -sort_by_slack -slack_max $margin] {
     get_property $path_end endpoint
   }]
   set count 0
   foreach pin $endpoints {
     set pin_name [get_full_name $pin]
-    if {[get_property $pin slack_min] >= 0} {
+    if {[get_property $pin slack_min] >= $margin} {
       continue
     }
-    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 \
-      -location [instance_location [sta::sta_to_db_inst [get_cells -of_objects $pin]]] \
+    insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 -location [pin_location [sta::sta_to_db_pin $pin]] \
       -buffer_name hold_point_$count -net_name hold_point_net_$count
     set buffer [[driver_of $pin] getName]
     incr count
@@ -593,10 +762,9 @@ proc route_again {round placed} {
 
   # The detailed router's connectivity check fails on a kept wire of a net
   # with a non-default rule (DRT-0206 on the clock root net, run r25), so
-  # such nets lose the rule here and are routed again with the others.
+  # such nets are routed again, with their rule, in every round.
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
-      $net setNonDefaultRule NULL
       dict set touched [$net getName] $net
     }
   }

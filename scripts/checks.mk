@@ -12,15 +12,19 @@ CHECK_MODELS = --models $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog \
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 CHECK_THREADS = 4
 
-OWN_CHECKS = check-scan check-xcheck check-layout check-withdrawn-macro check-topmetal2 check-clock-slew
+CHECK_SPEF = $(HANDOFF_DIR)/$(HANDOFF_NAME).spef
+CHECK_MARGIN_SESSIONS = func/slow func/typ func/fast shift/slow shift/typ shift/fast
+
+OWN_CHECKS = check-scan check-xcheck check-layout check-withdrawn-macro check-topmetal2 check-clock-slew \
+  check-trunk-rule check-margins
 OWN_SELFTESTS = selftest-scan selftest-xcheck selftest-layout selftest-withdrawn-macro \
-  selftest-topmetal2 selftest-clock-slew
+  selftest-topmetal2 selftest-clock-slew selftest-trunk-rule selftest-margins
 
 .PHONY: own-checks own-checks-selftest own-checks-inputs $(OWN_CHECKS) $(OWN_SELFTESTS)
 
 # The checks read the flow's final files and never start the flow.
 own-checks-inputs:
-	@for file in $(CHECK_NETLIST) $(CHECK_SYNTH_NETLIST) $(CHECK_ODB) $(CHECK_GDS); do \
+	@for file in $(CHECK_NETLIST) $(CHECK_SYNTH_NETLIST) $(CHECK_ODB) $(CHECK_GDS) $(CHECK_SPEF); do \
 	  test -s $$file || { echo "FAIL own checks: no $$file, the flow has not reached GDS"; exit 1; }; \
 	done
 
@@ -31,7 +35,8 @@ own-checks: own-checks-inputs
 	  echo "== $$check"; $(CHECK_MAKE) $$check || failed=$$((failed + 1)); \
 	done; \
 	echo "== own checks"; \
-	for log in scan xcheck layout_slow layout_fast withdrawn_macro topmetal2 clock_slew; do \
+	for log in scan xcheck layout_slow layout_fast withdrawn_macro topmetal2 clock_slew trunk_rule \
+	  $(subst /,_,$(CHECK_MARGIN_SESSIONS:%=margins_%)); do \
 	  grep -h -E "^(PASS|FAIL) " $(CHECKS_DIR)/$$log.log 2>/dev/null | tail -n 1 | grep . || \
 	    echo "FAIL $$log: no verdict in $(CHECKS_DIR)/$$log.log"; \
 	done; \
@@ -73,6 +78,32 @@ check-clock-slew:
 	@mkdir -p $(CHECKS_DIR)
 	@set -o pipefail; $(CHECK_PYTHON) scripts/check_clock_slew.py $(wildcard constraints/*.sdc) 2>&1 | \
 	  tee $(CHECKS_DIR)/clock_slew.log
+
+# clock trunk nets with their non-default rule and double-width wire
+check-trunk-rule:
+	@mkdir -p $(CHECKS_DIR)
+	@CHECK_ODB=$(abspath $(CHECK_ODB)) $(call ORFS_RUN,scripts/check_trunk_rule.tcl) NUM_CORES=1 \
+	  > $(CHECKS_DIR)/trunk_rule.log 2>&1; status=$$?; \
+	grep -E "^(trunk rule:|PASS|FAIL)" $(CHECKS_DIR)/trunk_rule.log || \
+	  { echo "FAIL trunk rule: no verdict in $(CHECKS_DIR)/trunk_rule.log"; exit 1; }; \
+	test $$status -eq 0
+
+# slew and capacitance margins at each corner and mode, sessions side by side
+check-margins:
+	@mkdir -p $(CHECKS_DIR)
+	@failed=0; for session in $(CHECK_MARGIN_SESSIONS); do \
+	  log=$(CHECKS_DIR)/margins_$${session%/*}_$${session#*/}.log; \
+	  ( CHECK_MODE=$${session%/*} CHECK_CORNER=$${session#*/} CHECK_ODB=$(abspath $(CHECK_ODB)) \
+	    CHECK_SPEF=$(abspath $(CHECK_SPEF)) $(call ORFS_RUN,scripts/check_margins.tcl) NUM_CORES=1 \
+	    RUN_LOG_NAME_STEM=check_margins_$${session%/*}_$${session#*/} > $$log 2>&1 || echo "exit $$?" >> $$log ) & \
+	done; wait; \
+	for session in $(CHECK_MARGIN_SESSIONS); do \
+	  log=$(CHECKS_DIR)/margins_$${session%/*}_$${session#*/}.log; \
+	  grep -E "^(margins:|FAIL)" $$log | head -n 12; \
+	  grep -q "^PASS " $$log && ! grep -q "^exit " $$log || failed=1; \
+	  grep -E "^(PASS|FAIL) " $$log | tail -n 1 | grep . || \
+	    { echo "FAIL margins $$session: no verdict in $$log"; failed=1; }; \
+	done; test $$failed -eq 0
 
 # Self-tests. Each check must fail on its bad input, and for the planted
 # fault. Large bad inputs are written from the final netlist at run time.
@@ -130,3 +161,14 @@ selftest-clock-slew:
 	@mkdir -p $(SELFTEST_DIR)
 	@$(call expect_failure,clock_slew,^FAIL clock slew: set_max_transition -clock_path in,\
 	  $(CHECK_PYTHON) scripts/check_clock_slew.py tests/cases/own_checks/clock_slew.sdc)
+
+selftest-trunk-rule: own-checks-inputs
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,trunk_rule,^FAIL trunk rule: clknet_clkbuf_root has no clock_trunk rule,\
+	  CHECK_TRUNK_PLANT=1 CHECK_ODB=$(abspath $(CHECK_ODB)) $(call ORFS_RUN,scripts/check_trunk_rule.tcl) NUM_CORES=1)
+
+selftest-margins: own-checks-inputs
+	@mkdir -p $(SELFTEST_DIR)
+	@$(call expect_failure,margins,^FAIL margins func/slow: .* less than 50.0% under,\
+	  CHECK_MARGIN_PCT=50.0 CHECK_MODE=func CHECK_CORNER=slow CHECK_ODB=$(abspath $(CHECK_ODB)) \
+	  CHECK_SPEF=$(abspath $(CHECK_SPEF)) $(call ORFS_RUN,scripts/check_margins.tcl) NUM_CORES=1)
