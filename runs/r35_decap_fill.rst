@@ -21,7 +21,7 @@ Fix
 
 ``flow/decap.tcl`` reads the routed database and places only: it walks each row's gaps from the left, tries ``sg13g2_decap_8`` and then ``sg13g2_decap_4`` at each site, and places the first whose Metal1 fingers (its Metal1 between the rails) keep 0.18 um (M1.b), or 0.22 um where a shape is 0.30 um wide and runs beside over 1.0 um (M1.e), Euclidean, from every Metal1 shape near it: the neighbours' pins and obstructions, every Via1 enclosure, Metal1 wire and patch of the nets and the supply's special wires, and the decap placed before it. Where neither fits it leaves a site to plain fill and goes on. The walk is in a fixed order of rows and sites, so a database gives the same cells under the same names (``DECAP_<n>``): the trial's fill step and a separate OpenROAD session of the hook on the same ``5_2_route.odb`` wrote the same 87,194 DEF lines. Each decap is tied to VDD and VSS as ``global_connect`` ties the fill cells, as special connections, so the DEF keeps its supplies in SPECIALNETS alone. Refused spots are listed in ``reports/.../5_3_decap_refused.tsv`` with the neighbour on each side and the shape in the way; in r35 that list is empty.
 
-``flow/config.mk`` gets a section ``fill`` with ``PRE_FILLCELL_TCL`` and ``BIARRITZ_DECAP_CELLS``, and ``STAGE_INPUTS_eco`` digests that section and ``flow/decap.tcl``, so ``make eco`` redoes its rounds and the fill (and ``finish`` after it) for a change of either, and no stage before. ``FILL_CELLS`` and its note stay in the section ``routing``, which the global route's digest reads: changing a word there would redo the global and the detailed route. The new section says that the note did not hold.
+``flow/config.mk`` gets a section ``fill`` with ``PRE_FILLCELL_TCL`` and ``BIARRITZ_DECAP_CELLS``, and ``STAGE_INPUTS_eco`` digests that section and ``flow/decap.tcl``, so ``make eco`` redoes its rounds and the fill (and ``finish`` after it) for a change of either, and no stage before. In this trial ``FILL_CELLS`` and its note stayed in the section ``routing``, which the global route's digest reads, so that the copied database's global and detailed route were not redone. For the next run from an empty folder, commit 9a79913 moved ``FILL_CELLS`` into the section ``fill`` and dropped the note.
 
 ``run.sh hook FLOW_WORK`` runs the hook on a routed database without writing it, once as set and once with the spacing widened to 0.60 um, where it must refuse spots for routed shapes, for either neighbour and for decaps. On r34's database the widened check made 21,906 refusals for a Via1 enclosure, 15,481 for a neighbour and 113,179 for the decap before (a spot is counted once for each size tried), and placed 71,381 decaps.
 
