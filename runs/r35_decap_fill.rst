@@ -402,7 +402,16 @@ Each neighbour was drawn beside each decap on both sides, in N and FS rows, with
 Not checked
 -----------
 
-- Timing, power, IR drop and the other sign-off checks on r35's files, the project's own checks and the hand-off: no signal net, wire or cell changed. A second ``signoff run ... -j 2 --only routing,placement,grid --out build/signoff_route`` gave ``PASS placement 3 of 3 items passed, 20 s`` and ``PASS grid 7 of 7 items passed, 384 s`` (every supply pin, the decaps' too, on a net of its kind); its ``routing`` check (the router's checker with the LEF's rules, fixed wires and the decaps' Metal1 included) was still running when this record was written, and its first tiles held only the Metal2 to Metal4 markers at tile edges that r34's run had too.
+- Timing, power, IR drop and the other sign-off checks on r35's files, the project's own checks and the hand-off: no signal net, wire or cell changed. A second run, ``signoff run ... -j 2 --only routing,placement,grid --out build/signoff_route``, did check the layout against the router's rules with the decaps in place:
+
+  ::
+
+     PASS  placement    3 of 3 items passed, 20 s
+     PASS  grid         7 of 7 items passed, 384 s
+     PASS  routing      6 of 6 items passed, 1368 s
+             note: the router's checker skips some LEF58_ENCLOSURE rules of the LEF
+
+  ``routing`` is the router's checker with the technology LEF's rules, fixed wires and the decaps' Metal1 included (0 violations, 0 shorts, 0 of 73,855 signal nets open); ``grid`` finds every supply pin, the decaps' too, on a net of its kind.
 - The project's ``make eco`` path: the trial ran the flow's steps directly on the copy, so the repair rounds were not redone with the hook in the digest. A ``make`` in a build folder of r34 redoes the eco stage (its digest now holds the section ``fill`` and ``flow/decap.tcl``), its repair rounds and ``finish``.
 - Density: the decaps add Metal1, Activ and GatPoly under the rows, and the command's DRC does not read the density rules.
 - The decaps' series resistance and their effect on dynamic supply noise: the sign-off IR check is static, and no dynamic analysis exists in the flow.

@@ -350,13 +350,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 1.390
    * - :doc:`r35_decap_fill`
      - 3d62544, fill and finish on r34's routed database
-     - fill with decap cells, finish, GDS; sign-off ``drc,lvs`` (SIGNOFF PARTIAL, both passed)
+     - fill with decap cells, finish, GDS; sign-off ``drc,lvs`` and ``routing,placement,grid`` (SIGNOFF PARTIAL, all five passed)
      - 43,573 logic cells, and 77,347 ``sg13g2_decap_8`` and 9,847 ``sg13g2_decap_4`` (2.92 nF)
      - not timed (no signal net changed)
      - not timed
      - not timed
      - not run
-     - 0 markers of 862 rules; LVS clean (194,284 instances)
+     - 0 markers of 862 rules, 0 router violations; LVS clean (194,284 instances)
      - 1.390
    * - :doc:`r36_corner_models`
      - 0ddc5d5's hand-off files, on r34's final database and views
