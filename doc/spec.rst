@@ -505,7 +505,7 @@ The tree has three parts: leaf drivers next to the registers, buffer levels abov
 
 **Buffer levels.** The leaf drivers and the nine SRAMs' clock pins are grouped by position, level by level, with at most eight loads and 320 fF a group, and each group gets a buffer at its centroid. A group is halved along its longer side in the proportion of the groups that each half needs, so that groups stay compact. The buffer is the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` with at least one unit of drive per 12 fF, so that a level's delay depends little on its load (a buf_16 takes the largest groups at up to 20 fF a unit). The two logic bands get separate levels, split at the middle of the centre strip, so that no tree net crosses the SRAM rows except the trunk. On r20's placement band A and band B each took four levels.
 
-**Trunk.** A ``sg13g2_buf_16`` beside the ``clk`` pin (south edge, x = 1,010 um) drives band B's top buffer and a trunk buffer at the south mouth of the widest channel that runs straight through both rows of the centre strip, the 40 um channel between ``u_link`` and ``u_bank1`` (x = 1,524 to 1,564 um). A second trunk buffer at the channel's north mouth drives band A's top level. The root and trunk nets have a non-default rule of double width and double spacing. Nothing else is placed in the channel, which is narrower than 60 um and so carries a hard placement blockage, but signal wires share its routing tracks with the trunk.
+**Trunk.** A ``sg13g2_buf_16`` beside the ``clk`` pin (south edge, x = 1,010 um) drives band B's top buffer and a trunk buffer at the south mouth of the widest channel that runs straight through both rows of the centre strip, the 40 um channel between ``u_link`` and ``u_bank1`` (x = 1,524 to 1,564 um). A second trunk buffer at the channel's north mouth drives band A's top level. The root and trunk nets have a non-default rule of double width and double spacing, and they keep it in the final layout: the repair rounds route them again with the rule in every round, and the project's trunk check (``make check-trunk-rule``) fails when a trunk net has no rule or no double-width segment. Nothing else is placed in the channel, which is narrower than 60 um and so carries a hard placement blockage, but signal wires share its routing tracks with the trunk.
 
 **Balance.** The leaf drivers' arrivals are then evened out from the root down. For each driver, the latest arrival among its loads' registers is the target, and a load whose registers come earlier gets delay cells ahead of its input: ``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` and ``sg13g2_buf_1``, taken as 0.68, 0.38, 0.30 and 0.17 ns at the slow corner, slightly more than each adds in the tree. A shortfall under the smallest cell is carried down to the loads below, where it adds to their own, so that it is made up as soon as the sum reaches a cell's delay and never adds up from level to level. The latest leaf of the first pass stays the target, so that a cell that adds a little more than its estimate does not make every other branch follow it. The nine SRAMs' twelve clock pins are leaves of the balance with their offset below. A pin can be delayed up to its branch's target but never sets that target, because delay can be added ahead of a pin and not taken away, and its delay cells are placed at the pin. Three passes run on placement estimates, and two more on a global route of the placed tree, because routed arrivals follow the global-route estimate more closely (see the figures after the table below). In run r33 the first three passes placed 3,334 delay cells, most of them one buf_1 ahead of a gate copy, and left the leaves within 0.298 ns of the target on placement estimates, with derates. The two passes on global routes added 2,607 cells (5,941 in all) and left them within 0.258 ns on global-route estimates.
 
@@ -557,6 +557,8 @@ On the final layout of run r33, extracted and read as sign-off reads it, without
 
 Every figure meets its budget at both corners, with small margins at the slow corner: skew is 0.016 ns under its budget, the SRAM pins spread over 0.327 ns against 0.35 ns, and insertion leaves 0.128 ns. The passes on global routes came from reading where the spread arises. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Balanced on placement estimates alone, run r31's final layout read 0.403 ns. Part of the spread is the balance's step, since a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall. Run r25's final layout read 0.656 ns, because its repair rounds gave 122 registers a ``sg13g2_buf_8`` of their own for clock-pin slew. Counting the leaf wire twice (from run r26) left no clock pin over the slew limit, so later rounds gave none.
 
+**Sizes after routing.** The balance works on global-route estimates, which count the trunk at single width. Routed with its rule, band A came 0.033 ns earlier and band B 0.015 ns later than routed at single width, and skew and the SRAM spread grew from 0.334 and 0.327 ns to 0.383 and 0.377 ns (run r34's router database against its final one, trial r37). The first repair round therefore times the tree on its extraction and changes masters only, so that no cell moves and only the nets at the changed cells are routed again. It sizes the south trunk driver, the north trunk driver and band B's top buffer together (buf_16, buf_8 or buf_4, twelve sets), then each buffer and delay cell above at least 200 balanced registers in turn, and then, while skew falls, the nearest delay cell or leaf buffer of the latest balanced register one step faster and of the earliest one step slower (the steps are buf_2, buf_1, ``dlygate4sd1``, ``sd2`` and ``sd3``, and a leaf buffer stays a buffer, since a delay cell's slew would miss the clock-pin limit). Each choice is scored by the larger of skew and SRAM spread, with every offset group held within 0.08 ns of its offset. The skew is set by a few leaves at either end: on trial r37's final layout the balanced registers spread over 0.351 ns, and over 0.306 ns without the earliest and latest 0.2%.
+
 **Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). In r30 the balance looked only at the registers, and the SRAM clock pins spread over 0.381 ns. With the pins balanced as leaves at their offset, the same passes gave a final layout within every budget of the layout check (trial r32, then run r33), and the first repair round after routing cleared the global-route stage's setup shortfall (0.125 ns on 14 clock-gate enable pins).
 
 The SDC is read again once the tree is built, so that every port delay counts from the mean clock arrival at the registers, and setup and hold are then repaired at the slow and fast corners with a hold margin of 0.03 ns (``flow/post_cts.tcl``). Runs r04, r12, r17 and r21 record the flow's own tree and what limited it.
@@ -579,7 +581,8 @@ These points of the repair were learnt on runs r10 to r12:
 - A first version of the stage compared only cells, and 18 nets that the repair had changed without moving a cell (merged by a buffer removal, or with swapped input pins) kept a wire that missed a pin; the router stopped on them (DRT-0206). The stage now compares each net's pins before and after the repair.
 - The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times (3), while setup or hold slack gains 10 ps or the slew or capacitance misses fall. Hold counts at the slow and fast corners alike, since sign-off found r12's worst hold at the slow corner (SRAM address pins). The repair works 20% inside the slew and capacitance limits, since its new and rebuffered nets are known only by their placement estimate until the next round extracts them. On r12's routed database, the next session's extraction read the first round's result as: setup -0.781 ns (TNS -19.63 ns; -0.741 ns before), hold +0.033 ns at the slow corner and 0.000 ns at the fast one (-0.230 and -0.101 ns before), slew misses 19 and capacitance misses 7 (35 and 21 before). The setup repair had estimated -0.560 ns; the window paths read worse once routed. After the second round (run r13): setup -0.738 ns, hold +0.034 and +0.001 ns, 12 slew and 5 capacitance misses, and sign-off found hold met at every corner in both modes. A third round, run by hand on r13's database, read setup -0.616 ns, 8 slew and 4 capacitance misses, so two rounds stopped the repair while it was still gaining.
 - Setup repair leaves chains of single-load ``rebuffer`` cells, placed within 15 um of each other, on the window's paths: r13's worst path ran through ten ``buf_1`` in a row (1.1 ns), and r13's final database held 92 such links. After its setup repair a round removes every ``rebuffer`` cell whose only load is another one, so the last of each chain still drives the loads, and the hold repair follows. On r13's database with placement estimates this took setup from -0.622 to -0.424 ns. In run r14, whose routed database read the same extraction figures as r13's, the three rounds removed 71, 41 and 43 such cells and read setup -0.512, -0.520 and -0.512 ns (TNS -11.82, -11.31 and -10.73 ns), against r13's -0.781 and -0.738 ns after one and two rounds; slew and capacitance misses fell to 5 and 5, hold stayed met at both corners (+0.034 ns slow, +0.002 ns fast).
-- From run r25 on, the stage works in point rounds only (``ECO_ROUNDS`` 0, ``ECO_POINT_ROUNDS`` 4). On r25's routed database (setup -0.098 ns, hold -0.153 ns slow and -0.100 ns fast, 24 slew, 16 capacitance and 113 clock-pin misses) the resizer's round took setup to -1.319 ns: buffers that its design repair added for fanout were legalized among the locked cells far from their nets, and a ``buf_1`` then drove 277 fF. Its second round stopped with signal 11 in the global router's callback while the resizer sized a cell. Four point rounds then took the database to setup +0.129 ns and hold +0.002 ns at sign-off. Nets with a non-default rule (the clock root and trunk) lose it and are routed again in the rounds, since the router's connectivity check failed on their kept wires (DRT-0206). A clock pin's limit in the rounds is 210 ps at the slow corner, since the leaf drivers' Liberty tables give 1.5 times the typical slew there.
+- From run r25 on, the stage works in point rounds only (``ECO_ROUNDS`` 0, ``ECO_POINT_ROUNDS`` 4). On r25's routed database (setup -0.098 ns, hold -0.153 ns slow and -0.100 ns fast, 24 slew, 16 capacitance and 113 clock-pin misses) the resizer's round took setup to -1.319 ns: buffers that its design repair added for fanout were legalized among the locked cells far from their nets, and a ``buf_1`` then drove 277 fF. Its second round stopped with signal 11 in the global router's callback while the resizer sized a cell. Four point rounds then took the database to setup +0.129 ns and hold +0.002 ns at sign-off. Nets with a non-default rule (the clock root and trunk) are routed again in every round, since the router's connectivity check failed on their kept wires (DRT-0206). Up to run r34 they also lost the rule there; they keep it from commit 9a79913 on. A clock pin's limit in the rounds is 210 ps at the slow corner, since the leaf drivers' Liberty tables give 1.5 times the typical slew there.
+- Up to run r34 the rounds repaired only what was over a limit or below zero, and sign-off read hold at +2.4 ps and a slew 0.45% and a capacitance 1.5% under their limits. From commit 9a79913 on, an endpoint below 30 ps of hold counts as missed at the slow and fast corners alike, and every pin within 7% of its slew or capacitance limit gets a drive point, since the session reads the slow corner 2% higher than sign-off does. A buffer at an SRAM pin goes 2 um outside the macro edge nearest the pin. At the macro's origin, where the first form of the change put it, its wire alone gave the SRAM data inputs 0.35 to 1.2 ns of hold and up to 2 ns of slew (trial r37). The session reads the SDC only once the extraction is in, so that each port delay counts from the register at the mean arrival of the extracted tree, as sign-off does. With the constraints that the global route wrote, the rounds read 66 ps of hold at a scan input where sign-off read 16 ps (trial r37).
 - The resizer estimates from placement every net that it changes, so its rounds end on a few misses that only the extraction shows. After r17's three rounds these were one setup path through a ``nand3_1`` driving 69 fF (the kit has no stronger ``nand3``), one hold endpoint at the slow corner that the hold repair read as met without changing anything, a clock-gate enable net 600 um from its ``nor3_2`` (2.75 ns of slew), two nets a few percent over their drivers' capacitance, and two clock pins over the typical clock-pin limit on trunk nets of the register tree, 1 mm and more from their drivers. Point rounds (up to ``ECO_POINT_ROUNDS``, 3) follow the resizer's and work from the extraction alone, one change at a time. A net over its slew or capacitance limit gets a ``sg13g2_buf_8`` beside its driver. A register or SRAM clock pin over 170 ps at the slow corner gets a ``sg13g2_buf_8`` of its own; the flow does not load the typical corner, and the slow slew of r17's worst clock pin was 1.2 times its typical slew. A round that changes a clock net leaves timing to the next round, since the rest of that net is then only estimated. The slowest stage of the worst failing setup path gets a ``sg13g2_buf_4`` beside its driver, or is sized up if it is a buffer, and the change stays only if the path gains 20 ps and the worst slack does not lose, down to a margin of 50 ps. A failing hold endpoint gets a ``sg13g2_buf_1`` ahead of it, and longer delay cells while hold is short of 30 ps and setup allows. On r17's database (run r18) two point rounds cleared every miss in the flow's extraction, and sign-off then found only one capacitance miss of 0.6 fF, on a net that the session's timer read just under its limit. The rounds therefore read the slow corner's capacitance 14% high, 2% above sign-off, which took 69 ps from r18's worst setup slack (+0.070 to +0.001 ns) and showed five nets within 2% of their limits; one more point round repaired them, and sign-off then passed every check (run r20, setup +0.113 ns, hold +0.009 ns at the fast corner).
 
 Floorplan

@@ -331,10 +331,12 @@ proc repair {kind} {
       hold_points $::hold_margin
     }
 
-    # The resizer's next insertion after a trunk driver is resized stops on
-    # the estimator's state (EST-0104), so the trunk comes last.
+    # The resizer's next insertion after a clock driver is resized stops on
+    # the estimator's state (EST-0104), so the tree's sizes come last.
     if {$::round == 1} {
       trunk_points
+      upper_points
+      extreme_points
     }
   }
 
@@ -567,6 +569,171 @@ proc trunk_points {} {
     replace_cell $name $cell
   }
   puts [format "eco: trunk drivers %s, %.3f ns, were %s, %.3f ns" $best $best_score $kept $kept_score]
+}
+
+# Upper tree levels
+# Once the trunk is sized, each buffer and delay cell of the tree that feeds
+# at least 200 balanced registers is resized in turn, the largest subtree
+# first, to the size with the least score. The trunk sizes alone took skew
+# only from 0.399 to 0.353 ns as this session reads it, and the rerouted
+# trunk moved it by up to 0.02 ns again (trial r37), so the leaves' own
+# spread needs these finer steps.
+# the clock input of a tree buffer, delay cell or clock gate
+proc clock_input {inst} {
+  set input [$inst findITerm A]
+  if {$input eq "NULL"} {
+    set input [$inst findITerm CLK]
+  }
+  return $input
+}
+
+proc upper_counts {} {
+  set counts [dict create]
+  foreach pin $::balanced_pins {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    while {$net ne "NULL"} {
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} {
+        break
+      }
+      set inst [$driver getInst]
+      dict incr counts [$inst getName]
+      set input [clock_input $inst]
+      if {$input eq "NULL"} {
+        break
+      }
+      set net [$input getNet]
+    }
+  }
+  return $counts
+}
+
+proc upper_points {} {
+  set block [ord::get_db_block]
+  set fixed {clkbuf_root clkbuf_trunk_south clkbuf_trunk_north clkbuf_south_top clkbuf_axi_root}
+  set candidates {}
+  dict for {name count} [upper_counts] {
+    if {$count >= 200 && $name ni $fixed} {
+      lappend candidates [list $name $count]
+    }
+  }
+  set candidates [lrange [lsort -integer -decreasing -index 1 $candidates] 0 23]
+  set score [trunk_score]
+  set changes 0
+  foreach candidate $candidates {
+    lassign $candidate name count
+    set inst [$block findInst $name]
+    set cell [[$inst getMaster] getName]
+    if {[string match sg13g2_buf_* $cell] && ![string match clkdelay_* $name]} {
+      set sizes {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2}
+    } elseif {[regexp {^sg13g2_(buf_[12]|dlygate4sd[123]_1)$} $cell]} {
+      set sizes {sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+    } else {
+      continue
+    }
+    set best $cell
+    foreach size $sizes {
+      if {$size eq $cell} {
+        continue
+      }
+      replace_cell $name $size
+      set tried [trunk_score]
+      if {$tried < $score - 0.002} {
+        set best $size
+        set score $tried
+      }
+    }
+    replace_cell $name $best
+    if {$best ne $cell} {
+      puts [format "eco: %s (%d balanced registers) %s to %s, skew or SRAM spread %.3f ns" $name $count $cell $best $score]
+      incr changes
+    }
+  }
+  puts [format "eco: %d upper tree cells resized, skew or SRAM spread %.3f ns" $changes $score]
+}
+
+# Extreme leaves
+# Skew is set by a few leaves at either end: on trial r37's final layout the
+# balanced registers spread over 0.351 ns, and over 0.306 ns without the
+# earliest and latest 0.2%. The latest balanced register's nearest tree cell
+# with at most 100 registers below it is made one step faster, and the
+# earliest one's one step slower, while the score falls. Only masters
+# change, and only the nets at those cells are routed again. A leaf buffer
+# drives its registers' clock pins, where a delay cell's slew would miss the
+# clock-pin limit, so it only changes between buf_1 and buf_2.
+set ::leaf_steps {
+  clkleaf_ {faster {sg13g2_buf_1 sg13g2_buf_2} slower {sg13g2_buf_2 sg13g2_buf_1}}
+  clkdelay_ {faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
+      sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_2}
+    slower {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+      sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}}
+  clkbuf_ {faster {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+    slower {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}}
+}
+
+proc leaf_step {pin direction counts tried} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [$inst getName]
+    if {![dict exists $counts $name] || [dict get $counts $name] > 100} {
+      return ""
+    }
+    set cell [[$inst getMaster] getName]
+    if {[regexp {^(clkleaf_|clkdelay_|clkbuf_)} $name -> kind] && ![dict exists $tried $name]} {
+      set steps [dict get $::leaf_steps $kind $direction]
+      if {[dict exists $steps $cell]} {
+        return [list $name $cell [dict get $steps $cell]]
+      }
+    }
+    set input [clock_input $inst]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc extreme_points {} {
+  set counts [upper_counts]
+  set tried [dict create]
+  set score [trunk_score]
+  puts "eco: tree figures [tree_figures]"
+  set changes 0
+  for {set step 0} {$step < 60} {incr step} {
+    set arrivals [lsort -real -index 1 [lmap pin $::balanced_pins { list $pin [get_property $pin arrival_max_rise] }]]
+    set gained 0
+    foreach {end direction} [list [lindex $arrivals end 0] faster [lindex $arrivals 0 0] slower] {
+      set found [leaf_step $end $direction $counts $tried]
+      if {$found eq ""} {
+        continue
+      }
+      lassign $found name cell next
+      dict set tried $name 1
+      replace_cell $name $next
+      set tried_score [trunk_score]
+      set verdict [expr {$tried_score < $score - 0.001 ? "kept" : "undone"}]
+      puts [format "eco: %s %s to %s for %s at %.3f ns, skew or SRAM spread %.3f ns, %s" $name $cell $next \
+        [get_full_name $end] [get_property $end arrival_max_rise] $tried_score $verdict]
+      if {$verdict eq "kept"} {
+        set score $tried_score
+        incr changes
+        set gained 1
+        break
+      }
+      replace_cell $name $cell
+    }
+    if {!$gained && [leaf_step [lindex $arrivals end 0] faster $counts $tried] eq ""
+        && [leaf_step [lindex $arrivals 0 0] slower $counts $tried] eq ""} {
+      break
+    }
+  }
+  puts [format "eco: %d leaf cells resized, skew or SRAM spread %.3f ns" $changes $score]
 }
 
 # A register or SRAM clock pin over the clock-pin slew limit gets a
