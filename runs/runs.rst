@@ -368,3 +368,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - as r34
      - not run
      - as r34
+   * - :doc:`r37_repair_margins`
+     - working trees from caadd23 to 44cc692, on r34's router database
+     - repair rounds, fill and finish; sign-off ``slack``, ``electrical``, ``clocks``, ``routing``, ``antenna``; layout and trunk checks
+     - as r34
+     - +0.124 (attempt c)
+     - 0.00
+     - +0.0302
+     - 0
+     - not run
+     - 1.391
