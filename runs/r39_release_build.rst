@@ -135,6 +135,9 @@ Hand-off
 Sign-off
 --------
 
+.. image:: r39_route.png
+   :width: 100%
+
 ::
 
    PASS  lock         3 of 3 items passed, 0 s

@@ -378,3 +378,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0
      - not run
      - 1.391
+   * - :doc:`r39_release_build`
+     - 9a79913, fast-forwarded to 316c323 before the repair stage
+     - sign-off with ``--record``: SIGNOFF PASS, 29 passed; every own check passes
+     - 43,573
+     - +0.141
+     - 0.00
+     - +0.030
+     - 0
+     - 0 markers of 862 rules; LVS clean (194,265 instances)
+     - 1.391
