@@ -71,6 +71,30 @@ The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2
 
 The block's IR drop figure at run r33's sign-off was 0.042% on ``VDD`` and 0.025% on ``VSS`` at the typical corner, on the sustained workload at 91.6 mW. That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.6 mA of the workload's 76.3 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 1.00 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.07 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 1.1 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
+The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r39's final database they take 580,305 of the 629,658 gap sites (92.2%):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Instances, run r39
+     - Capacitance a cell
+     - Capacitance, estimate
+   * - ``sg13g2_decap_8``
+     - 77,275
+     - 35.46 fF
+     - 2,740 pF
+   * - ``sg13g2_decap_4``
+     - 9,845
+     - 17.92 fF
+     - 176 pF
+   * - total
+     - 87,120
+     -
+     - 2.92 nF
+
+The rest of the gaps, one to three sites each, hold 15,853 ``sg13g2_fill_2`` and 17,647 ``sg13g2_fill_1``. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
+
 Clocks and resets
 -----------------
 
@@ -213,8 +237,8 @@ The ``out_ready`` budget has the least margin behind it. At run r33's sign-off t
 What the chip adds
 ------------------
 
-- **Antenna protection at the edge.** The abstract carries no antenna data. Of the block's 377 antenna diodes one sits on a port net (the input ``s_axi_araddr[8]``, about 170 um west of its pin), which the abstract does not show (run r33, with the location read from its sign-off layout). The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The GDS of run r33 holds no density fill on any layer (no shape on the kit's fill datatype 22, and the filler cells in the rows are not density fill), because the flow's density fill step is not enabled, and the DRC of run r33's sign-off did not check density. The chip's fill covers the block's area on every layer that the kit's density rules count.
+- **Antenna protection at the edge.** The abstract carries no antenna data. Of the block's 377 antenna diodes one sits on a port net (the input ``s_axi_araddr[8]``, about 170 um west of its pin), which the abstract does not show (run r39, with the location read from its final DEF). The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
+- **Fill.** The rows of run r39 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r39 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r33's sign-off did not check density. The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
