@@ -373,13 +373,11 @@ A reset's only arc in the model is the setup of its release. The SDC bounds that
 Status
 ------
 
-``make handoff`` ran on the final database of run r33 (commit f026f91), within ``make signoff``, and wrote all twelve views, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The sign-off command within ``make signoff`` was given ``--record`` and ``--release`` together, refused them and checked nothing (``SIGNOFF ERROR: CI and releases compare figures with the record; write it in a run of your own``), so ``make signoff`` ended in failure. The sign-off command was then run again on the same files with ``--record`` alone. Run r33's sign-off passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``), with 0.163 ns of setup slack at the slow corner and 0.0024 ns of hold slack at the fast corner. It wrote the run's figures to the record and compared none, and it ran without the release bars. Its electrical check finds no pin over its limit at any corner. The SRAM output nearest the 64 fF capacitance limit is ``A_DOUT[10]`` of ``u_window.u_bitmap_lo.u_sram``, at 63.01 fF at the slow corner.
+Run r39 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder, and it is the run of release 1.0.1. Its clone was at commit 9a79913 when the run started and was brought forward to 316c323 as the route stage ended, 16 s before the repair stage began. In the flow the two commits differ only in ``flow/eco.tcl``, and the repair stage ran that file at 316c323 (``stamp.sh: eco inputs changed``). Every stage before it read files that are the same at both commits, so the build is that of 316c323, and the sign-off command ran on the same checkout.
 
-Release 1.0 (commit 43358b9) is signed off by run r34, which built the flow again from a fresh clone and an empty build folder and ended with the sign-off command's release bars: ``SIGNOFF PASS biarritz_seq: 30 passed; not applicable: frozen, rebuilt, levels, faults``, with every figure equal to r33's record. Its twelve views equal r33's byte for byte apart from the write dates in the SPEF header and the GDS structure records, and KLayout's layout comparison finds the two GDS files equal, so every figure above holds for the release views.
+``make handoff`` wrote all twelve views from r39's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The LEF and the three pin order files equal release 1.0's byte for byte. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r39's database, which differs from release 1.0's by the repair rounds and the decap cells.
 
-The project's own checks ran in the same ``make signoff`` and all passed, and every self-test fails on its bad input as it should. The layout check passes at both corners (``PASS layout slow: utilization 66.5 %, clk insertion 2.372 ns skew 0.334 ns, axi_clk insertion 2.304 ns skew 0.106 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.016 ns under its budget of 0.35 ns, and at the fast corner it is 0.138 ns. The tree now balances the SRAM clock pins as leaves at their -0.25 ns offset, and at the slow corner the check reads them at -0.231 ns, spread over 0.327 ns, within the same budget. It accepts the offsets of the W3 and stage clock gate groups and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.252 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.372 ns). The models carry the latency as built.
-
-The model comparison ran within ``make handoff`` on the same views, and every arc passed. Run r33's models were still written from the nominal extraction at every corner, so its slow and fast figures below are those of that extraction:
+The arc check and the corner check ran within ``make handoff`` on the same views, and both passed at every corner. The models are written at each corner's capacitance, and the arc check times the block on the same copy of the SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -391,65 +389,111 @@ The model comparison ran within ``make handoff`` on the same views, and every ar
      - fast, model and block
    * - ``in_valid`` setup
      - rise
-     - 1.43276, 1.43276
-     - 0.77772, 0.77772
-     - 0.40789, 0.40789
+     - 1.50689, 1.50689
+     - 0.73027, 0.73027
+     - 0.32595, 0.32595
    * - ``in_valid`` setup
      - fall
-     - 0.90760, 0.90760
-     - 0.43095, 0.43095
-     - 0.19321, 0.19321
+     - 0.93286, 0.93286
+     - 0.38349, 0.38349
+     - 0.13160, 0.13160
    * - ``in_data[0]`` hold
      - rise
-     - 1.00382, 1.00382
-     - 0.72436, 0.72436
-     - 0.54680, 0.54680
+     - 1.14888, 1.14888
+     - 0.77188, 0.77188
+     - 0.54217, 0.54217
    * - ``in_data[0]`` hold
      - fall
-     - 0.99490, 0.99490
-     - 0.71618, 0.71618
-     - 0.55150, 0.55150
+     - 1.14108, 1.14108
+     - 0.76370, 0.76370
+     - 0.54669, 0.54669
    * - ``out_valid`` clock-to-output
      - rise
-     - 2.42521, 2.42506
-     - 1.58055, 1.58045
-     - 1.09562, 1.09555
+     - 2.51926, 2.51936
+     - 1.58336, 1.58344
+     - 1.05594, 1.05600
    * - ``out_valid`` clock-to-output
      - fall
-     - 2.41220, 2.41207
-     - 1.57311, 1.57302
-     - 1.08966, 1.08961
+     - 2.50490, 2.50498
+     - 1.57585, 1.57591
+     - 1.05085, 1.05090
    * - ``out_data[0]`` clock-to-output
      - rise
-     - 2.75605, 2.75600
-     - 1.77640, 1.77637
-     - 1.19664, 1.19662
+     - 2.86776, 2.86781
+     - 1.78531, 1.78533
+     - 1.16342, 1.16342
    * - ``out_data[0]`` clock-to-output
      - fall
-     - 2.73375, 2.73371
-     - 1.75983, 1.75980
-     - 1.18774, 1.18773
+     - 2.84171, 2.84175
+     - 1.76891, 1.76892
+     - 1.15631, 1.15632
    * - ``s_axi_awvalid`` setup
      - rise
-     - -0.22189, -0.22189
+     - -0.11980, -0.11980
      - -0.17562, -0.17562
-     - -0.13557, -0.13557
+     - -0.17981, -0.17981
    * - ``s_axi_awvalid`` setup
      - fall
-     - -0.62240, -0.62240
+     - -0.55638, -0.55638
      - -0.41382, -0.41382
-     - -0.30604, -0.30605
+     - -0.33245, -0.33245
    * - ``s_axi_rvalid`` clock-to-output
      - rise
-     - 3.03682, 3.03682
+     - 3.10349, 3.10370
      - 1.91577, 1.91577
-     - 1.28394, 1.28395
+     - 1.25775, 1.25766
    * - ``s_axi_rvalid`` clock-to-output
      - fall
-     - 2.98494, 2.98494
+     - 3.04704, 3.04722
      - 1.87709, 1.87710
-     - 1.26198, 1.26198
+     - 1.23886, 1.23879
 
-All figures are in ns. The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of the run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make handoff-selftest`` and ``make handoff-arcs-selftest`` pass at commit f026f91.
+All figures are in ns. The corner check compared 42 figures at each corner on its own scaled copies of the SPEF, and it printed ``PASS corner check: 42 arcs of build/handoff/biarritz_seq_slow.lib within 0.010 ns of the block`` and the same for the typical and fast models:
 
-Trial r36 is ``make handoff`` on run r34's final database and views with the models written at each corner's capacitance (run record r36, timing models at each corner's capacitance). It wrote the three models and the two mode SDCs again. The SDCs and the typical model equal r34's byte for byte, while the slow and fast models changed as the Clock latency section shows. The pin check, the arc check (36 arcs within 0.002 ns) and the corner check passed (``PASS corner check: 42 arcs of build/handoff/biarritz_seq_slow.lib within 0.010 ns of the block``, and the same at the typical and fast corners). The release views of run r34 are not rewritten, so their slow and fast models are still those of the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures).
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Figures passed
+     - Clock latency, largest difference
+     - Input setup, hold and release, largest difference
+     - Output delay, largest difference
+   * - slow
+     - 42 of 42
+     - 0.00001 ns
+     - 0.00001 ns
+     - 0.00021 ns (``s_axi_rvalid``)
+   * - typ
+     - 42 of 42
+     - 0.00000 ns
+     - 0.00000 ns
+     - 0.00009 ns (``irq``)
+   * - fast
+     - 42 of 42
+     - 0.00000 ns
+     - 0.00000 ns
+     - 0.00009 ns (``s_axi_rvalid``)
+
+The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest`` pass at commit 316c323.
+
+The project's own checks ran in the same ``make signoff`` and all passed, and every self-test failed on its bad input as it should (``own-checks-selftest: every check failed on its bad input``). The layout check passes at both corners (``PASS layout slow: utilization 66.6 %, clk insertion 2.423 ns skew 0.336 ns, axi_clk insertion 2.304 ns skew 0.106 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.014 ns under its budget of 0.35 ns, and at the fast corner it is 0.170 ns. The SRAM clock pins are read at -0.233 ns against their -0.250 ns offset, spread over 0.288 ns, and the check accepts the offsets of the W3 and stage clock gate groups (+0.188 and +0.095 ns at the slow corner) and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.368 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.423 ns).
+
+The trunk keeps its non-default rule to the end (``PASS trunk rule: the three trunk nets keep clock_trunk and double-width wire``), with 928.7 of 935.5 um of ``clknet_clkbuf_root``, 493.0 of 495.3 um of ``clknet_clkbuf_trunk_south`` and 1,782.3 of 1,784.3 um of ``clknet_clkbuf_trunk_north`` at double width. The margin check passes in both modes at every corner, and at the slow corner every pin is at least 9.0% under its limits:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limit, slow corner
+     - Closest pin, run r39
+     - Value and limit
+     - Under the limit
+   * - slew
+     - ``u_assembler.u_desc.u_sram/A_ADDR[8]``
+     - 0.5408 of 0.5952 ns
+     - 9.1%
+   * - capacitance
+     - ``u_buffer.g_bank[1].transport[33]$_DFF_P_/Q``
+     - 0.273 of 0.300 pF
+     - 9.0%
+
+Release 1.0 (commit 43358b9) is signed off by run r34 with the sign-off command's release bars. Its slow and fast models rest on the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures on trial r36's block), and its clock trunk lost the double-width rule in the repair rounds. Neither holds for r39's views.
