@@ -157,19 +157,19 @@ These are the rising edges, on which every register is clocked. In the same mode
 
 A chip that was set up for release 1.0 must move its ``clk`` offset. The models of run r34 gave ``clk`` 1.566 to 2.252 ns at the slow corner, 1.070 to 1.486 ns at the typical one and 0.778 to 1.063 ns at the fast one, so r39's latest ``clk`` register is 0.116 ns later at the slow corner, 0.047 ns later at the typical corner and 0.011 ns earlier at the fast corner. Two changes add up here. The typical model, which no capacitance factor touches, shows the tree of r39, whose trunk keeps its double-width rule and whose trunk drivers are sized in the first repair round (run record r37, section The trunk at double width). At the slow and fast corners the capacitance factor comes on top, which trial r36 put at +0.065 and -0.046 ns on r34's tree. The ``s_axi_aclk`` latency is the same as trial r36's.
 
-The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. In run r39 it reads 1.770 to 2.423 ns there, mean 2.140 ns over the balanced registers, which is 0.055 ns later than the slow model at both ends. Run r33 left the same 0.055 ns between its check (2.372 ns) and the slow model of its database at the corner's capacitance (2.317 ns, trial r36). That database was timed again the way the check times it, with the driver and without it, and the difference splits as follows:
+The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. In run r39 it reads 1.770 to 2.423 ns there, mean 2.140 ns over the balanced registers, which is 0.055 ns later than the slow model at both ends. Run r39's database was timed again the way the check times it, with the driver and without it. Without the driver the latest register is at 2.368 ns, as in the slow model, and the 0.055 ns split as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the difference
-     - Slow corner, run r33
+     - Slow corner, run r39
    * - the buffer itself driving the pin, 0.055 ns slew at the pin
      - 0.025 ns
    * - the slower edge at the block's root buffer
      - 0.030 ns
 
-The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r33's timing.
+The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r39's timing. Run r33's database split its difference the same way.
 
 The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r39's fast model asks ``in_data[0]`` to hold 0.542 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.751 to 1.052 ns after the pin, needs none.
 
