@@ -93,7 +93,7 @@ The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step place
      -
      - 2.92 nF
 
-The rest of the gaps, one to three sites each, hold 15,853 ``sg13g2_fill_2`` and 17,647 ``sg13g2_fill_1``. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
+The other 49,353 sites, in pieces of one to three sites, hold 15,853 ``sg13g2_fill_2`` and 17,647 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
 
 Clocks and resets
 -----------------
