@@ -69,7 +69,7 @@ The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corne
 
 The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2, which belongs to the chip grid. The chip joins the straps from TopMetal2 with TopVia2 where its own straps, whose preferred direction is east to west, cross them. The chip may also route signals over the block on TopMetal2.
 
-The block's IR drop figure at run r33's sign-off was 0.042% on ``VDD`` and 0.025% on ``VSS`` at the typical corner, on the sustained workload at 91.6 mW. That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.6 mA of the workload's 76.3 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 1.00 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.07 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 1.1 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
+The block's IR drop figure at run r39's sign-off was 0.057% on ``VDD`` and 0.024% on ``VSS`` at the typical corner, on the sustained workload at 91.7 mW. That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.6 mA of the workload's 76.4 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 1.00 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.07 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 1.1 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
 The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r39's final database they take 580,305 of the 629,658 gap sites (92.2%):
 
@@ -93,7 +93,7 @@ The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step place
      -
      - 2.92 nF
 
-The other 49,353 sites, in pieces of one to three sites, hold 15,853 ``sg13g2_fill_2`` and 17,647 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
+The other 49,353 sites, in pieces of one to three sites, hold 15,853 ``sg13g2_fill_2`` and 17,647 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 91.7 mW at 1.2 V and 117 MHz switches about 0.54 nF a cycle, so the decaps hold about 5.4 times the charge of a cycle. Their leakage, 65 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
 
 Clocks and resets
 -----------------
