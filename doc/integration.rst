@@ -238,7 +238,7 @@ What the chip adds
 ------------------
 
 - **Antenna protection at the edge.** The abstract carries no antenna data. Of the block's 377 antenna diodes one sits on a port net (the input ``s_axi_araddr[8]``, about 170 um west of its pin), which the abstract does not show (run r39, with the location read from its final DEF). The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The rows of run r39 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r39 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r33's sign-off did not check density. The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
+- **Fill.** The rows of run r39 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r39 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r39's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
@@ -495,5 +495,29 @@ The trunk keeps its non-default rule to the end (``PASS trunk rule: the three tr
      - ``u_buffer.g_bank[1].transport[33]$_DFF_P_/Q``
      - 0.273 of 0.300 pF
      - 9.0%
+
+The sign-off command of run r39 passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to the record, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (see Releases), so the release-bar verdict of release 1.0.1 is not part of run r39. The figures of the sign-off that the chip needs are these:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure, run r39
+     - Value
+   * - setup slack, functional mode, slow corner
+     - 0.141 ns
+   * - hold slack, fast corner, functional and shift mode
+     - 0.0302 ns, 0.0302 ns
+   * - closest slew, slow corner
+     - 0.5408 of 0.5952 ns (``u_assembler.u_desc.u_sram/A_ADDR[8]``)
+   * - closest capacitance, slow corner
+     - 52.52 of 64 fF (``u_assembler.u_desc.u_sram/A_DOUT[62]``)
+   * - power, typical corner, workload
+     - 91.66 mW
+   * - IR drop, typical corner
+     - 0.057% on ``VDD``, 0.024% on ``VSS``
+   * - DRC
+     - 0 markers of 862 rules, density not checked
+   * - LVS
+     - 194,265 instances, 73,972 nets and 295 ports compared, no fault
 
 Release 1.0 (commit 43358b9) is signed off by run r34 with the sign-off command's release bars. Its slow and fast models rest on the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures on trial r36's block), and its clock trunk lost the double-width rule in the repair rounds. Neither holds for r39's views.
