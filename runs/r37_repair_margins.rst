@@ -27,8 +27,8 @@ Attempts
 a. Hold endpoints below 30 ps, pins within 7% of a limit, and the rule left on the trunk nets, which are routed again with it in every round. The router routed the trunk at double width with no DRT-0206, but a hold buffer ahead of an SRAM pin went to the macro's origin: 0.35 to 1.2 ns of hold on SRAM data inputs, and 1.0 to 2.0 ns of slew there, which the next round buffered again. Stopped in round 3.
 b. Every buffer at an SRAM pin 2 um outside the macro edge nearest the pin. Two rounds, then sign-off read setup +0.144 ns and no pin within 9% of a slew or 17% of a capacitance limit, but hold +0.0158 ns at the fast corner on ``scan_in[3]`` to ``u_assembler.context_state[951]$_DFF_PN0_/SCD``, an endpoint that the rounds read at +0.066 ns. The rounds timed the ports with the constraints that the global route wrote, whose reference registers were chosen on the tree's placement estimates (0.923 ns of clock latency at the fast corner), where sign-off reads the SDC over its extraction.
 c. The SDC read over the extraction in every round, and the two trunk drivers sized in round 1. Sign-off read setup +0.124 ns, hold +0.030 ns at the fast corner in both modes, slew 0.5414 of 0.5952 ns and capacitance 52.5 of 64 fF at the closest pins. The layout check failed on skew by 1 ps.
-d. Band B's top buffer sized with the trunk drivers (trial run beside r39, result below).
-e. The upper tree cells and the extreme leaves resized after the trunk (commit 44cc692).
+d. Band B's top buffer sized with the trunk drivers (commit 9a79913). The first round chose ``buf_16``, ``buf_8`` and ``buf_8`` for the south trunk driver, the north trunk driver and band B's top buffer (0.353 ns in the session), and the layout check passed at both corners with skew 0.345 ns at the slow corner.
+e. The upper tree cells and the extreme leaves resized after the trunk (commit 44cc692). One tree cell (``clkbuf_south_4_977``, ``buf_16`` to ``buf_8``) and one leaf delay cell changed, for 0.345 ns in the session against d's 0.353 ns, and 0.357 ns after round 1's routing against d's 0.363 ns. The trial was stopped in its second round, since run r39, which took the same router database into the same script at 15 threads, repeated its first round figure for figure and ended at a skew of 0.336 ns (run record r39).
 
 The trunk at double width
 -------------------------
@@ -72,36 +72,45 @@ Results
      - r34 (release 1.0)
      - b
      - c
+     - d
    * - setup WNS, slow
      - +0.163 ns
      - +0.144 ns
      - +0.124 ns
+     - not run
    * - hold WNS, fast, func and shift
      - +0.0024, +0.0219 ns
      - +0.0158, +0.0158 ns
      - +0.0302, +0.0302 ns
+     - not run
    * - hold WNS, typical and slow, func
      - +0.024, +0.069 ns
      - +0.047, +0.083 ns
      - +0.048, +0.084 ns
+     - not run
    * - closest slew, slow
      - 0.5925 of 0.5952 ns
      - 0.5412 of 0.5952 ns
      - 0.5414 of 0.5952 ns
+     - not run
    * - closest capacitance, slow
      - 63.01 of 64 fF
      - 52.52 of 64 fF
      - 52.51 of 64 fF
+     - not run
    * - layout check, slow: skew, SRAM spread
      - 0.334, 0.327 ns
      - not run
      - 0.351 (fail), 0.275 ns
+     - 0.345, 0.297 ns
    * - trunk rule
      - fails
      - not run
      - passes
+     - passes
    * - repair rounds
      - 3
+     - 2
      - 2
      - 2
 
