@@ -373,7 +373,7 @@ A reset's only arc in the model is the setup of its release. The SDC bounds that
 Status
 ------
 
-Run r39 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder, and it is the build of release 1.0.1. Its clone was at commit 9a79913 when the run started and was brought forward to 316c323 as the route stage ended, 16 s before the repair stage began. In the flow the two commits differ only in ``flow/eco.tcl``, and the repair stage ran that file at 316c323 (``stamp.sh: eco inputs changed``). Every stage before it read files that are the same at both commits, so the build is that of 316c323, and the sign-off command ran on the same checkout.
+Release 1.0.1 is commit 2a8ed8a, signed off by run r40, ``make signoff SIGNOFF_ARGS=--release`` in run r39's clone and build folder: SIGNOFF PASS with the release bars, every own check passing, every figure equal to r39's, and no stage redone. Run r39 is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone and an empty build folder, and it is the build of release 1.0.1. Its clone was at commit 9a79913 when the run started and was brought forward to 316c323 as the route stage ended, 16 s before the repair stage began. In the flow the two commits differ only in ``flow/eco.tcl``, and the repair stage ran that file at 316c323 (``stamp.sh: eco inputs changed``). Every stage before it read files that are the same at both commits, so the build is that of 316c323, and the sign-off command ran on the same checkout.
 
 ``make handoff`` wrote all twelve views from r39's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The LEF and the three pin order files equal release 1.0's byte for byte. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r39's database, which differs from release 1.0's by the repair rounds and the decap cells.
 

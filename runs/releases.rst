@@ -16,5 +16,12 @@ A release is named by its commit and is signed off by a run of that commit with 
      - :doc:`r34_release`
      - SIGNOFF PASS with the release bars (30 checks passed, nothing pending), and every own check passed
      - 27 December 2026, from 08:48 UTC
+   * - 1.0.1
+     - 2a8ed8a (2a8ed8a6fc0da8833771553c3bfddcbb81d7740a)
+     - :doc:`r40_release` (build: :doc:`r39_release_build`)
+     - SIGNOFF PASS with the release bars (30 checks passed, nothing pending), and every own check passed
+     - 27 December 2026, 22:11 to 23:13 UTC
 
 The record of r34 gives the times of day only. The date is that of ff56dd4, the commit that added the record.
+
+Release 1.0.1 was built by run r39 from commits 9a79913 and 316c323 (its record says how), and its figures are in ``runs/signoff.csv`` from commit 421f35b. Its release commit, 2a8ed8a, adds only documents and run records to 421f35b, which no stage of the flow reads; run r40 ran the release bars on it in r39's build folder, and make redid no stage.

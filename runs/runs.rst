@@ -388,3 +388,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0
      - 0 markers of 862 rules; LVS clean (194,265 instances)
      - 1.391
+   * - :doc:`r40_release`
+     - 2a8ed8a (release 1.0.1), in r39's clone and build folder, with ``--release``; no stage redone
+     - sign-off: SIGNOFF PASS, 30 passed with the release bars and the record comparison; every own check passes; figures equal to r39's
+     - 43,573
+     - +0.141
+     - 0.00
+     - +0.030
+     - 0
+     - 0 markers of 590 rules (the release rule set); LVS clean
+     - 1.391

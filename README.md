@@ -8,7 +8,7 @@ Run r39 built the block from a fresh clone and an empty build folder through the
 
 ## Release 1.0.1
 
-Release 1.0.1 is the build of run r39 ([r39: release 1.0.1's build](runs/r39_release_build.rst)): `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 9a79913 with an empty build folder at 15 threads, fast-forwarded to commit 316c323 before the repair stage, which only `flow/eco.tcl` separates from 9a79913 among the flow's inputs. Its record is `runs/signoff.csv` (commit 421f35b). The release commit is 421f35b with the documents that follow it, which change no input of the flow. The run with the release bars, `make signoff SIGNOFF_ARGS=--release` on that commit and r39's build folder, has not been made yet, so release 1.0.1 is not yet in the [releases table](runs/releases.rst).
+Release 1.0.1 is commit 2a8ed8a, signed off by run r40 ([r40: release 1.0.1](runs/r40_release.rst)): `make signoff SIGNOFF_ARGS=--release` on that commit in the clone and build folder of run r39, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and every figure equal to r39's. Make redid no stage. Run r39 is the build ([r39: release 1.0.1's build](runs/r39_release_build.rst)): `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 9a79913 with an empty build folder at 15 threads, fast-forwarded to commit 316c323 before the repair stage, which only `flow/eco.tcl` separates from 9a79913 among the flow's inputs. Its record is `runs/signoff.csv` (commit 421f35b), and the release commit adds only documents and run records to 421f35b. The [releases table](runs/releases.rst) lists it.
 
 Closed in release 1.0.1, each against release 1.0:
 
@@ -20,7 +20,7 @@ Closed in release 1.0.1, each against release 1.0:
 - **Size estimate.** The specification states the corrected estimate of 43,573 logic cells at `NUM_ASSOC` 16, with a count for each unit (section Units).
 - **Release names.** Releases are named by their commit, in the README and in the [releases table](runs/releases.rst). No tag is claimed.
 
-Still open: the run with the release bars (above); the clock-tree skew 0.014 ns under its budget at the slow corner; no density fill (and no density check); Metal2 and Metal3 carrying about four fifths of the wire; and the three surviving mutants. The clock tree's power (50.7 mW of 91.7 mW) is the next release's subject.
+Still open: the clock-tree skew 0.014 ns under its budget at the slow corner; no density fill (and no density check); Metal2 and Metal3 carrying about four fifths of the wire; and the three surviving mutants. The clock tree's power (50.7 mW of 91.7 mW) is the next release's subject.
 
 ## Release 1.0
 
@@ -70,7 +70,6 @@ Run r39 (record in `runs/r39_release_build.rst`) is `make signoff SIGNOFF_ARGS=-
 
 Open:
 
-- The run with the release bars for release 1.0.1 (`make signoff SIGNOFF_ARGS=--release` on the release commit and r39's build folder) is still to be made.
 - The clock-tree margin is small at the slow corner: skew 0.336 ns against 0.35 ns. The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
 - The clock tree takes 50.7 mW of the block's 91.7 mW (r39).
 - Metal2 and Metal3 carry about four fifths of the wire (r39: 1.36 and 2.39 m of 4.79 m), and the router's first pass leaves about 63,000 violations.
