@@ -16,11 +16,13 @@ help:
 	@echo "make finish    flow to the routed database and GDS"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and pin order for integration"
 	@echo "make handoff-latency  clock latency table of the timing models"
+	@echo "make clock-power  clock-tree power by part on the final database (after make signoff)"
 	@echo "make signoff   every level from a clean checkout to GDS, then sign-off"
 
 include flow/flow.mk
 include flow/handoff.mk
 include scripts/checks.mk
+include scripts/power.mk
 
 # function checks
 lock:

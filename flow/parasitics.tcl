@@ -22,11 +22,15 @@ set fitted_capacitance {Metal2 1.59e-04 Metal3 1.93e-04 Metal4 1.94e-04 Metal5 1
 
 # Sign-off reads the extracted capacitance 12% high at the slow corner and
 # 12% low at the fast one. The wire figures are nominal, so each corner gets
-# them again with that spread.
+# them again with that spread. A session of other corners (the clock-power
+# table's, at the typical corner) sets ::parasitic_spreads first.
+if {![info exists ::parasitic_spreads]} {
+  set ::parasitic_spreads {slow 1.12 fast 0.88}
+}
 set rc_file [open $::env(PLATFORM_DIR)/setRC.tcl]
 set rc_lines [split [read $rc_file] "\n"]
 close $rc_file
-foreach {corner spread} {slow 1.12 fast 0.88} {
+foreach {corner spread} $::parasitic_spreads {
   foreach line $rc_lines {
     if {![regexp {^\s*(set_layer_rc|set_wire_rc)\s} $line] || [string match *-via* $line]} {
       continue
