@@ -501,13 +501,19 @@ Both clock trees are built by the project's own script (``flow/clock_tree.tcl``)
 
 The tree has three parts: leaf drivers next to the registers, buffer levels above them built for each logic band, and a trunk from the ``clk`` pin into band A.
 
-**Leaf drivers.** About 89% of the 11,181 ``clk`` registers sit behind one of 197 clock gates, so the gates decide the tree. Each gate is copied until every copy drives one compact group of registers, placed at the group's centroid, with the same ``GATE`` and ``SCE`` nets as the original. The registers on the clock pin itself get a ``sg13g2_buf_1`` for each group, which has the gate's drive. A group holds at most eight registers (the kit's fanout limit) and at most 26 fF of clock pins and wire, counted as 2.94 fF a pin and 0.186 fF/um on a Steiner estimate from the centroid. The gate cell has the drive of a buf_1, and at 26 fF its Liberty tables give about 115 ps of slew at the typical corner and 180 ps at the slow one, against sign-off's limit of 150 ps at the clock pins at typical. Routed, the groups of registers spread along their data paths carried more wire than the estimate, and 114 clock pins came over 210 ps at the slow corner (run r25), so the leaf wire is counted twice from commit 975fb56 on. The registers of one gate are spread by placement along their data paths, so a group holds two or three registers on average. In run r25 that gave 4,170 gate copies and 410 leaf buffers, and the whole tree took 180,531 um2 in 8,756 cells, against 174,511 um2 for the flow's tree builder in run r20.
+**Leaf drivers.** About 89% of the 11,181 ``clk`` registers sit behind one of 197 clock gates, so the gates decide the tree. In the tree of release 1.1 (trial r41) the registers of each gate are grouped by position into leaf nets of at most eight registers (the kit's fanout limit) and 96 fF of clock pins and wire, counted as 2.94 fF a pin and 0.186 fF/um on a Steiner estimate from the centroid, with the wire counted twice, since routed leaf nets of registers spread along their data paths carried more wire than the estimate (run r25). Each leaf net has a ``sg13g2_buf_8`` at its centroid, which gives its clock pins about 80 ps of slew at 96 fF at the typical corner, against sign-off's limit of 150 ps. The leaf buffers of one gate are grouped again, at most eight and 26 fF of inputs and wire a group, and each group hangs on a copy of the gate at its centroid, with the same ``GATE`` and ``SCE`` nets as the original. The registers on a clock port get the same two stages with a ``sg13g2_buf_1`` (a stem) in place of the gate. Behind the gates the clock runs only while they are open, about one cycle in seven on the sustained workload (run r39's activity), so the leaf buffers and their nets draw little power, and the tree above sees one sink for each gate copy or stem. A gate whose enable has less than 0.8 ns of slack at placement, with ideal clocks, drives its registers itself in groups of at most eight registers and 26 fF, since the two stages take its clock a leaf buffer's delay earlier than its registers'; in trial r41 that was ``u_egress.u_out_gate`` alone (0.213 ns). On release 1.0.1's placement this gave 2,296 leaf buffers under 1,994 gate copies and 204 stems, and 29 copies of ``u_egress.u_out_gate`` on their registers (trial r41, attempt C).
+
+Up to release 1.0.1 each gate was copied until every copy drove one group of at most eight registers and 26 fF itself, as the gate cell has the drive of a ``buf_1``. The registers of one gate are spread by placement along their data paths, so a copy drove 1.6 registers on average, and release 1.0.1 had 6,207 gate copies and 591 leaf buffers (run r39).
 
 **Buffer levels.** The leaf drivers and the nine SRAMs' clock pins are grouped by position, level by level, with at most eight loads and 320 fF a group, and each group gets a buffer at its centroid. A group is halved along its longer side in the proportion of the groups that each half needs, so that groups stay compact. The buffer is the smallest of ``sg13g2_buf_2``, ``_4``, ``_8`` and ``_16`` with at least one unit of drive per 12 fF, so that a level's delay depends little on its load (a buf_16 takes the largest groups at up to 20 fF a unit). The two logic bands get separate levels, split at the middle of the centre strip, so that no tree net crosses the SRAM rows except the trunk. On r20's placement band A and band B each took four levels.
 
 **Trunk.** A ``sg13g2_buf_16`` beside the ``clk`` pin (south edge, x = 1,010 um) drives band B's top buffer and a trunk buffer at the south mouth of the widest channel that runs straight through both rows of the centre strip, the 40 um channel between ``u_link`` and ``u_bank1`` (x = 1,524 to 1,564 um). A second trunk buffer at the channel's north mouth drives band A's top level. The root and trunk nets have a non-default rule of double width and double spacing, and they keep it in the final layout: the repair rounds route them again with the rule in every round, and the project's trunk check (``make check-trunk-rule``) fails when a trunk net has no rule or no double-width segment. Nothing else is placed in the channel, which is narrower than 60 um and so carries a hard placement blockage, but signal wires share its routing tracks with the trunk.
 
 **Balance.** The leaf drivers' arrivals are then evened out from the root down. For each driver, the latest arrival among its loads' registers is the target, and a load whose registers come earlier gets delay cells ahead of its input: ``sg13g2_dlygate4sd3_1``, ``sd2``, ``sd1`` and ``sg13g2_buf_1``, taken as 0.68, 0.38, 0.30 and 0.17 ns at the slow corner, slightly more than each adds in the tree. A shortfall under the smallest cell is carried down to the loads below, where it adds to their own, so that it is made up as soon as the sum reaches a cell's delay and never adds up from level to level. The latest leaf of the first pass stays the target, so that a cell that adds a little more than its estimate does not make every other branch follow it. The nine SRAMs' twelve clock pins are leaves of the balance with their offset below. A pin can be delayed up to its branch's target but never sets that target, because delay can be added ahead of a pin and not taken away, and its delay cells are placed at the pin. Three passes run on placement estimates, and two more on a global route of the placed tree, because routed arrivals follow the global-route estimate more closely (see the figures after the table below). In run r33 the first three passes placed 3,334 delay cells, most of them one buf_1 ahead of a gate copy, and left the leaves within 0.298 ns of the target on placement estimates, with derates. The two passes on global routes added 2,607 cells (5,941 in all) and left them within 0.258 ns on global-route estimates.
+
+**Leaf tuning.** Since delay cells come in steps of at least 0.17 ns, the balance leaves each leaf up to that much short of its target. A ``buf_8`` leaf has almost the same delay at any load (0.139 to 0.167 ns at the slow corner from 3 to 48 fF, in the kit's Liberty at 0.12 ns of input slew), so after the last pass on global routes a leaf left at least 0.02 ns short gets the slower of ``buf_4``, ``buf_2`` and ``buf_1`` that brings it closest to its target without passing it by more than 0.01 ns, each tried on the timer, within 24 fF of load a unit of drive. In the same tables these add 0.042 to 0.084 ns. Trial r41 found that resizing leaf buffers that had been sized by their load moved nothing: a ``buf_4`` is no faster than a ``buf_2`` below about 30 fF.
+
+**SRAM pins.** Up to release 1.0.1 the balance named an SRAM leaf by its instance, so each two-port SRAM's two clock pins were one leaf and only one was balanced; in release 1.0.1 the other pins happened to lie close to their branch's arrival. Each SRAM clock pin is now a leaf of its own, and a buffer that drives SRAM pins alone is balanced as such a pin, which took the pins' spread on trial r41's global routes from 0.445 to 0.159 ns.
 
 **Deliberate offsets.** These are stated at the slow corner. At the fast corner each is 0.45 of its slow value, since it is made of cell delays.
 
@@ -530,6 +536,24 @@ The tree has three parts: leaf drivers next to the registers, buffer levels abov
 The balance aims each offset group at its offset above the latest balanced register, and the layout check compares each group's mean with the balanced registers' mean, within 0.10 ns (0.045 ns at the fast corner). Skew is taken over the balanced registers only.
 
 **AXI clock.** ``s_axi_aclk`` has 82 registers behind its own leaf drivers, one buffer level and a ``sg13g2_buf_16`` beside its pin. Every register access crosses between the two clocks, so the AXI tree is delayed as a whole to the latest balanced ``clk`` arrival.
+
+**Power.** On the sustained workload at the typical corner, release 1.0.1's tree drew 50.73 mW of the block's 91.66 mW (run r39, sign-off's ``clock_power_mw`` and ``power_mw``). ``make clock-power`` splits it by part (trial r41 gives the table): the 6,207 gate copies drew 18.9 mW, the 986 upper-level, trunk and root buffers with their 30 pF of wire 15.9 mW, and the 5,941 delay cells with their nets 12.4 mW, 8.2 mW of it in the 4,628 cells right ahead of gate copies. Behind the gates, the gate-copy outputs and all the register clock pins carried 55 pF and drew 2.0 mW. The power is drawn above the gates, where the clock runs every cycle, in proportion to the number of leaf drivers. The tree of release 1.1 is built against that table, and each change is expected to save, by trial r41's figures on global-route estimates (attempt C, against release 1.0.1's tree on the same estimates, 52.68 mW):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Expected
+   * - leaf buffers behind the gates, so that a gate copy serves up to eight leaf nets (gate copies from 6,207 to 2,023)
+     - gate copies -12.7 mW; leaf buffers, stems, and the wire and clock pins behind them +3.7 mW
+   * - one sink for each gate copy or stem (the upper tree's sinks from 6,810 to 2,239, its buffers from 986 to 329)
+     - upper levels, trunk and their wire -9.8 mW
+   * - ``buf_8`` leaves, whose delay hardly depends on their load, and leaf tuning in place of delay cells (delay cells from 5,941 to 1,875)
+     - delay cells and their nets -9.2 mW
+   * - in all
+     - 24.78 mW on global-route estimates (-27.9 mW); release 1.0.1's tree read 3.8% more there than on its final layout
+
+The figures are estimates: the stage's parasitics, and the gates' activity of run r39 for every copy of a gate.
 
 On the final layout of run r39 (release 1.0.1's build), extracted and read as sign-off reads it, without derates, the trees came to these figures (the project's layout check):
 
@@ -557,7 +581,7 @@ On the final layout of run r39 (release 1.0.1's build), extracted and read as si
 
 Every figure meets its budget at both corners, with small margins at the slow corner: skew is 0.014 ns under its budget, and insertion leaves 0.077 ns. Release 1.0 (run r33, trunk at single width) read 0.334 ns of skew, an SRAM spread of 0.327 ns and 2.372 ns of insertion. The passes on global routes came from reading where the spread arises. On r25's databases, read without derates at the slow corner, the leaves' latest registers spread over 0.205 ns on placement estimates after the tree stage, 0.301 ns on global-route estimates and 0.365 ns extracted after detailed routing (run r27), and global-route estimates followed the extraction more closely than placement estimates did (correlation 0.87 against 0.69 over 4,721 leaves). Balanced on placement estimates alone, run r31's final layout read 0.403 ns. Part of the spread is the balance's step, since a leaf short by less than the smallest cell (0.17 ns) keeps its shortfall. Run r25's final layout read 0.656 ns, because its repair rounds gave 122 registers a ``sg13g2_buf_8`` of their own for clock-pin slew. Counting the leaf wire twice (from run r26) left no clock pin over the slew limit, so later rounds gave none.
 
-**Sizes after routing.** The balance works on global-route estimates, which count the trunk at single width. Routed with its rule, band A came 0.033 ns earlier and band B 0.015 ns later than routed at single width, and skew and the SRAM spread grew from 0.334 and 0.327 ns to 0.383 and 0.377 ns (run r34's router database against its final one, trial r37). The first repair round therefore times the tree on its extraction and changes masters only, so that no cell moves and only the nets at the changed cells are routed again. It sizes the south trunk driver, the north trunk driver and band B's top buffer together (buf_16, buf_8 or buf_4, twelve sets), then each buffer and delay cell above at least 200 balanced registers in turn, and then, while skew falls, the nearest delay cell or leaf buffer of the latest balanced register one step faster and of the earliest one step slower (the steps are buf_2, buf_1, ``dlygate4sd1``, ``sd2`` and ``sd3``, and a leaf buffer stays a buffer, since a delay cell's slew would miss the clock-pin limit). Each choice is scored by the larger of skew and SRAM spread, with every offset group held within 0.08 ns of its offset. The skew is set by a few leaves at either end: on trial r37's final layout the balanced registers spread over 0.351 ns, and over 0.306 ns without the earliest and latest 0.2%.
+**Sizes after routing.** The balance works on global-route estimates, which count the trunk at single width. Routed with its rule, band A came 0.033 ns earlier and band B 0.015 ns later than routed at single width, and skew and the SRAM spread grew from 0.334 and 0.327 ns to 0.383 and 0.377 ns (run r34's router database against its final one, trial r37). The first repair round therefore times the tree on its extraction and changes masters only, so that no cell moves and only the nets at the changed cells are routed again. It sizes the south trunk driver, the north trunk driver and band B's top buffer together (buf_16, buf_8 or buf_4, twelve sets), then each buffer and delay cell above at least 200 balanced registers in turn, and then, while skew falls, the nearest delay cell or leaf buffer of the latest balanced register one step faster and of the earliest one step slower (the steps are buf_2, buf_1, ``dlygate4sd1``, ``sd2`` and ``sd3``, and a leaf buffer stays a buffer, since a delay cell's slew would miss the clock-pin limit: faster is ``buf_1`` to ``buf_2`` and ``buf_2`` or ``buf_4`` to ``buf_8``, slower the reverse steps, and a leaf buffer is made slower only while its extracted load is at most 24 fF a unit of drive). Each choice is scored by the larger of skew and SRAM spread, with every offset group held within 0.08 ns of its offset. The skew is set by a few leaves at either end: on trial r37's final layout the balanced registers spread over 0.351 ns, and over 0.306 ns without the earliest and latest 0.2%.
 
 **Repair on the routed tree.** Delaying early leaves on the routed database was tried and taken out again. A round measured skew on the extraction and put a buffer or delay cell ahead of every leaf driver more than 0.26 ns before the latest leaf, sized by the timer, and split a leaf whose clock pins were over the slew limit with a copy of its driver. On r25's routed database two such rounds took skew, as the repair session reads it (derates kept, capacitance 14% high), from 0.364 to 0.297 ns and the clock pins over the limit from 113 to 0 (run r27). On r26's routed database the first round delayed 2,649 of about 6,600 leaves and took skew from 0.436 to 0.693 ns (run r28), and sizing the cells only after they were legalized did no better (0.738 ns after one round and 0.631 ns after two, run r29). The cells came out 0.07 to 0.5 ns later once routed than the timer had sized them. Among the locked cells they were legalized a median 14 um and up to 185 um from their leaf, and the error grew with that distance (0.07 ns on average within 15 um, 0.20 ns beyond 40 um, in r28). The leaves that got no cell came 0.05 to 0.07 ns later too, once the changed clock nets had been routed again. Delaying half the leaves also raised the insertion delay over its budget (2.588 ns in r28) and took the W3 and stage offsets below their tolerance, since they are measured against the balanced registers' mean. The repair rounds now only measure skew. Two more balance passes on a global route of the placed tree, with the same cells (run r30), took the routed skew from 0.416 to 0.354 ns before any repair and brought the W3 offset back within its tolerance, for 2,602 more delay cells and 0.11 ns more insertion (2.359 ns). In r30 the balance looked only at the registers, and the SRAM clock pins spread over 0.381 ns. With the pins balanced as leaves at their offset, the same passes gave a final layout within every budget of the layout check (trial r32, then run r33), and the first repair round after routing cleared the global-route stage's setup shortfall (0.125 ns on 14 clock-gate enable pins).
 

@@ -25,18 +25,33 @@ set pin_capacitance {
 # platform's 0.145 hid part of the insertion delay (run r24)
 set wire_capacitance 0.186
 
-# A leaf net takes at most eight registers and 26 fF of pins and wire, so
-# that a clock gate (or a buf_1, of the same drive) gives its clock pins
-# about 115 ps of slew at the typical corner and 180 ps at the slow one,
-# against sign-off's limit of 150 ps at typical.
+# A leaf net takes at most eight registers and 96 fF of clock pins (2.94 fF
+# each) and wire, behind a buf_8 that the leaf tuning below may make
+# slower. A buf_8 at 96 fF gives its clock pins about 80 ps of slew at the
+# typical corner, against sign-off's limit of 150 ps.
 set leaf_count_max 8
-set leaf_load_max 26.0
+set leaf_load_max 96.0
+set leaf_master sg13g2_buf_8
 
 # Routed leaf nets of registers spread along their data paths carry more
 # wire than the estimate: 114 clock pins came over 210 ps of slew at the
 # slow corner once routed, against at most 209 ps estimated (run r25). Leaf
-# wire is counted twice, which brings the worst estimate to 157 ps.
+# wire is counted twice.
 set leaf_wire_factor 2.0
+
+# A clock-gate copy (or a buf_1 stem) drives at most eight leaf buffers and
+# 26 fF of their inputs and wire, which gives the leaf buffers' inputs about
+# 115 ps of slew at the typical corner.
+set gate_count_max 8
+set gate_load_max 26.0
+set gate_wire_factor 1.0
+
+# A gate whose enable has less slack than this at placement, with ideal
+# clocks, drives its registers itself, at most eight and 26 fF a copy, as
+# the gate cell has the drive of a buf_1.
+set direct_slack 0.8
+set direct_count_max 8
+set direct_load_max 26.0
 
 # Upper levels take at most eight loads and 320 fF, which a buf_16 drives
 # with the same slew as a buf_1 drives 20 fF.
@@ -230,20 +245,74 @@ array set children {}
 array set leaf_pins {}
 array set leaf_offset {}
 
-proc record {inst parent_name} {
-  set name [$inst getName]
+# A load is named by its instance, and an SRAM clock pin by its instance
+# and pin, since a two-port SRAM has two clock pins on different branches.
+proc load_name {iterm} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    return "[$inst getName]/[[$iterm getMTerm] getName]"
+  }
+  return [$inst getName]
+}
+
+proc record {iterm parent_name} {
+  set name [load_name $iterm]
   set ::parent($name) $parent_name
   lappend ::children($parent_name) $name
 }
 
 # Leaf drivers
-# Each clock gate is cloned until every copy drives one compact group of
-# registers, and the registers on a clock port get a buf_1 for each group.
-# Gated and ungated registers then sit behind one stage of the same drive,
-# and the tree above sees the gates, the leaf buffers and the SRAM clock pins
-# as sinks placed where their loads are.
+# Registers are grouped by position into leaf nets, each behind a leaf
+# buffer, and the leaf buffers of one clock gate are grouped again under
+# copies of the gate, so that a copy serves up to eight leaf nets. Below the gates the clock runs only while they are enabled,
+# which on the sustained workload is about an eighth of the cycles, so the
+# buffers and wire there cost little power, and the tree above sees one
+# sink for each copy in place of one for every two registers. Registers on
+# a clock port get the same two stages, with a buf_1 in place of the gate.
+# A gate whose enable arrives with little slack keeps driving its
+# registers itself, since the two-stage form takes its clock a leaf
+# buffer's delay earlier than the registers'.
 set clone_count 0
 set leaf_count 0
+set stem_count 0
+set direct_count 0
+
+# enable slack of each gate at placement, with ideal clocks
+estimate_parasitics -placement
+# (all read before the tree changes the netlist, which makes each later
+# query time the design again)
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+    set pin [sta::find_pin "[$inst getName]/GATE"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "clock_tree: no enable pin on [$inst getName]"
+    }
+    set enable_slack([$inst getName]) [get_property $pin slack_max]
+  }
+}
+
+# Leaf buffers for groups of registers, their inputs on input_net
+proc leaf_buffers {registers input_net offset} {
+  set items {}
+  foreach group [partition $registers $::leaf_count_max $::leaf_load_max 1 $::leaf_wire_factor] {
+    set name clkleaf_$::leaf_count
+    set driver [new_driver $::leaf_master $name $input_net $group]
+    set ::leaf_pins($name) [sta_pins $group]
+    set ::leaf_offset($name) $offset
+    set ::leaf_load($name) [load $group $::leaf_wire_factor]
+    lappend items [item [input_of $driver]]
+    incr ::leaf_count
+  }
+  return $items
+}
+
+# Record each leaf buffer under the driver that its input now hangs on.
+proc record_loads {driver_name items} {
+  foreach load $items {
+    record [lindex $load 3] $driver_name
+  }
+}
+
 foreach clock_port {clk s_axi_aclk} {
   set port_net [[$block findBTerm $clock_port] getNet]
   set sinks($clock_port) {}
@@ -253,7 +322,7 @@ foreach clock_port {clk s_axi_aclk} {
     set inst [$iterm getInst]
     if {[[$inst getMaster] isBlock]} {
       lappend sinks($clock_port) [item $iterm]
-      set name [$inst getName]
+      set name [load_name $iterm]
       set leaf_pins($name) [sta_pins [list [item $iterm]]]
       set leaf_offset($name) $sram_offset
       set sram_input($name) $iterm
@@ -264,13 +333,14 @@ foreach clock_port {clk s_axi_aclk} {
     }
   }
 
-  foreach group [partition $registers $leaf_count_max $leaf_load_max 1 $leaf_wire_factor] {
-    set name clkleaf_$leaf_count
-    set driver [new_driver sg13g2_buf_1 $name $port_net $group]
-    set leaf_pins($name) [sta_pins $group]
-    set leaf_offset($name) 0.0
-    lappend sinks($clock_port) [item [input_of $driver]]
-    incr leaf_count
+  # registers on the port: leaf buffers under buf_1 stems
+  set buffers [leaf_buffers $registers $port_net 0.0]
+  foreach group [partition $buffers $gate_count_max $gate_load_max 1 $gate_wire_factor] {
+    set name clkstem_$stem_count
+    set stem [new_driver sg13g2_buf_1 $name $port_net $group]
+    record_loads $name $group
+    lappend sinks($clock_port) [item [input_of $stem]]
+    incr stem_count
   }
 
   foreach gate $gates {
@@ -287,8 +357,19 @@ foreach clock_port {clk s_axi_aclk} {
         lappend registers [item $iterm]
       }
     }
+    set slack $enable_slack($gate_name)
+    set direct [expr {$slack < $direct_slack}]
+    puts [format "clock_tree: gate %s, %d registers, enable slack %.3f ns%s" $gate_name \
+      [llength $registers] $slack [expr {$direct ? ", drives its registers" : ""}]]
+    if {$direct} {
+      set loads $registers
+      set groups [partition $registers $direct_count_max $direct_load_max 1 $leaf_wire_factor]
+    } else {
+      set loads [leaf_buffers $registers $output_net $offset]
+      set groups [partition $loads $gate_count_max $gate_load_max 1 $gate_wire_factor]
+    }
     set index 0
-    foreach group [partition $registers $leaf_count_max $leaf_load_max 1 $leaf_wire_factor] {
+    foreach group $groups {
       if {$index == 0} {
         set driver $gate
         lassign [centroid $group] x y
@@ -303,8 +384,13 @@ foreach clock_port {clk s_axi_aclk} {
         }
         incr clone_count
       }
-      set leaf_pins([$driver getName]) [sta_pins $group]
-      set leaf_offset([$driver getName]) $offset
+      if {$direct} {
+        set leaf_pins([$driver getName]) [sta_pins $group]
+        set leaf_offset([$driver getName]) $offset
+        incr direct_count
+      } else {
+        record_loads [$driver getName] $group
+      }
       lappend sinks($clock_port) [item [$driver findITerm CLK]]
       incr index
     }
@@ -315,7 +401,7 @@ foreach {gate_name offset} $offsets {
     error "clock_tree: no clock gate $gate_name for its offset"
   }
 }
-puts "clock_tree: $leaf_count leaf buffers, $clone_count clock gate copies"
+puts "clock_tree: $leaf_count leaf buffers under $stem_count stems and [expr {$clone_count + [llength [array names gate_seen]] - $direct_count}] gate copies, $direct_count gate copies on their registers, $clone_count copies in all"
 
 # Upper levels
 # Loads are grouped by position, level by level, each group behind a buffer
@@ -346,7 +432,7 @@ proc build_levels {items input_net label} {
       set name clkbuf_${label}_${level}_$::buffer_count
       set driver [new_driver [buffer_for [load $group]] $name $input_net $group]
       foreach load $group {
-        record [[lindex $load 3] getInst] $name
+        record [lindex $load 3] $name
       }
       lappend next [item [input_of $driver]]
       incr ::buffer_count
@@ -363,7 +449,7 @@ proc new_root {name input_net loads x y} {
   set driver [new_driver sg13g2_buf_16 $name $input_net $loads]
   $driver setLocation [expr {$x - [[$driver getMaster] getWidth] / 2}] $y
   foreach load $loads {
-    record [[lindex $load 3] getInst] $name
+    record [lindex $load 3] $name
   }
   return $driver
 }
@@ -423,7 +509,7 @@ set trunk_south [new_root clkbuf_trunk_south $clk_net [list [item [input_of $tru
   $channel_x [dbu [expr {$centre_low - 12}]]]
 set south_driver [new_driver sg13g2_buf_16 clkbuf_south_top $clk_net $south_top]
 foreach load $south_top {
-  record [[lindex $load 3] getInst] clkbuf_south_top
+  record [lindex $load 3] clkbuf_south_top
 }
 set root [new_root clkbuf_root $clk_net [list [item [input_of $south_driver]] [item [input_of $trunk_south]]] \
   [pin_x clk] [expr {[$core yMin] + [dbu 4]}]]
@@ -465,12 +551,21 @@ proc lateness {name} {
       set ::children($name) {}
     }
     # An SRAM clock pin is brought up to its branch's arrival but never sets
-    # it, since delay can be added ahead of a pin and not taken away.
+    # it, since delay can be added ahead of a pin and not taken away. A
+    # driver of SRAM pins alone is balanced as such a pin, at the arrival of
+    # its latest pin, so that its pins are brought up too.
+    set pins_latest -1e9
     foreach child $::children($name) {
       set child_late [lateness $child]
-      if {![info exists ::sram_input($child)]} {
+      if {[info exists ::sram_input($child)] || [info exists ::pins_only($child)]} {
+        set pins_latest [expr {max($pins_latest, $child_late)}]
+      } else {
         set latest [expr {max($latest, $child_late)}]
       }
+    }
+    if {$latest < -1e8 && $pins_latest > -1e8} {
+      set ::pins_only($name) 1
+      set latest $pins_latest
     }
     set ::late($name) $latest
   }
@@ -533,6 +628,50 @@ proc balance {name carried} {
     }
     balance $child $short
   }
+}
+
+# Leaf tuning
+# Delay cells come in steps of at least 0.17 ns, so the balance leaves each
+# leaf up to that much short of its target. Every leaf buffer starts as a
+# buf_8, whose delay hardly depends on its load (0.139 to 0.167 ns at the
+# slow corner from 3 to 48 fF, in the kit's Liberty at 0.12 ns of input
+# slew), and a leaf left short gets the slower of buf_4, buf_2 and buf_1
+# that brings it closest to its target without passing it by more than
+# 10 ps, each tried on the timer. In the same tables they add 0.044, 0.042
+# and 0.078 ns at 24 fF, and 0.059 and 0.084 ns (buf_4, buf_2) at 48 fF. A
+# size takes at most 24 fF of pins and doubly counted wire a unit of drive,
+# which keeps its clock pins under 110 ps of slew at the typical corner.
+set tune_short 0.02
+set tune_over 0.01
+set tune_load_per_unit 24.0
+proc tune_leaves {target} {
+  set count 0
+  foreach name [lsort [array names ::leaf_load]] {
+    set short [expr {$target - [lateness $name]}]
+    if {$short < $::tune_short} {
+      continue
+    }
+    set inst [$::block findInst $name]
+    set original [[$inst getMaster] getName]
+    set best $original
+    set best_short $short
+    foreach size {4 2 1} {
+      if {$::leaf_load($name) > $::tune_load_per_unit * $size} {
+        continue
+      }
+      $inst swapMaster [$::db findMaster sg13g2_buf_$size]
+      set left [expr {$target - [lateness $name]}]
+      if {$left >= -$::tune_over && abs($left) < abs($best_short)} {
+        set best sg13g2_buf_$size
+        set best_short $left
+      }
+    }
+    $inst swapMaster [$::db findMaster $best]
+    if {$best ne $original} {
+      incr count
+    }
+  }
+  return $count
 }
 
 # The latest leaf of the first pass stays the target. A cell that adds a
@@ -612,6 +751,13 @@ foreach pass {4 5} {
   detailed_placement
   global_route -end_incremental
 }
+
+# leaf tuning on the global routes of the balanced tree
+estimate_parasitics -global_routing
+global_route -start_incremental
+puts "clock_tree: [tune_leaves $target] leaf buffers slower, on global routes"
+detailed_placement
+global_route -end_incremental
 estimate_parasitics -global_routing
 foreach top [list clkbuf_root clkbuf_axi_root] {
   lateness $top

@@ -660,15 +660,30 @@ proc upper_points {} {
 # earliest one's one step slower, while the score falls. Only masters
 # change, and only the nets at those cells are routed again. A leaf buffer
 # drives its registers' clock pins, where a delay cell's slew would miss the
-# clock-pin limit, so it only changes between buf_1 and buf_2.
+# clock-pin limit, so it stays a buffer: faster is buf_1 to buf_2 and buf_2
+# or buf_4 to buf_8 (a buf_4 is slower than a buf_2 below 24 fF at the slow
+# corner), slower the reverse steps, within its load limit below.
 set ::leaf_steps {
-  clkleaf_ {faster {sg13g2_buf_1 sg13g2_buf_2} slower {sg13g2_buf_2 sg13g2_buf_1}}
+  clkleaf_ {faster {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_8}
+    slower {sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_2 sg13g2_buf_1}}
   clkdelay_ {faster {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1
       sg13g2_dlygate4sd1_1 sg13g2_buf_1 sg13g2_buf_1 sg13g2_buf_2}
     slower {sg13g2_buf_2 sg13g2_buf_1 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
       sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}}
   clkbuf_ {faster {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
     slower {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_2}}
+}
+
+# A leaf buffer drives its registers' clock pins, so it takes at most 24 fF
+# of extracted load a unit of drive, as the tree stage allows (a buf_1 at
+# 24 fF gives about 110 ps of slew at the typical corner), read at the slow
+# corner, where the rounds read the capacitance 14% high.
+proc leaf_load_allows {inst cell} {
+  if {![string match clkleaf_* [$inst getName]] || ![regexp {^sg13g2_buf_([0-9]+)$} $cell -> size]} {
+    return 1
+  }
+  set net [sta::find_net [[[$inst findITerm X] getNet] getName]]
+  return [expr {[$net capacitance [sta::find_scene slow] max] <= 24e-15 * $size}]
 }
 
 proc leaf_step {pin direction counts tried} {
@@ -686,7 +701,7 @@ proc leaf_step {pin direction counts tried} {
     set cell [[$inst getMaster] getName]
     if {[regexp {^(clkleaf_|clkdelay_|clkbuf_)} $name -> kind] && ![dict exists $tried $name]} {
       set steps [dict get $::leaf_steps $kind $direction]
-      if {[dict exists $steps $cell]} {
+      if {[dict exists $steps $cell] && [leaf_load_allows $inst [dict get $steps $cell]]} {
         return [list $name $cell [dict get $steps $cell]]
       }
     }

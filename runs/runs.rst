@@ -398,3 +398,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0
      - 0 markers of 590 rules (the release rule set); LVS clean
      - 1.391
+   * - :doc:`r41_clock_power`
+     - ae6a834 with the tree script of release 1.1 in trial; tree stage and global route on r39's placement
+     - clock-power table of release 1.0.1 (50.734 mW, equal to sign-off's); three tree designs at the global route, C at 24.78 mW of clock power
+     - 43,573
+     - -0.120 at global route (C)
+     - 0.00
+     - +0.031 at global route (C)
+     - not run
+     - not run
+     - 1.243 at global route (C)

@@ -71,7 +71,7 @@ Run r39 (record in `runs/r39_release_build.rst`) is `make signoff SIGNOFF_ARGS=-
 Open:
 
 - The clock-tree margin is small at the slow corner: skew 0.336 ns against 0.35 ns. The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
-- The clock tree takes 50.7 mW of the block's 91.7 mW (r39).
+- The clock tree takes 50.7 mW of the block's 91.7 mW in release 1.0.1 (r39). Release 1.1 is to bring it to at most 32 mW and the block to at most 75 mW. The branch's clock-tree script builds release 1.1's tree (specification, Clock tree; trial r41: leaf buffers behind the gates, one sink for each gate copy, leaf tuning), which reads 24.8 mW on global-route estimates against 52.7 mW for release 1.0.1's tree on the same estimates. It has not yet been through a full run, so the head of the branch is not a release: release 1.0.1 is built from its commit, 2a8ed8a.
 - Metal2 and Metal3 carry about four fifths of the wire (r39: 1.36 and 2.39 m of 4.79 m), and the router's first pass leaves about 63,000 violations.
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density.
