@@ -223,4 +223,6 @@ What the trials showed:
 - The ``axi_clk`` skew rose to 0.204 ns in C, within its budget of 0.35 ns. Its 82 registers now sit behind 11 leaf buffers, and one early leaf sets it.
 - Every figure of C is within its budget at both corners on the global-route estimates except the slow insertion, which release 1.0.1 also read over 2.5 ns at this point (2.706 ns) and brought to 2.423 ns on its final layout.
 
-C went on to detailed routing and the repair stage (below).
+C went on to detailed routing at 8 threads. That trial was stopped in the router's third pass (30,005 violations after the second, against 56,752 after the first), once run r42, the full run of the same design from a fresh clone at 15 threads, had reached the same point: r42's tree stage and global route gave the same lines as C's (1,327 delay cells after the placement passes, and the global route's repair ending at -0.120 ns on 7 endpoints, ``u_assembler.job_onehot[7]``, with hold at +0.031 ns).
+
+The trial ran the tree script of a working tree. The committed ``flow/clock_tree.tcl`` differs from it only in comments and in naming the leaf buffer's cell in a variable.
