@@ -605,7 +605,7 @@ These points of the repair were learnt on runs r10 to r12:
 - A first version of the stage compared only cells, and 18 nets that the repair had changed without moving a cell (merged by a buffer removal, or with swapped input pins) kept a wire that missed a pin; the router stopped on them (DRT-0206). The stage now compares each net's pins before and after the repair.
 - The rounds repeat on each new extraction, up to ``ECO_ROUNDS`` times (3), while setup or hold slack gains 10 ps or the slew or capacitance misses fall. Hold counts at the slow and fast corners alike, since sign-off found r12's worst hold at the slow corner (SRAM address pins). The repair works 20% inside the slew and capacitance limits, since its new and rebuffered nets are known only by their placement estimate until the next round extracts them. On r12's routed database, the next session's extraction read the first round's result as: setup -0.781 ns (TNS -19.63 ns; -0.741 ns before), hold +0.033 ns at the slow corner and 0.000 ns at the fast one (-0.230 and -0.101 ns before), slew misses 19 and capacitance misses 7 (35 and 21 before). The setup repair had estimated -0.560 ns; the window paths read worse once routed. After the second round (run r13): setup -0.738 ns, hold +0.034 and +0.001 ns, 12 slew and 5 capacitance misses, and sign-off found hold met at every corner in both modes. A third round, run by hand on r13's database, read setup -0.616 ns, 8 slew and 4 capacitance misses, so two rounds stopped the repair while it was still gaining.
 - Setup repair leaves chains of single-load ``rebuffer`` cells, placed within 15 um of each other, on the window's paths: r13's worst path ran through ten ``buf_1`` in a row (1.1 ns), and r13's final database held 92 such links. After its setup repair a round removes every ``rebuffer`` cell whose only load is another one, so the last of each chain still drives the loads, and the hold repair follows. On r13's database with placement estimates this took setup from -0.622 to -0.424 ns. In run r14, whose routed database read the same extraction figures as r13's, the three rounds removed 71, 41 and 43 such cells and read setup -0.512, -0.520 and -0.512 ns (TNS -11.82, -11.31 and -10.73 ns), against r13's -0.781 and -0.738 ns after one and two rounds; slew and capacitance misses fell to 5 and 5, hold stayed met at both corners (+0.034 ns slow, +0.002 ns fast).
-- From run r25 on, the stage works in point rounds only (``ECO_ROUNDS`` 0, ``ECO_POINT_ROUNDS`` 4). On r25's routed database (setup -0.098 ns, hold -0.153 ns slow and -0.100 ns fast, 24 slew, 16 capacitance and 113 clock-pin misses) the resizer's round took setup to -1.319 ns: buffers that its design repair added for fanout were legalized among the locked cells far from their nets, and a ``buf_1`` then drove 277 fF. Its second round stopped with signal 11 in the global router's callback while the resizer sized a cell. Four point rounds then took the database to setup +0.129 ns and hold +0.002 ns at sign-off. Nets with a non-default rule (the clock root and trunk) are routed again in every round, since the router's connectivity check failed on their kept wires (DRT-0206). Up to run r34 they also lost the rule there; they keep it from commit 9a79913 on. A clock pin's limit in the rounds is 210 ps at the slow corner, since the leaf drivers' Liberty tables give 1.5 times the typical slew there.
+- From run r25 on, the stage works in point rounds only (``ECO_ROUNDS`` 0, ``ECO_POINT_ROUNDS`` 4). On r25's routed database (setup -0.098 ns, hold -0.153 ns slow and -0.100 ns fast, 24 slew, 16 capacitance and 113 clock-pin misses) the resizer's round took setup to -1.319 ns: buffers that its design repair added for fanout were legalized among the locked cells far from their nets, and a ``buf_1`` then drove 277 fF. Its second round stopped with signal 11 in the global router's callback while the resizer sized a cell. Four point rounds then took the database to setup +0.129 ns and hold +0.002 ns at sign-off. Nets with a non-default rule (the clock root and trunk) are routed again in every round, since the router's connectivity check failed on their kept wires (DRT-0206). Up to run r34 they also lost the rule there; they keep it from commit 9a79913 on. A round's global router does not count the kept wires, and in run r42's second round its overflow removal gave the trunk between the channel's two mouths a guide 870 um east of the channel: the net's capacitance went from 66 to 229 fF at the slow corner, band A came 0.34 ns later and skew read 0.677 ns. The trunk nets therefore keep the guides of the flow's own global route in every round, and only their wires are made again. A clock pin's limit in the rounds is 210 ps at the slow corner, since the leaf drivers' Liberty tables give 1.5 times the typical slew there.
 - Up to run r34 the rounds repaired only what was over a limit or below zero, and sign-off read hold at +2.4 ps and a slew 0.45% and a capacitance 1.5% under their limits. From commit 9a79913 on, an endpoint below 30 ps of hold counts as missed at the slow and fast corners alike, and every pin within 7% of its slew or capacitance limit gets a drive point, since the session reads the slow corner 2% higher than sign-off does. A buffer at an SRAM pin goes 2 um outside the macro edge nearest the pin. At the macro's origin, where the first form of the change put it, its wire alone gave the SRAM data inputs 0.35 to 1.2 ns of hold and up to 2 ns of slew (trial r37). The session reads the SDC only once the extraction is in, so that each port delay counts from the register at the mean arrival of the extracted tree, as sign-off does. With the constraints that the global route wrote, the rounds read 66 ps of hold at a scan input where sign-off read 16 ps (trial r37).
 - The resizer estimates from placement every net that it changes, so its rounds end on a few misses that only the extraction shows. After r17's three rounds these were one setup path through a ``nand3_1`` driving 69 fF (the kit has no stronger ``nand3``), one hold endpoint at the slow corner that the hold repair read as met without changing anything, a clock-gate enable net 600 um from its ``nor3_2`` (2.75 ns of slew), two nets a few percent over their drivers' capacitance, and two clock pins over the typical clock-pin limit on trunk nets of the register tree, 1 mm and more from their drivers. Point rounds (up to ``ECO_POINT_ROUNDS``, 3) follow the resizer's and work from the extraction alone, one change at a time. A net over its slew or capacitance limit gets a ``sg13g2_buf_8`` beside its driver. A register or SRAM clock pin over 170 ps at the slow corner gets a ``sg13g2_buf_8`` of its own; the flow does not load the typical corner, and the slow slew of r17's worst clock pin was 1.2 times its typical slew. A round that changes a clock net leaves timing to the next round, since the rest of that net is then only estimated. The slowest stage of the worst failing setup path gets a ``sg13g2_buf_4`` beside its driver, or is sized up if it is a buffer, and the change stays only if the path gains 20 ps and the worst slack does not lose, down to a margin of 50 ps. A failing hold endpoint gets a ``sg13g2_buf_1`` ahead of it, and longer delay cells while hold is short of 30 ps and setup allows. On r17's database (run r18) two point rounds cleared every miss in the flow's extraction, and sign-off then found only one capacitance miss of 0.6 fF, on a net that the session's timer read just under its limit. The rounds therefore read the slow corner's capacitance 14% high, 2% above sign-off, which took 69 ps from r18's worst setup slack (+0.070 to +0.001 ns) and showed five nets within 2% of their limits; one more point round repaired them, and sign-off then passed every check (run r20, setup +0.113 ns, hold +0.009 ns at the fast corner).
 

@@ -864,6 +864,12 @@ proc hold_points {margin} {
     if {[get_property $pin slack_min] >= $margin} {
       continue
     }
+    # An output port's hold is its budget's, and a port has no instance pin
+    # to buffer (run r42's third round stopped on one).
+    if {[sta::sta_to_db_pin $pin] eq "NULL"} {
+      puts [format "eco: hold at port %s, %.3f ns, not repaired" $pin_name [get_property $pin slack_min]]
+      continue
+    }
     insert_buffer -load_pins $pin -buffer_cell sg13g2_buf_1 -location [pin_location [sta::sta_to_db_pin $pin]] \
       -buffer_name hold_point_$count -net_name hold_point_net_$count
     set buffer [[driver_of $pin] getName]
@@ -934,6 +940,47 @@ proc unmark_congested_guides {round} {
   puts "eco: round $round, $remade congested guides made again unmarked"
 }
 
+# The trunk nets keep the guides of the flow's own global route, which
+# every round carries on in its database. A round's global router does not
+# count the kept wires, and its overflow removal once took the trunk round
+# the SRAM rows (run r42, round 2: a guide 870 um east of the channel, the
+# trunk's capacitance from 66 to 229 fF and band A 0.34 ns later).
+proc rule_guides {} {
+  set saved [dict create]
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getNonDefaultRule] eq "NULL"} {
+      continue
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+        [$guide isJumper] [$guide isConnectedToTerm]]
+    }
+    if {[llength $guides] == 0} {
+      error "eco: [$net getName] has a non-default rule and no guides to keep"
+    }
+    dict set saved [$net getName] $guides
+  }
+  return $saved
+}
+
+proc restore_rule_guides {round saved} {
+  set block [ord::get_db_block]
+  dict for {name guides} $saved {
+    set net [$block findNet $name]
+    foreach guide [$net getGuides] {
+      odb::dbGuide_destroy $guide
+    }
+    foreach guide $guides {
+      lassign $guide layer via_layer box jumper connected
+      set made [odb::dbGuide_create $net $layer $via_layer $box 0]
+      $made setIsJumper $jumper
+      $made setIsConnectedToTerm $connected
+    }
+  }
+  puts "eco: round $round, [dict size $saved] trunk nets on their kept guides"
+}
+
 # Wires of nets whose pins are new, moved or resized are routed again, and so
 # are the wires of nets that gained or lost a pin. Buffer removal and pin
 # swaps change a net without moving any of its cells, and a kept wire that
@@ -945,6 +992,7 @@ proc route_again {round placed} {
   # The detailed router's connectivity check fails on a kept wire of a net
   # with a non-default rule (DRT-0206 on the clock root net, run r25), so
   # such nets are routed again, with their rule, in every round.
+  set kept_guides [rule_guides]
   foreach net [$block getNets] {
     if {[$net getNonDefaultRule] ne "NULL"} {
       dict set touched [$net getName] $net
@@ -985,6 +1033,7 @@ proc route_again {round placed} {
   source $::env(HOOKS_DIR)/grt_setup.tcl
   global_route -verbose -allow_congestion
   unmark_congested_guides $round
+  restore_rule_guides $round $kept_guides
 
   set route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_${round}_drc.rpt -verbose 1 \
     -drc_report_iter_step 5]

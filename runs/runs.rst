@@ -408,3 +408,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - not run
      - not run
      - 1.243 at global route (C)
+   * - :doc:`r42_tree_full_run`
+     - 2d91058 (release 1.1's tree), from an empty folder, with ``--record``
+     - stopped in the third repair round: the second round's global route took the trunk 870 um round the SRAM rows (skew 0.677 ns), and the third stopped on a hold endpoint at an output port
+     - 43,573
+     - -0.165 after round 2
+     - 0 after round 2
+     - -0.110 after round 2
+     - not run
+     - not run
+     - 1.248 after round 2
