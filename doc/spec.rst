@@ -553,7 +553,7 @@ The balance aims each offset group at its offset above the latest balanced regis
    * - in all
      - 24.78 mW on global-route estimates (-27.9 mW); release 1.0.1's tree read 3.8% more there than on its final layout
 
-The figures are estimates: the stage's parasitics, and the gates' activity of run r39 for every copy of a gate.
+The figures are estimates: the stage's parasitics, and the gates' activity of run r39 for every copy of a gate. On trial r43's final layout (run r42's router database with the repair stage of commit 30e1877) sign-off read 23.82 mW for the clock tree and 64.59 mW for the block, with ``clk`` skew 0.299 ns and insertion 2.274 ns at the slow corner by the layout check. Release 1.1 is not yet built from an empty folder.
 
 On the final layout of run r39 (release 1.0.1's build), extracted and read as sign-off reads it, without derates, the trees came to these figures (the project's layout check):
 

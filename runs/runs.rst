@@ -418,3 +418,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - not run
      - not run
      - 1.248 after round 2
+   * - :doc:`r43_repair_guides`
+     - repair stage of 30e1877 on r42's router database, then fill, finish, hand-off
+     - nine sign-off checks (slack, clocks, electrical, power, ir, routing, antenna, parasitics, corners) passed; every own check passes; clock power 23.82 mW, block 64.59 mW
+     - 43,573
+     - +0.135
+     - 0.00
+     - +0.031
+     - 0
+     - DRC and LVS not run; 0 router violations
+     - 1.248

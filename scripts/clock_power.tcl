@@ -300,6 +300,8 @@ foreach inst $cells {
       add $part 0 [expr {$cap * 1e15}] [expr {$switching * $cap / $sum}]
     } elseif {[[$load_inst getMaster] isBlock]} {
       add "SRAM clock pins" 1 [expr {$cap * 1e15}] [expr {$switching * $cap / $sum}]
+    } elseif {[string match *antenna* [[$load_inst getMaster] getName]]} {
+      add "antenna diodes on clock nets" 1 [expr {$cap * 1e15}] [expr {$switching * $cap / $sum}]
     } else {
       add "register clock pins" 1 [expr {$cap * 1e15}] [expr {$switching * $cap / $sum}]
     }
