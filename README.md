@@ -6,6 +6,10 @@ Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signali
 
 Run r39 built the block from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record`, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.141 ns, hold +0.030 ns at the fast corner, every pin at least 9% under its slew and capacitance limits, DRC (862 rules) and LVS clean, IR drop 0.057%. The project's own checks all pass, the clock-tree budgets at both corners, the clock trunk's non-default rule and the electrical margins among them, and `signoff/pending` is empty.
 
+## Release 1.1, in progress
+
+Release 1.1 is to bring the clock tree from 50.7 mW to at most 32 mW and the block from 91.7 mW to at most 75 mW on the sustained workload at the typical corner, with every bar of release 1.0.1 held. The head of the branch builds its clock tree (specification, Clock tree), designed from a breakdown of release 1.0.1's tree by part ([r41](runs/r41_clock_power.rst), `make clock-power`): leaf buffers behind the clock-gate copies, so that a copy serves up to eight leaf nets, leaf tuning in place of most delay cells, and two-port SRAM clock pins balanced one by one. The first run from an empty folder ([r42](runs/r42_tree_full_run.rst)) stopped in the repair stage, where a round's global route took the clock trunk 870 um round the SRAM rows. With the trunk's guides kept through the rounds, the repair stage on r42's router database ([r43](runs/r43_repair_guides.rst)) gave a layout on which sign-off's timing, clock, electrical, power, IR, routing and antenna checks passed: clock tree 23.82 mW, block 64.59 mW, setup +0.135 ns, hold +0.031 ns at the fast corner, skew 0.299 ns and insertion 2.274 ns at the slow corner, and every own check passing. DRC, LVS and the function checks were not run on it. The release still needs `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder, then `--release`, the run record and the integration notes renewed on that run (the slow `clk` latency moves from 1.715 to 2.368 ns to about 1.603 to 2.219 ns, trial r43). Until then release 1.0.1 is the signed-off block, built from its commit.
+
 ## Release 1.0.1
 
 Release 1.0.1 is commit 2a8ed8a, signed off by run r40 ([r40: release 1.0.1](runs/r40_release.rst)): `make signoff SIGNOFF_ARGS=--release` on that commit in the clone and build folder of run r39, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and every figure equal to r39's. Make redid no stage. Run r39 is the build ([r39: release 1.0.1's build](runs/r39_release_build.rst)): `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit 9a79913 with an empty build folder at 15 threads, fast-forwarded to commit 316c323 before the repair stage, which only `flow/eco.tcl` separates from 9a79913 among the flow's inputs. Its record is `runs/signoff.csv` (commit 421f35b), and the release commit adds only documents and run records to 421f35b. The [releases table](runs/releases.rst) lists it.
@@ -70,8 +74,8 @@ Run r39 (record in `runs/r39_release_build.rst`) is `make signoff SIGNOFF_ARGS=-
 
 Open:
 
-- The clock-tree margin is small at the slow corner: skew 0.336 ns against 0.35 ns. The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
-- The clock tree takes 50.7 mW of the block's 91.7 mW in release 1.0.1 (r39). Release 1.1 is to bring it to at most 32 mW and the block to at most 75 mW. The branch's clock-tree script builds release 1.1's tree (specification, Clock tree; trial r41: leaf buffers behind the gates, one sink for each gate copy, leaf tuning), which reads 24.8 mW on global-route estimates against 52.7 mW for release 1.0.1's tree on the same estimates. It has not yet been through a full run, so the head of the branch is not a release: release 1.0.1 is built from its commit, 2a8ed8a.
+- The clock-tree margin is small at the slow corner in release 1.0.1: skew 0.336 ns against 0.35 ns (trial r43, on release 1.1's tree: 0.299 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
+- Release 1.1 (clock-tree power, above): the run from an empty folder with `--record` and `--release`, its record, and the integration notes on it. Trial r43 meets the power targets, but is not a run from an empty folder and had no DRC or LVS.
 - Metal2 and Metal3 carry about four fifths of the wire (r39: 1.36 and 2.39 m of 4.79 m), and the router's first pass leaves about 63,000 violations.
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density.
