@@ -1,5 +1,5 @@
 r42: release 1.1's tree from an empty folder, stopped in the repair stage
-========================================================================
+=========================================================================
 
 ``make signoff SIGNOFF_ARGS=--record`` in a fresh clone of commit 2d91058 with an empty build folder, at 15 threads, from 23:51:30 to 01:26:59 UTC (27 to 28 December 2026), beside trial r41's routed trial until 00:17 and a CI rehearsal at the lowest priority from 00:17 to 01:08. It was the first full run of the clock tree of release 1.1 (specification, Clock tree; trial r41). It stopped in the third repair round, so there is no final database, no hand-off and no sign-off.
 
