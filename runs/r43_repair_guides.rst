@@ -88,7 +88,7 @@ The trunk stayed in its channel through every round, and no round reported a hol
      - 4.53 m
      -
 
-Sign-off ran ``slack``, ``clocks``, ``electrical``, ``power``, ``ir``, ``routing``, ``antenna``, ``parasitics`` and ``corners``, and all nine passed (SIGNOFF PARTIAL: the function, logic, DRC, LVS, constraint and record checks were not run). Every own check passed: scan shift, reset X check, layout at both corners, withdrawn macro, TopMetal2, clock slew, trunk rule and the margins at all six corners and modes. The hand-off views were written, and their model arc check (12 arcs a corner within 0.002 ns) and corner check (42 figures a corner within 0.010 ns) passed at every corner. The slow model's ``clk`` latency is 1.603 to 2.219 ns (release 1.0.1: 1.715 to 2.368 ns), so the integration notes' latency table moves with release 1.1.
+Sign-off ran ``slack``, ``clocks``, ``electrical``, ``power``, ``ir``, ``routing``, ``antenna``, ``parasitics`` and ``corners``, and all nine passed (SIGNOFF PARTIAL: the function, logic, DRC, LVS, constraint and record checks were not run). Every own check passed: scan shift, reset X check, layout at both corners, withdrawn macro, TopMetal2, clock slew, trunk rule and the margins at all six corners and modes. LVS, run afterwards on its own (``--only lvs``, 24 min), passed on the GDS: 198,213 instances, 65,332 nets and 295 ports compared, no open, short or port fault, the three SRAM masters as black boxes. The hand-off views were written, and their model arc check (12 arcs a corner within 0.002 ns) and corner check (42 figures a corner within 0.010 ns) passed at every corner. The slow model's ``clk`` latency is 1.603 to 2.219 ns (release 1.0.1: 1.715 to 2.368 ns), so the integration notes' latency table moves with release 1.1.
 
 Clock power by part
 -------------------
@@ -188,4 +188,4 @@ The rest of the block moved little: registers 19.35 mW (19.27), SRAMs 15.67 mW (
 
 .. image:: r43_route.png
 
-What this trial does not show: it is not a run from an empty folder, DRC and LVS were not run on its GDS, and the function and record checks were left out. Release 1.1 needs ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of the branch, then ``--release``.
+What this trial does not show: it is not a run from an empty folder, DRC was not run on its GDS, and the function and record checks were left out. Release 1.1 needs ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of the branch, then ``--release``.

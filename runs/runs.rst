@@ -426,5 +426,5 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0.00
      - +0.031
      - 0
-     - DRC and LVS not run; 0 router violations
+     - LVS clean (198,213 instances); DRC not run; 0 router violations
      - 1.248

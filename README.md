@@ -8,7 +8,7 @@ Run r39 built the block from a fresh clone and an empty build folder through the
 
 ## Release 1.1, in progress
 
-Release 1.1 is to bring the clock tree from 50.7 mW to at most 32 mW and the block from 91.7 mW to at most 75 mW on the sustained workload at the typical corner, with every bar of release 1.0.1 held. The head of the branch builds its clock tree (specification, Clock tree), designed from a breakdown of release 1.0.1's tree by part ([r41](runs/r41_clock_power.rst), `make clock-power`): leaf buffers behind the clock-gate copies, so that a copy serves up to eight leaf nets, leaf tuning in place of most delay cells, and two-port SRAM clock pins balanced one by one. The first run from an empty folder ([r42](runs/r42_tree_full_run.rst)) stopped in the repair stage, where a round's global route took the clock trunk 870 um round the SRAM rows. With the trunk's guides kept through the rounds, the repair stage on r42's router database ([r43](runs/r43_repair_guides.rst)) gave a layout on which sign-off's timing, clock, electrical, power, IR, routing and antenna checks passed: clock tree 23.82 mW, block 64.59 mW, setup +0.135 ns, hold +0.031 ns at the fast corner, skew 0.299 ns and insertion 2.274 ns at the slow corner, and every own check passing. DRC, LVS and the function checks were not run on it. The release still needs `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder, then `--release`, the run record and the integration notes renewed on that run (the slow `clk` latency moves from 1.715 to 2.368 ns to about 1.603 to 2.219 ns, trial r43). Until then release 1.0.1 is the signed-off block, built from its commit.
+Release 1.1 is to bring the clock tree from 50.7 mW to at most 32 mW and the block from 91.7 mW to at most 75 mW on the sustained workload at the typical corner, with every bar of release 1.0.1 held. The head of the branch builds its clock tree (specification, Clock tree), designed from a breakdown of release 1.0.1's tree by part ([r41](runs/r41_clock_power.rst), `make clock-power`): leaf buffers behind the clock-gate copies, so that a copy serves up to eight leaf nets, leaf tuning in place of most delay cells, and two-port SRAM clock pins balanced one by one. The first run from an empty folder ([r42](runs/r42_tree_full_run.rst)) stopped in the repair stage, where a round's global route took the clock trunk 870 um round the SRAM rows. With the trunk's guides kept through the rounds, the repair stage on r42's router database ([r43](runs/r43_repair_guides.rst)) gave a layout on which sign-off's timing, clock, electrical, power, IR, routing and antenna checks passed: clock tree 23.82 mW, block 64.59 mW, setup +0.135 ns, hold +0.031 ns at the fast corner, skew 0.299 ns and insertion 2.274 ns at the slow corner, and every own check passing. LVS passed on its GDS, and DRC and the function checks were not run on it. The release still needs `make signoff SIGNOFF_ARGS=--record` from a fresh clone with an empty build folder, then `--release`, the run record and the integration notes renewed on that run (the slow `clk` latency moves from 1.715 to 2.368 ns to about 1.603 to 2.219 ns, trial r43). Until then release 1.0.1 is the signed-off block, built from its commit.
 
 ## Release 1.0.1
 
@@ -75,7 +75,7 @@ Run r39 (record in `runs/r39_release_build.rst`) is `make signoff SIGNOFF_ARGS=-
 Open:
 
 - The clock-tree margin is small at the slow corner in release 1.0.1: skew 0.336 ns against 0.35 ns (trial r43, on release 1.1's tree: 0.299 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
-- Release 1.1 (clock-tree power, above): the run from an empty folder with `--record` and `--release`, its record, and the integration notes on it. Trial r43 meets the power targets, but is not a run from an empty folder and had no DRC or LVS.
+- Release 1.1 (clock-tree power, above): the run from an empty folder with `--record` and `--release`, its record, and the integration notes on it. Trial r43 meets the power targets, but is not a run from an empty folder and had no DRC.
 - Metal2 and Metal3 carry about four fifths of the wire (r39: 1.36 and 2.39 m of 4.79 m), and the router's first pass leaves about 63,000 violations.
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density.
