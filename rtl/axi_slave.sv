@@ -2,9 +2,12 @@
 // An accepted access leaves in the req_* registers for exactly one AXI cycle, and the answer comes
 // back on rsp_valid, which csr holds for two core cycles so that one AXI edge samples it. While the
 // core is in reset or not ready we accept nothing and answer an access in flight with SLVERR.
+// The core reset clears the two readies at once, through core_rst_n, so that no handshake completes
+// once it has fallen; the rest of the slave learns of it two edges later, through core_up.
 module axi_slave (
   input  logic        s_axi_aclk,
   input  logic        axi_rst_n,
+  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        core_ready_raw,
 
@@ -42,6 +45,7 @@ module axi_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic core_up;
+  logic offer_rst_n;
   logic busy;
   logic waiting;
   logic read_access;
@@ -67,6 +71,9 @@ module axi_slave (
   );
 
   // accept, write first
+  // An access is offered, with its ready high, for one cycle, and is accepted at the end of it. The
+  // slave is busy from the offer to the end of the response, so a withdrawn offer frees it again.
+  assign busy = write_accept || s_axi_arready || waiting || s_axi_bvalid || s_axi_rvalid;
   assign write_pending = s_axi_awvalid && s_axi_wvalid;
   assign start_write = !busy && core_up && write_pending;
   assign start_read = !busy && core_up && !write_pending && s_axi_arvalid;
@@ -84,11 +91,22 @@ module axi_slave (
   assign answer_error = (waiting && !rsp_valid && !core_up) || (accepted && !core_up);
   assign answer = answer_ok || answer_error;
 
-  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
-    if (!axi_rst_n) begin
+  // The readies fall with either reset. core_rst_n is released on s_axi_aclk, two edges after rst_n
+  // rises, and core_up stays low until the core is ready, so no offer is made before then.
+  assign offer_rst_n = axi_rst_n && core_rst_n;
+
+  always_ff @(posedge s_axi_aclk or negedge offer_rst_n) begin
+    if (!offer_rst_n) begin
       write_accept <= 1'b0;
       s_axi_arready <= 1'b0;
-      busy <= 1'b0;
+    end else begin
+      write_accept <= start_write;
+      s_axi_arready <= start_read;
+    end
+  end
+
+  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       read_access <= 1'b0;
       waiting <= 1'b0;
       s_axi_bvalid <= 1'b0;
@@ -97,15 +115,10 @@ module axi_slave (
       s_axi_rresp <= RESP_OKAY;
       irq <= 1'b0;
     end else begin
-      write_accept <= start_write;
-      s_axi_arready <= start_read;
       irq <= irq_level;
 
       if (start_write || start_read) begin
-        busy <= 1'b1;
         read_access <= start_read;
-      end else if ((s_axi_bvalid && s_axi_bready) || (s_axi_rvalid && s_axi_rready)) begin
-        busy <= 1'b0;
       end
 
       if (issue) begin

@@ -56,6 +56,7 @@ module biarritz_seq
   // resets
   logic core_rst_n;
   logic axi_rst_n;
+  logic core_rst_axi_n;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -69,6 +70,14 @@ module biarritz_seq
     .rst_in_n  (s_axi_aresetn),
     .test_mode (test_mode),
     .rst_out_n (axi_rst_n)
+  );
+
+  // the core reset in the AXI domain, which clears the AXI readies
+  reset_sync u_core_reset_axi (
+    .clk       (s_axi_aclk),
+    .rst_in_n  (rst_n),
+    .test_mode (test_mode),
+    .rst_out_n (core_rst_axi_n)
   );
 
   // memory initialisation
@@ -490,6 +499,7 @@ module biarritz_seq
   axi_slave u_axi (
     .s_axi_aclk     (s_axi_aclk),
     .axi_rst_n      (axi_rst_n),
+    .core_rst_n     (core_rst_axi_n),
     .test_mode      (test_mode),
     .core_ready_raw (core_ready_axi),
     .s_axi_awvalid  (s_axi_awvalid),

@@ -60,6 +60,13 @@ modes = ["func"]
 reason = "AXI reset, released through u_axi_reset"
 
 [[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset_axi.stage1", "u_core_reset_axi.stage2"]
+modes = ["func"]
+reason = "core reset in the AXI domain, which clears the AXI readies, released through u_core_reset_axi"
+
+[[crossing]]
 scheme = "other"
 from = ["rst_n", "s_axi_aresetn"]
 modes = ["shift"]
