@@ -91,7 +91,7 @@ Each chunk starts with type, flags and a 16-bit length that counts the chunk hea
 
 A packet is malformed, and counted in ``MALFORMED``, when it is shorter than its common header, or a chunk's length is below the minimum of its type. The parser stops at the first such chunk and drops the rest of the packet. A chunk whose length runs past the end of the packet is truncated. A truncated DATA chunk is counted in ``TRUNCATED`` and leaves no trace in its context, so a later intact copy of the same TSN is delivered. A truncated chunk of another type is dropped. Both count the packet in ``MALFORMED``. Fewer than four bytes after the last chunk are ignored.
 
-A packet whose context is ``NUM_CTX`` or more is dropped whole and counted in ``BAD_CONTEXT``. An ``in_first`` that arrives while a packet is still open ends that packet as if its last beat had come before. ``OTHER_CHUNKS``, ``NO_STORE`` and the chunk counters count complete chunks only, so a truncated chunk counts in ``MALFORMED`` alone, and in ``TRUNCATED`` too when it is a DATA chunk.
+A packet whose context is ``NUM_CTX`` or more is dropped whole and counted in ``BAD_CONTEXT`` alone. An ``in_first`` that arrives while a packet is still open ends that packet as if its last beat had come before. ``OTHER_CHUNKS``, ``NO_STORE`` and the chunk counters count complete chunks only, so a truncated chunk counts in ``MALFORMED`` alone, and in ``TRUNCATED`` too when it is a DATA chunk.
 
 A DATA chunk with no user data (length 16), a SID of 8 or more, or more than 2,047 bytes of user data is counted in ``NO_STORE``. Its TSN is still marked as seen, so it is never taken for a hole, but its message cannot be completed.
 
@@ -181,17 +181,17 @@ The chunk buffer holds 512 cells of 32 bytes. A stored chunk takes ``ceil((h + l
 
 - When a cell is needed and none is free, the chunk is not stored. It is counted in ``BUFFER_FULL`` and its TSN is a gap at commit.
 - A chunk that arrives ahead of a hole is parked until the hole is filled or retired. It is parked only if its context's parked cells stay within ``PARK_LIMIT`` and at least ``RESERVE`` cells stay free afterwards. Otherwise it is dropped, counted in ``PARK_DROPS``, and is a gap at commit. The reserve keeps room for the chunk that fills the hole.
-- A parked chunk whose place in the TSN-ordered list is more than ``WALK_LIMIT`` entries from where the search starts is dropped and counted in ``WALK_DROPS``. The search starts at the list's tail when the chunk is above it, otherwise at the last chunk parked when the chunk is above that one, otherwise at the head.
+- A parked chunk is dropped and counted in ``WALK_DROPS`` when more than ``WALK_LIMIT`` entries lie between the entry where the search starts and the chunk's place in the TSN-ordered list. The search starts at the list's tail when the chunk is above it, otherwise at the last chunk parked, while it is still in the list, when the chunk is above it, otherwise at the head. A chunk that this rule and ``PARK_LIMIT`` or ``RESERVE`` both refuse is counted in ``PARK_DROPS``.
 
 Gap timeout
 ~~~~~~~~~~~
 
-A sweeper visits one context every ``GAP_TIMEOUT`` cycles, in turn. When a context has parked chunks and its cumulative TSN has not moved over two visits, the sweeper retires the context's first hole, as a SACK up to the TSN below the first parked chunk would. When a context has an open message and nothing has been committed to it over two visits, the sweeper discards the message. Each action is counted in ``GAP_TIMEOUTS``. ``GAP_TIMEOUT = 0`` stops the sweeper.
+A sweeper visits one context every ``GAP_TIMEOUT`` cycles, in turn, and at most one every two cycles. A visit that falls due while a result of the window is being applied waits for it. When a context has parked chunks and its cumulative TSN has not moved over two visits, the sweeper retires the context's first hole, as a SACK up to the TSN below the first parked chunk would. When a context has an open message and nothing has been committed to it over two visits, the sweeper discards the message. When both fall due at one visit, the message is discarded first. Each action is counted in ``GAP_TIMEOUTS``. ``GAP_TIMEOUT = 0`` stops the sweeper.
 
 Registers
 ---------
 
-The registers are 32 bits wide on the AXI4-Lite port at 12-bit byte addresses. Accesses with ``s_axi_awprot`` or ``s_axi_arprot`` of any value are served alike, byte strobes are ignored (every write writes the whole register), and unmapped addresses answer OKAY, reading zero and ignoring writes.
+The registers are 32 bits wide on the AXI4-Lite port at 12-bit byte addresses. Accesses with ``s_axi_awprot`` or ``s_axi_arprot`` of any value are served alike, byte strobes are ignored (every write writes the whole register), and unmapped addresses answer OKAY, reading zero and ignoring writes. Address bits 1 and 0 are ignored. Bits outside the fields read zero, and writes to them are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -327,7 +327,7 @@ The registers are 32 bits wide on the AXI4-Lite port at 12-bit byte addresses. A
      - ``ARMS``
      - contexts armed
 
-A counter that counts in the cycle in which ``CONTROL`` clears it reads 1 afterwards. ``IRQ_STATUS`` and its clearing write meet the same way: a new event wins over the clear.
+A counter that counts in the cycle in which ``CONTROL`` clears it keeps that event's count afterwards. ``IRQ_STATUS`` and its clearing write meet the same way: a new event wins over the clear.
 
 AXI4-Lite
 ~~~~~~~~~
@@ -444,7 +444,7 @@ These are the specification's figures. The testbench measures each and fails whe
      - DATA chunks with at least 24 bytes of user data, messages spread over four or more streams, ``out_ready`` high. One stream alone delivers a message about every 12 cycles, because its next head is known only when the leaving message's last link has been read
    * - Ingress rate, 20-byte chunks
      - at least 4,600 Mb/s and 0.245 chunks a cycle (one message per four cycles at the stream contexts, less a little at packet ends)
-     - single-chunk messages with 4 bytes of user data bundled in full packets, ``out_ready`` high
+     - single-chunk messages with 4 bytes of user data bundled in full packets, messages spread over the eight SIDs of four or more contexts, ``out_ready`` high
    * - Message latency through an idle block
      - at most 40 cycles
      - from the cycle that accepts the last beat of a packet holding one in-order single-chunk message of an armed context to the cycle in which its header beat is first valid at the egress
