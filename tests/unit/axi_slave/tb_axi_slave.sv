@@ -5,6 +5,7 @@ module tb_axi_slave;
   localparam logic [1:0] SLVERR = 2'b10;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
+  localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] ADDR_GAP_TIMEOUT = 12'h014;
@@ -12,6 +13,7 @@ module tb_axi_slave;
   localparam logic [11:0] ADDR_RESERVE = 12'h01C;
 
   localparam int READY_DELAY = 20;
+  localparam logic [31:0] STATUS_READY = 32'h0200_0001;
 
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -143,21 +145,80 @@ module tb_axi_slave;
   end
 
   int   errors = 0;
-  int   axi_cycle = 0;
   int   request_run = 0;
   int   requests = 0;
   logic request_kinds [$];
-  int   core_down_cycle = -1;
-  logic watch_readies = 1'b0;
 
   task automatic error(input string message);
     $display("ERROR at %0t: %s", $time, message);
     errors++;
   endtask
 
-  // handoff and ready checks on the AXI clock
+  // port monitor
+  // core_down is set by the fall of rst_n and cleared at the first AXI edge that sees the core
+  // ready. Until then no ready may be high at an AXI edge, with its valid or without it.
+  logic        core_down = 1'b0;
+  int          aw_handshakes = 0;
+  int          w_handshakes = 0;
+  int          ar_handshakes = 0;
+  int          b_handshakes = 0;
+  int          r_handshakes = 0;
+  logic [1:0]  last_bresp;
+  logic [1:0]  last_rresp;
+  logic [31:0] last_rdata;
+  logic        aw_open = 1'b0;
+  logic        w_open = 1'b0;
+  logic        ar_open = 1'b0;
+
+  always @(negedge rst_n) begin
+    core_down = 1'b1;
+  end
+
   always @(posedge axi_clk) begin
-    axi_cycle++;
+    if (core_down && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))) begin
+      error($sformatf("handshake after rst_n fell, core not ready: AW %b W %b AR %b",
+                      awvalid && awready, wvalid && wready, arvalid && arready));
+    end
+    if (core_down && ((awready && !awvalid) || (wready && !wvalid) || (arready && !arvalid))) begin
+      error($sformatf("ready without valid after rst_n fell, core not ready: awready %b wready %b arready %b",
+                      awready, wready, arready));
+    end
+    if (rst_n && core_ready_raw) begin
+      core_down = 1'b0;
+    end
+
+    // the master holds every valid until its handshake
+    if (axi_rst_n && ((aw_open && !awvalid) || (w_open && !wvalid) || (ar_open && !arvalid))) begin
+      error("bench master dropped a valid before its handshake");
+    end
+    aw_open = axi_rst_n && awvalid && !awready;
+    w_open = axi_rst_n && wvalid && !wready;
+    ar_open = axi_rst_n && arvalid && !arready;
+
+    if (axi_rst_n) begin
+      if (awvalid && awready) begin
+        aw_handshakes++;
+      end
+      if (wvalid && wready) begin
+        w_handshakes++;
+      end
+      if (arvalid && arready) begin
+        ar_handshakes++;
+      end
+      if (bvalid && bready) begin
+        b_handshakes++;
+        last_bresp = bresp;
+      end
+      if (rvalid && rready) begin
+        r_handshakes++;
+        last_rresp = rresp;
+        last_rdata = rdata;
+      end
+    end
+  end
+
+  // handoff on the AXI clock
+  always @(posedge axi_clk) begin
     if (req_valid) begin
       request_run++;
       if (request_run == 1) begin
@@ -169,9 +230,6 @@ module tb_axi_slave;
         error($sformatf("req_valid held for %0d AXI cycles", request_run));
       end
       request_run = 0;
-    end
-    if (watch_readies && core_down_cycle >= 0 && axi_cycle > core_down_cycle + 4 && (awready || arready)) begin
-      error("ready high more than four AXI cycles after the core reset");
     end
   end
 
@@ -298,6 +356,157 @@ module tb_axi_slave;
   task automatic wait_ready();
     wait (core_ready_raw);
     repeat (4) @(posedge axi_clk);
+  endtask
+
+  // core reset against a held access
+  // The master raises valid two AXI cycles after a reference edge and holds it, so the ready is
+  // offered after the third edge and the handshake completes on the fourth (80 units). rst_n falls
+  // fall_time units after the reference edge. A fall time on a multiple of 5 would meet a clock
+  // edge, where the order of reset and clock is not defined, so the sweep leaves those out.
+  localparam int SWEEP_LAST = 180;
+
+  int sweep_held;
+  int sweep_refused;
+  int sweep_served;
+
+  task automatic access_across_reset(input logic is_write, input int fall_time);
+    string       kind;
+    logic [31:0] value;
+    int          waited;
+    int          taken_before;
+    int          taken_at_fall;
+    int          writes_before;
+    int          reads_before;
+    int          write_answers;
+    int          read_answers;
+    logic        accepted_early;
+    logic        address_now;
+    logic        data_now;
+    logic        read_now;
+    logic [1:0]  resp;
+    logic [31:0] data;
+
+    kind = is_write ? string'("write") : string'("read");
+    value = 32'(300 + fall_time);
+    resp = 2'bxx;
+    data = 'x;
+
+    @(posedge axi_clk);
+    taken_before = is_write ? w_handshakes : ar_handshakes;
+    taken_at_fall = taken_before;
+    writes_before = b_handshakes;
+    reads_before = r_handshakes;
+
+    fork
+      begin
+        #1;
+        bready = 1'b1;
+        rready = 1'b1;
+        repeat (2) @(posedge axi_clk);
+        #1;
+        if (is_write) begin
+          awvalid = 1'b1;
+          awaddr = ADDR_PARK_LIMIT;
+          wvalid = 1'b1;
+          wdata = value;
+        end else begin
+          arvalid = 1'b1;
+          araddr = ADDR_STATUS;
+        end
+
+        waited = 0;
+        while (awvalid || wvalid || arvalid) begin
+          @(posedge axi_clk);
+          address_now = awvalid && awready;
+          data_now = wvalid && wready;
+          read_now = arvalid && arready;
+          #1;
+          if (address_now) begin
+            awvalid = 1'b0;
+          end
+          if (data_now) begin
+            wvalid = 1'b0;
+          end
+          if (read_now) begin
+            arvalid = 1'b0;
+          end
+          waited++;
+          if (waited > 400) begin
+            error($sformatf("held %s never accepted (rst_n fell at +%0d)", kind, fall_time));
+            awvalid = 1'b0;
+            wvalid = 1'b0;
+            arvalid = 1'b0;
+          end
+        end
+
+        waited = 0;
+        while ((is_write ? b_handshakes : r_handshakes) == (is_write ? writes_before : reads_before)
+               && waited <= 400) begin
+          @(posedge axi_clk);
+          #1;
+          waited++;
+        end
+        resp = is_write ? last_bresp : last_rresp;
+        data = last_rdata;
+      end
+
+      begin
+        #(fall_time);
+        rst_n = 1'b0;
+        taken_at_fall = is_write ? w_handshakes : ar_handshakes;
+        repeat (12) @(posedge clk);
+        #2;
+        rst_n = 1'b1;
+      end
+    join
+
+    // late or repeated responses show up here
+    wait_ready();
+    repeat (10) @(posedge axi_clk);
+    #1;
+    bready = 1'b0;
+    rready = 1'b0;
+
+    write_answers = b_handshakes - writes_before;
+    read_answers = r_handshakes - reads_before;
+    if (write_answers != (is_write ? 1 : 0) || read_answers != (is_write ? 0 : 1)) begin
+      error($sformatf("%s with rst_n falling at +%0d got %0d write and %0d read responses", kind,
+                      fall_time, write_answers, read_answers));
+    end
+
+    accepted_early = taken_at_fall != taken_before;
+    if (accepted_early && resp === SLVERR && (is_write || data === 32'd0)) begin
+      sweep_refused++;
+    end else if (accepted_early && resp === OKAY && (is_write || data === STATUS_READY)) begin
+      sweep_served++;
+    end else if (!accepted_early && resp === OKAY && (is_write || data === STATUS_READY)) begin
+      sweep_held++;
+    end else begin
+      error($sformatf("%s %s before rst_n fell at +%0d answered %b%s", kind,
+                      accepted_early ? string'("accepted") : string'("not accepted"), fall_time,
+                      resp, is_write ? string'("") : $sformatf(" with %h", data)));
+    end
+
+    // A write accepted before the fall is lost to the reset, whatever its answer.
+    if (is_write) begin
+      read_check(ADDR_PARK_LIMIT, accepted_early ? 32'd128 : value, OKAY);
+    end
+  endtask
+
+  task automatic reset_sweep(input logic is_write);
+    sweep_held = 0;
+    sweep_refused = 0;
+    sweep_served = 0;
+    for (int fall_time = 1; fall_time <= SWEEP_LAST; fall_time++) begin
+      if (fall_time % 5 != 0) begin
+        access_across_reset(is_write, fall_time);
+      end
+    end
+    $display("core reset across a held %s: %0d held and served after it, %0d SLVERR, %0d OKAY before it",
+             is_write ? string'("write") : string'("read"), sweep_held, sweep_refused, sweep_served);
+    if (sweep_held == 0 || sweep_refused == 0) begin
+      error("the core reset sweep does not reach both sides of the handshake");
+    end
   endtask
 
   initial begin
@@ -455,8 +664,6 @@ module tb_axi_slave;
         wait (req_valid);
         #1;
         rst_n = 1'b0;
-        core_down_cycle = axi_cycle;
-        watch_readies = 1'b1;
       end
     join
 
@@ -469,7 +676,6 @@ module tb_axi_slave;
         if (requests != start_requests) begin
           error("access accepted while the core was in reset");
         end
-        watch_readies = 1'b0;
         #1;
         rst_n = 1'b1;
       end
@@ -495,6 +701,10 @@ module tb_axi_slave;
       end
     join
     wait_ready();
+
+    // core reset at every phase around a held write and a held read
+    reset_sweep(1'b1);
+    reset_sweep(1'b0);
 
     // AXI reset alone keeps the registers and drops an access still being accepted
     write_ok(ADDR_PARK_LIMIT, 32'd99);
