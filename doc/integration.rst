@@ -98,7 +98,25 @@ The rows have more gap than in run r39 (629,658 sites), because the tree of rele
 Clocks and resets
 -----------------
 
-Both clocks must come from one source. ``s_axi_aclk`` is ``clk`` divided by two outside the block, and each of its rising edges must meet a rising edge of ``clk`` at the pins. The block times the handoff between ``axi_slave`` and ``csr`` as a full core cycle, assuming that the two pins see their edges together. Skew between the pins adds to or takes from those internal paths, which the timing models do not show, so the chip must deliver both clocks to the pins with the same arrival.
+Both clocks must come from one source. ``s_axi_aclk`` is ``clk`` divided by two outside the block, and each of its rising edges must meet a rising edge of ``clk`` at the pins. The block times the handoff between ``axi_slave`` and ``csr`` as a full core cycle, assuming that the two pins see their edges together. Skew between the pins adds to or takes from those internal paths, which the timing models do not show, since the Liberty models have no path between the two clock pins. The chip must keep the skew between the pins within the window below. It is the slack of the paths between the two clocks in run r47's final layout, timed with ideal, equal edges at the pins and the SDC's uncertainty and derates, on the hand-off SPEF at each corner's capacitance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ``s_axi_aclk`` at its pin
+     - Slow corner
+     - Fast corner
+     - Bound by
+   * - later than ``clk``, at most
+     - 0.196 ns
+     - 0.041 ns
+     - hold from ``u_csr.rsp_rdata[8]`` to ``u_axi.s_axi_rdata[8]``
+   * - earlier than ``clk``, at most
+     - 0.594 ns
+     - 0.211 ns
+     - hold from ``u_axi.req_wdata[14]`` to ``u_csr.gap_timeout[14]``
+
+The setup paths between the clocks leave more room: 1.414 ns for ``s_axi_aclk`` later (``u_axi.req_addr[2]`` to ``u_csr.rsp_rdata[20]``) and 5.782 ns for it earlier, at the slow corner.
 
 .. list-table::
    :header-rows: 1
