@@ -74,9 +74,9 @@ Units
 Size
 ~~~~
 
-With ``NUM_ASSOC`` at 16, its lowest accepted value, the block has 43,573 logic cells. This is the corrected size estimate. It replaces the plan's figure of about 30,000 cells, which was made before the units were designed. Logic cells are counted as the sign-off figure ``logic_cells`` counts them, on the synthesized netlist without buffers and ties. Buffers are the cells whose Liberty function copies their input (``sg13g2_buf_*`` and ``sg13g2_dlygate*``), and ties are ``sg13g2_tiehi`` and ``sg13g2_tielo``. With its 9,350 buffers and 2 ties the netlist has 52,925 standard cells (``synth_cells``) besides the nine macros. Sign-off read both figures alike in runs r33 and r34.
+With ``NUM_ASSOC`` at 16, its lowest accepted value, the block has 43,528 logic cells. This is the corrected size estimate. It replaces the plan's figure of about 30,000 cells, which was made before the units were designed. Logic cells are counted as the sign-off figure ``logic_cells`` counts them, on the synthesized netlist without buffers and ties. Buffers are the cells whose Liberty function copies their input (``sg13g2_buf_*`` and ``sg13g2_dlygate*``), and ties are ``sg13g2_tiehi`` and ``sg13g2_tielo``. With its 9,374 buffers and 2 ties the netlist has 52,904 standard cells (``synth_cells``) besides the nine macros. Sign-off read both figures alike in run r47.
 
-The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized netlist of run r34. Registers, clock gates and macros keep their hierarchical names through synthesis, but the mapped logic gets generated names. The script therefore counts each logic cell with the unit of the registers, clock gates and macros that it feeds through other logic. A cell that drives a named net between units, or a block output, is counted with the unit of its inputs instead, and a cell that feeds several units goes to the unit of most of its loads.
+The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized netlist of run r47. Registers, clock gates and macros keep their hierarchical names through synthesis, but the mapped logic gets generated names. The script therefore counts each logic cell with the unit of the registers, clock gates and macros that it feeds through other logic. A cell that drives a named net between units, or a block output, is counted with the unit of its inputs instead, and a cell that feeds several units goes to the unit of most of its loads.
 
 .. list-table::
    :header-rows: 1
@@ -86,47 +86,51 @@ The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized ne
      - Registers
      - Share
    * - ``u_window``
-     - 11,544
+     - 11,499
      - 2,537
-     - 26.5%
+     - 26.4%
    * - ``u_assembler``
-     - 11,122
+     - 11,155
      - 3,613
-     - 25.5%
+     - 25.6%
    * - ``u_queues``
-     - 6,817
+     - 6,894
      - 1,025
-     - 15.6%
+     - 15.8%
    * - ``u_csr``
-     - 4,484
+     - 4,351
      - 813
-     - 10.3%
+     - 10.0%
    * - ``u_egress``
-     - 3,510
+     - 3,549
      - 1,116
-     - 8.1%
+     - 8.2%
    * - ``u_parser``
-     - 2,614
-     - 771
+     - 2,604
+     - 770
      - 6.0%
    * - ``u_buffer``
-     - 2,330
+     - 2,332
      - 1,189
-     - 5.3%
+     - 5.4%
    * - ``u_links``
-     - 978
+     - 967
      - 117
      - 2.2%
    * - ``u_axi``
-     - 157
-     - 80
+     - 160
+     - 79
      - 0.4%
    * - ``u_core_reset``
-     - 6
+     - 4
      - 2
      - 0.0%
    * - ``u_axi_reset``
      - 3
+     - 2
+     - 0.0%
+   * - ``u_core_reset_axi``
+     - 2
      - 2
      - 0.0%
    * - (top level)
@@ -134,18 +138,18 @@ The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized ne
      - 5
      - 0.0%
    * - total
-     - 43,573
+     - 43,528
      - 11,270
      - 100%
 
-Counted by their inputs instead (``--inputs``), the cells at the unit boundaries move by up to 760 a unit. Most of them are the csr's decode of the AXI requests, the link table's handling of the assembler's requests and the egress logic on the buffer's read data. The four largest units hold 78% of the logic either way.
+Counted by their inputs instead (``--inputs``), the cells at the unit boundaries move by up to 740 a unit. Most of them are the csr's decode of the AXI requests, the link table's handling of the assembler's requests and the egress logic on the buffer's read data. The four largest units hold 78% of the logic either way.
 
 Most of the logic of those four units is state that is built once per context or per stream, so it grows with ``NUM_ASSOC``. The cell counts below come from the ``--groups`` listing on the same netlist, which counts with each register group the logic cells that feed it.
 
-- ``u_window``: each of the 32 contexts keeps its cumulative TSN, arm state and epoch in 35 flops, 1,120 registers in all. W1 reads them through the 32-entry context mux and makes the 32-bit distance compares (1,834 cells into ``w2_view``), and the W2 update with its bypasses, bit test and set and 64-bit find-first-zero takes 2,311 cells (``first_result``). The pipeline registers, the replay queue and the six-entry chunk-info queue (312 registers) make up most of the rest.
-- ``u_assembler``: the 84-bit record of each context takes 2,688 registers, and the one-hot select that loads one of them into the working register ``work`` takes 2,770 cells. The rest is the result sequencer with its parked-list walk, the writer and the sweeper.
-- ``u_queues``: each of the 256 streams (8 for each context) has a ready, a busy and a known flag, 768 registers in all, and their set and clear decode on ``{ctx, sid}`` takes 3,753 cells. The round-robin pick over the streams adds about 1,500 (``pick_*``).
-- ``u_csr``: the 21 counters of 32 bits take 672 registers, and 3,472 cells with their adders and clears.
+- ``u_window``: each of the 32 contexts keeps its cumulative TSN, arm state and epoch in 35 flops, 1,120 registers in all. W1 reads them through the 32-entry context mux and makes the 32-bit distance compares (1,913 cells into ``w2_view``), and the W2 update with its bypasses, bit test and set and 64-bit find-first-zero takes 2,419 cells (``first_result``). The pipeline registers, the replay queue and the six-entry chunk-info queue (312 registers) make up most of the rest.
+- ``u_assembler``: the 84-bit record of each context takes 2,688 registers, and the one-hot select that loads one of them into the working register ``work`` takes 2,745 cells. The rest is the result sequencer with its parked-list walk, the writer and the sweeper.
+- ``u_queues``: each of the 256 streams (8 for each context) has a ready, a busy and a known flag, 768 registers in all, and their set and clear decode on ``{ctx, sid}`` takes 3,821 cells. The round-robin pick over the streams adds about 1,500 (``pick_*``).
+- ``u_csr``: the 21 counters of 32 bits take 672 registers, and 3,356 cells with their adders and clears.
 
 Since ``NUM_ASSOC`` is already at its lowest value, the count can only come down through a change of the RTL.
 
