@@ -136,7 +136,7 @@ The setup paths between the clocks leave more room: 1.414 ns for ``s_axi_aclk`` 
    * - ``scan_en``
      - 0 in functional mode, 1 in scan shift
 
-Each domain releases its reset through its own ``reset_sync``, so the chip may assert and release either reset at any time, and either alone, as the interface document describes under Resets. Both clocks must run during either reset, since the release and each domain's view of the other's reset go through synchronizers. In scan shift ``test_mode`` bypasses the synchronizers, so the resets then reach the flops directly and must be held high while the chains shift.
+Each domain releases its reset through its own ``reset_sync``, so the chip may assert and release either reset at any time, and either alone, as the interface document describes under Resets. ``rst_n`` also has a ``reset_sync`` in the AXI domain, which clears the AXI readies as soon as it falls. Both clocks must run during either reset, since the release and each domain's view of the other's reset go through synchronizers. In scan shift ``test_mode`` bypasses the synchronizers, so the resets then reach the flops directly and must be held high while the chains shift.
 
 Clock latency
 ~~~~~~~~~~~~~
@@ -332,7 +332,7 @@ Timing models and constraints
 
 The models are made from the functional constraints (``constraints/func.sdc``) on the extracted parasitics at the corner's capacitance, with the clocks propagated through the block's tree and their source latency set to zero. The SDC's driving cells are dropped while the model is written, because ``write_timing_model`` would otherwise add the clock pin's driver into every arc and the chip's own driver would count twice. While it times the block, ``write_timing_model`` also sets the SDC's port delays, port loads and derates aside, and its setup and hold figures hold no clock uncertainty. The chip's own derates and uncertainty therefore apply on top of the models.
 
-Setup and hold of an input count from the clock pin, with the block's tree included. The clock-to-output tables are indexed by the load the chip puts on the pin, and at the pin's own capacitance in the model they equal the block's delay with no load outside. The functional case analysis holds ``scan_en`` and ``test_mode`` constant, so they carry no arcs. ``scan_in`` and ``scan_out`` carry the arcs of functional mode against their chain's clock, ``s_axi_aclk`` for chain 7 and ``clk`` for the rest. ``rst_n`` and ``s_axi_aresetn`` carry a setup arc to their clock and no hold arc, which is the bound of one core cycle to the synchronizer. The supply ports that ``write_timing_model`` lists as plain inputs are taken out, so the model's pins match the netlist.
+Setup and hold of an input count from the clock pin, with the block's tree included. The clock-to-output tables are indexed by the load the chip puts on the pin, and at the pin's own capacitance in the model they equal the block's delay with no load outside. The functional case analysis holds ``scan_en`` and ``test_mode`` constant, so they carry no arcs. ``scan_in`` and ``scan_out`` carry the arcs of functional mode against their chain's clock, ``s_axi_aclk`` for chain 7 and ``clk`` for the rest. ``rst_n`` carries a setup arc to each clock, since it is released in both domains, and ``s_axi_aresetn`` one to ``s_axi_aclk``. Neither has a hold arc. The setup arc is the bound of one core cycle to the synchronizer. The supply ports that ``write_timing_model`` lists as plain inputs are taken out, so the model's pins match the netlist.
 
 The mode constraints are the project's SDC files read on the final database with the clock tree marked as built, and written back by ``write_sdc``. Each port delay then names the register whose clock arrival is nearest the mean (``-reference_pin``) in place of the ``at_mean_arrival`` call in the project's SDC. They are the block's own constraints, for timing the block flat inside the chip, and they keep the driving cells and loads of the block's sign-off.
 
@@ -381,10 +381,10 @@ Since the arc check times the block on the model writer's own copy of the SPEF, 
      - ``scan_out[7]``
    * - resets
      - ``clk``, ``s_axi_aclk``
-     - ``rst_n``, ``s_axi_aresetn``, setup of the rising edge alone
+     - ``rst_n`` against ``clk`` and ``s_axi_aresetn``, setup of the rising edge alone
      -
 
-A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the recovery check at the synchronizer against the clock tree. The check therefore takes the latest data arrival at a synchronizer flop less that flop's clock arrival, plus its recovery margin. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. The models of run r44 agree with the block to 0.00015 ns (the rising edge of ``s_axi_rvalid`` at the slow corner), and run r39 and trial r36 agreed as closely. The nominal models of run r34 differ from r36's block by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates right and wrong models widely.
+A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the recovery check at the synchronizer against the clock tree. The check therefore takes the latest data arrival at a synchronizer flop less that flop's clock arrival, plus its recovery margin. The arc of ``rst_n`` against ``s_axi_aclk``, which ``u_core_reset_axi`` gives it, is not compared. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. The models of run r44 agree with the block to 0.00015 ns (the rising edge of ``s_axi_rvalid`` at the slow corner), and run r39 and trial r36 agreed as closely. The nominal models of run r34 differ from r36's block by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates right and wrong models widely.
 
 ``make handoff-corners-selftest`` needs no database and runs in ``make ci``. Its case in ``tests/cases/handoff`` holds run r34's slow and fast models, written from the nominal extraction, and trial r36's, each cut to the compared pins, with the block's figures that the corner check timed on r36. The folder's ``make_corners_case.sh`` wrote all six files, and each file's first line says so. The check must pass r36's models and fail r34's, with the latest rising ``clk`` arrival among the failures.
 

@@ -444,9 +444,11 @@ A realigner after the bank-select register packs the fragments: an 8-byte carry 
 Registers and clock domains
 ---------------------------
 
-``axi_slave`` runs on ``s_axi_aclk`` and ``csr`` on ``clk``. The two clocks are related, so the handoff needs no synchronizer on data: a request leaves ``axi_slave`` in a register that holds for one ``s_axi_aclk`` cycle (two core cycles), and ``csr`` acts on its rising edge once. The response returns the same way, held for two core cycles, so exactly one ``s_axi_aclk`` edge samples it. Every AXI output, ``irq`` included, comes from an ``s_axi_aclk`` register.
+``axi_slave`` runs on ``s_axi_aclk`` and ``csr`` on ``clk``. The two clocks are related, so the handoff needs no synchronizer on data: a request leaves ``axi_slave`` in a register that holds for one ``s_axi_aclk`` cycle (two core cycles), and ``csr`` acts on its rising edge once. The response returns the same way, held for two core cycles, so exactly one ``s_axi_aclk`` edge samples it. Every AXI output, ``irq`` included, comes from an ``s_axi_aclk`` register and changes only on its edges, apart from the readies, which the core reset clears at once (below).
 
-Each domain has its own ``reset_sync`` (asynchronous assertion, synchronous release). Each domain sees the other's reset through a ``sync_level``, two plain flops that synchronize both edges, so no logic ever uses an asynchronous edge as data. ``axi_slave`` lowers its readies while the core is in reset or not ready and answers an access in flight with SLVERR. ``csr`` ignores the handoff while the AXI domain is in reset, and the handoff registers are cleared synchronously.
+Each domain has its own ``reset_sync`` (asynchronous assertion, synchronous release). Each domain sees the other's reset through a ``sync_level``, two plain flops that synchronize both edges, so the state machines on either side never sample an asynchronous edge. The one exception is the AXI readies. ``u_core_reset_axi``, a third ``reset_sync`` on ``rst_n`` in the AXI domain, clears the two flops that drive ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` as soon as ``rst_n`` falls, and releases them on ``s_axi_aclk``. Otherwise the readies would stay high for the two edges that ``core_up`` takes to fall, and the master could complete handshakes with a core in reset. ``axi_slave`` then keeps its readies low until the core is ready, and answers an access accepted before the fall with SLVERR, unless ``csr`` answered it first. It is busy from an offer to the end of its response, so an offer that the reset withdraws frees it at once. ``csr`` ignores the handoff while the AXI domain is in reset, and the handoff registers are cleared synchronously.
+
+The clear takes up to 1.9 ns to reach the ready pins after ``rst_n`` falls (slow corner, run r47). An ``s_axi_aclk`` edge inside that time still completes a handshake, which the slave answers like one accepted before the fall. Only when the readies fall right at an edge can the master and the slave's own flops see different values, as at any asynchronous clear of a handshake output. The master may then see a handshake that the slave missed, which gets no response, or the slave may answer an access that the master still holds. The testbenches leave out falls of ``rst_n`` on a clock edge, where the order of reset and clock is not defined in simulation.
 
 Clocks, resets and test
 -----------------------
