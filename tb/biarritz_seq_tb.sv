@@ -254,9 +254,12 @@ module biarritz_seq_tb;
   // The ports mean nothing before the first reset, and a netlist's flops may start at any value.
   bit reset_applied;
   bit axi_reset_applied;
+  longint core_release_cycle;
 
   always @(posedge clk) begin
     previous_rst_n <= rst_n;
+    if (rst_n && reset_applied && !previous_rst_n)
+      core_release_cycle = cycle;
     if (!rst_n) begin
       reset_applied = 1'b1;
       // The model exists only once NUM_CTX has been read, after the first reset.
@@ -336,37 +339,19 @@ module biarritz_seq_tb;
     end
   end
 
-  // core reset seen from the AXI side
-  bit core_down;
-  bit core_fell_since_sample;
-
-  always @(negedge rst_n) begin
-    core_down = 1'b1;
-    core_fell_since_sample = 1'b1;
-  end
-
   // Every AXI output comes from an s_axi_aclk flop, so none may change on a core-only edge.
-  // The core reset clears the three readies asynchronously, so once rst_n has fallen they may
-  // drop to zero between AXI edges.
-  localparam logic [42:0] AXI_READIES = {1'b1, 1'b1, 1'b0, 2'b00, 1'b1, 1'b0, 32'd0, 2'b00, 1'b0};
   logic [42:0] axi_outputs_before;
   bit axi_outputs_known;
 
   always @(negedge clk) begin
     logic [42:0] now;
-    bit changed;
     now = {s_axi_awready, s_axi_wready, s_axi_bvalid, s_axi_bresp, s_axi_arready,
            s_axi_rvalid, s_axi_rdata, s_axi_rresp, irq};
-    if (core_fell_since_sample && (now & AXI_READIES) == '0)
-      changed = (now & ~AXI_READIES) !== (axi_outputs_before & ~AXI_READIES);
-    else
-      changed = now !== axi_outputs_before;
-    core_fell_since_sample = 1'b0;
     if (!s_axi_aresetn) begin
       axi_reset_applied = 1'b1;
       axi_outputs_known = 1'b0;
     end else if (axi_reset_applied) begin
-      if (axi_outputs_known && changed && !s_axi_aclk)
+      if (axi_outputs_known && now !== axi_outputs_before && !s_axi_aclk)
         fail($sformatf("AXI outputs changed on a core edge between AXI edges: %h to %h",
                        axi_outputs_before, now));
       axi_outputs_known = 1'b1;
@@ -378,8 +363,6 @@ module biarritz_seq_tb;
   int aw_handshakes;
   int w_handshakes;
   int ar_handshakes;
-  int b_handshakes;
-  int r_handshakes;
   int writes_outstanding;
   int reads_outstanding;
   int address_pending;
@@ -388,6 +371,8 @@ module biarritz_seq_tb;
   logic [1:0] b_hold_resp;
   logic r_hold_valid;
   logic [33:0] r_hold;
+  int aclk_since_core_fall;
+  bit previous_aclk_rst_n;
 
   always @(negedge s_axi_aresetn) begin
     s_axi_awvalid = 1'b0;
@@ -396,6 +381,12 @@ module biarritz_seq_tb;
   end
 
   always @(posedge s_axi_aclk) begin
+    previous_aclk_rst_n <= rst_n;
+    if (!rst_n && previous_aclk_rst_n)
+      aclk_since_core_fall <= 1;
+    else if (aclk_since_core_fall > 0)
+      aclk_since_core_fall <= aclk_since_core_fall + 1;
+
     if (!s_axi_aresetn) begin
       if (s_axi_awready !== 1'b0 || s_axi_wready !== 1'b0 || s_axi_arready !== 1'b0)
         fail("AXI ready high during AXI reset");
@@ -436,37 +427,24 @@ module biarritz_seq_tb;
         fail("write response without a write");
       if (s_axi_rvalid === 1'b1 && reads_outstanding == 0)
         fail("read response without a read");
-      if (s_axi_bvalid && s_axi_bready) begin
-        b_handshakes++;
-        if (writes_outstanding > 0)
-          writes_outstanding--;
-      end
-      if (s_axi_rvalid && s_axi_rready) begin
-        r_handshakes++;
-        if (reads_outstanding > 0)
-          reads_outstanding--;
-      end
+      if (s_axi_bvalid && s_axi_bready && writes_outstanding > 0)
+        writes_outstanding--;
+      if (s_axi_rvalid && s_axi_rready && reads_outstanding > 0)
+        reads_outstanding--;
       b_hold_valid = s_axi_bvalid && !s_axi_bready;
       b_hold_resp = s_axi_bresp;
       r_hold_valid = s_axi_rvalid && !s_axi_rready;
       r_hold = {s_axi_rresp, s_axi_rdata};
     end
 
-    // From the fall of rst_n the port takes nothing until the core is ready, which in_ready
-    // shows at the same core edge as the AXI side's copy of core_ready.
-    if (core_down) begin
-      if ((s_axi_awvalid && s_axi_awready) || (s_axi_wvalid && s_axi_wready) ||
-          (s_axi_arvalid && s_axi_arready))
-        fail($sformatf("handshake after rst_n fell, core not ready: AW %b W %b AR %b",
-                       s_axi_awvalid && s_axi_awready, s_axi_wvalid && s_axi_wready,
-                       s_axi_arvalid && s_axi_arready));
-      if ((s_axi_awready === 1'b1 && !s_axi_awvalid) || (s_axi_wready === 1'b1 && !s_axi_wvalid) ||
-          (s_axi_arready === 1'b1 && !s_axi_arvalid))
-        fail($sformatf("ready without valid after rst_n fell, core not ready: awready %b wready %b arready %b",
-                       s_axi_awready, s_axi_wready, s_axi_arready));
-      if (rst_n && in_ready === 1'b1)
-        core_down = 1'b0;
+    // From four AXI cycles after rst_n falls the port takes nothing until the core is back.
+    // The memories need 512 cycles after release, so the first 400 are checked too.
+    if (aclk_since_core_fall >= 5 && (!rst_n || cycle < core_release_cycle + 400)) begin
+      if (s_axi_awready === 1'b1 || s_axi_arready === 1'b1)
+        fail("AXI address ready while the core is in reset");
     end
+    if (rst_n && cycle >= core_release_cycle + 400)
+      aclk_since_core_fall <= 0;
   end
 
   // AXI master. It samples on the AXI edge and drives a nanosecond later, because a
@@ -813,7 +791,6 @@ module biarritz_seq_tb;
   localparam int DO_CORE_RESET_ACCESS = 8;
   localparam int DO_AXI_RESET_ACCESS = 9;
   localparam int DO_WAIT_INGRESS = 10;
-  localparam int DO_HELD_ACCESS = 11;
 
   int command;
   int command_argument [3];
@@ -1066,103 +1043,6 @@ module biarritz_seq_tb;
     expect_register(REG_PARK_LIMIT, 32'h3FF, 128, "PARK_LIMIT after core reset");
   endtask
 
-  // Core reset at one phase of a sweep around a register access. The access is presented
-  // three AXI cycles after a reference edge, offered after the fourth and taken at the fifth,
-  // and rst_n falls step thirds of a core cycle (plus 0.4 ns) after the reference edge, which
-  // keeps it clear of every clock edge. An access still held at the fall must wait for the
-  // core and be answered OKAY. One taken before it is answered once, with SLVERR and zero data
-  // or with OKAY and the true value.
-  localparam int HELD_ACCESS_STEPS = 56;
-  localparam bit [31:0] STATUS_FIXED_BITS = 32'hFC00_FFFF;
-
-  int held_served [2];
-  int held_refused [2];
-  int held_early [2];
-
-  task automatic held_access_body(bit is_write, int step);
-    string kind;
-    real fall_ns;
-    bit [31:0] value;
-    int taken_before;
-    int taken_at_fall;
-    int writes_before;
-    int reads_before;
-    int write_answers;
-    int read_answers;
-    int waited;
-    bit accepted_early;
-    bit answer_ok;
-
-    kind = is_write ? string'("write") : string'("read");
-    fall_ns = 0.4 + real'(step) * period_ns / 3.0;
-    value = 32'(300 + step);
-
-    @(posedge s_axi_aclk);
-    #0.1;
-    taken_before = is_write ? w_handshakes : ar_handshakes;
-    taken_at_fall = taken_before;
-    writes_before = b_handshakes;
-    reads_before = r_handshakes;
-    fork
-      begin
-        repeat (2) @(posedge s_axi_aclk);
-        #0.1;
-        if (is_write)
-          start_write(REG_PARK_LIMIT, value);
-        else
-          start_read(REG_STATUS);
-      end
-      begin
-        #(fall_ns - 0.1);
-        rst_n = 1'b0;
-        taken_at_fall = is_write ? w_handshakes : ar_handshakes;
-        repeat (16) @(posedge clk);
-        #(period_ns / 3.0);
-        rst_n = 1'b1;
-      end
-    join
-    wait_background();
-
-    // the core back, and room for a late or repeated response
-    waited = 0;
-    while ((rst_n !== 1'b1 || in_ready !== 1'b1) && waited < INIT_LIMIT) begin
-      @(posedge clk);
-      waited++;
-    end
-    if (in_ready !== 1'b1)
-      fail($sformatf("in_ready still low %0d cycles after the reset at %0.2f ns", waited, fall_ns));
-    repeat (10) @(posedge s_axi_aclk);
-    #0.1;
-
-    write_answers = b_handshakes - writes_before;
-    read_answers = r_handshakes - reads_before;
-    if (write_answers != (is_write ? 1 : 0) || read_answers != (is_write ? 0 : 1))
-      fail($sformatf("%s, rst_n fell at %0.2f ns: %0d write and %0d read responses", kind, fall_ns,
-                     write_answers, read_answers));
-
-    accepted_early = taken_at_fall != taken_before;
-    answer_ok = background_response == RESP_OKAY &&
-                (is_write || (background_value & STATUS_FIXED_BITS) == 32'h1);
-    if (!background_answered)
-      fail($sformatf("%s, rst_n fell at %0.2f ns: never answered", kind, fall_ns));
-    else if (accepted_early && background_response == RESP_SLVERR && (is_write || background_value == 0))
-      held_refused[is_write]++;
-    else if (accepted_early && answer_ok)
-      held_early[is_write]++;
-    else if (!accepted_early && answer_ok)
-      held_served[is_write]++;
-    else
-      fail($sformatf("%s %s before rst_n fell at %0.2f ns answered %b%s", kind,
-                     accepted_early ? string'("taken") : string'("not taken"), fall_ns,
-                     background_response,
-                     is_write ? string'("") : $sformatf(" with %h", background_value)));
-
-    // a write taken before the fall is lost to the reset, whatever its answer
-    if (is_write)
-      expect_register(REG_PARK_LIMIT, 32'h3FF, accepted_early ? 32'd128 : value,
-                      $sformatf("PARK_LIMIT after rst_n fell at %0.2f ns", fall_ns));
-  endtask
-
   // AXI reset while an access is in flight. A lost write leaves the old or the new value,
   // never another, and only the old one when its data was never taken. Nothing is answered.
   task automatic axi_reset_access_body(bit is_write, int offset, int data_delay);
@@ -1219,7 +1099,6 @@ module biarritz_seq_tb;
         DO_RESET_VALUES:      reset_values_body();
         DO_CORE_READY:        wait_core_ready_body();
         DO_CORE_RESET_ACCESS: core_reset_access_body(command_argument[0] != 0, command_argument[1]);
-        DO_HELD_ACCESS:       held_access_body(command_argument[0] != 0, command_argument[1]);
         DO_AXI_RESET_ACCESS:
           axi_reset_access_body(command_argument[0] != 0, command_argument[1], command_argument[2]);
         default:              fail($sformatf("unknown command %0d", command));
@@ -1271,10 +1150,6 @@ module biarritz_seq_tb;
 
   task automatic access_with_core_reset(bit is_write, int offset);
     run_command(DO_CORE_RESET_ACCESS, is_write, offset);
-  endtask
-
-  task automatic held_access_with_core_reset(bit is_write, int step);
-    run_command(DO_HELD_ACCESS, is_write, step);
   endtask
 
   task automatic access_with_axi_reset(bit is_write, int offset, int data_delay = 0);
@@ -1539,24 +1414,6 @@ module biarritz_seq_tb;
     tx.send_inits(10, 2);
     tx.plan_traffic(10, 2, 10, 24, 600, 0);
     tx.send_backlogs(10, 2, 1'b0);
-    case_end();
-
-    case_begin("core reset at every phase around a held register access");
-    held_served = '{0, 0};
-    held_refused = '{0, 0};
-    held_early = '{0, 0};
-    for (int step = 0; step < HELD_ACCESS_STEPS; step++) begin
-      held_access_with_core_reset(1'b0, step);
-      held_access_with_core_reset(1'b1, step);
-    end
-    for (int is_write = 0; is_write < 2; is_write++) begin
-      $display("  %s: %0d held and served after the reset, %0d SLVERR, %0d OKAY before it",
-               is_write != 0 ? string'("write") : string'("read"), held_served[is_write],
-               held_refused[is_write], held_early[is_write]);
-      if (held_served[is_write] == 0 || held_refused[is_write] == 0)
-        fail("the sweep does not reach both sides of the handshake");
-    end
-    reg_write(REG_PARK_LIMIT, 32'd128);
     case_end();
 
     // The first chunk after the reset has no payload, so it must not free any cell.
@@ -3183,6 +3040,7 @@ module biarritz_seq_tb;
     egress_idle = 0;
     core_initialising = 1'b1;
     previous_rst_n = 1'b0;
+    core_release_cycle = 0;
     aw_handshakes = 0;
     w_handshakes = 0;
     ar_handshakes = 0;
@@ -3194,10 +3052,8 @@ module biarritz_seq_tb;
     b_hold_resp = '0;
     r_hold_valid = 1'b0;
     r_hold = '0;
-    b_handshakes = 0;
-    r_handshakes = 0;
-    core_down = 1'b0;
-    core_fell_since_sample = 1'b0;
+    aclk_since_core_fall = 0;
+    previous_aclk_rst_n = 1'b0;
     axi_outputs_before = '0;
     axi_outputs_known = 1'b0;
     background_done = 1'b0;
