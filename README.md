@@ -6,6 +6,12 @@ Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signali
 
 Run r44 built release 1.1 from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record`, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.135 ns, hold +0.031 ns at the fast corner, every pin at least 9% under its slew and capacitance limits, DRC (862 rules) and LVS clean, IR drop 0.048%. On the sustained workload at the typical corner the block draws 64.59 mW, 23.82 mW of it in the clock tree (release 1.0.1: 91.66 and 50.73 mW). The project's own checks all pass, the clock-tree budgets at both corners, the clock trunk's non-default rule and the electrical margins among them, and `signoff/pending` is empty.
 
+## After release 1.1: the core reset and the AXI readies
+
+Up to release 1.1 the AXI slave still completed AW, W or AR handshakes at the first two `s_axi_aclk` edges after `rst_n` fell, against the requirement that no port accepts a transfer while the logic behind it is in reset. Commit 823a3c7 mends it: `u_core_reset_axi`, a `reset_sync` of `rst_n` on `s_axi_aclk`, clears the ready flops as soon as `rst_n` falls and releases them on the AXI clock, and the slave's busy flag is derived from the offer, waiting and response flops, so an offer that the reset withdraws frees it. The axi_slave unit bench sweeps the fall of `rst_n` around a held read and a held write at four points in each core half-cycle and fails on the RTL before 823a3c7 with 240 errors. The interface document (Resets) and the specification (Registers and clock domains) say what the block now does, and the specification names the remaining hazard of a fall right at a clock edge.
+
+Run r47 ([r47](runs/r47_core_reset_build.rst)) built the new RTL from a fresh clone and an empty build folder through the flow and the hand-off, and every own check passed (`clk` skew 0.312 ns at the slow corner, budget 0.35 ns). Its sign-off run gave **SIGNOFF FAIL** on the lock check alone: the testbench of that commit carried a copy of the sweep in its `core_reset` run, and the top-level testbench is locked. Commit 9e90150 restores the locked bench, which passes all twelve runs on the new RTL. The other 28 checks passed, DRC and LVS among them (setup +0.118 ns, hold +0.030 ns at the fast corner, block 64.94 mW with 23.92 mW in the clock tree). **The head of the branch is not signed off yet**, and `runs/signoff.csv` still holds r44's figures. Release 1.1 stays the last signed-off block. The integration notes still give r44's figures, apart from the window of pin skew between the two clocks (Clocks and resets), which is timed on r47's layout.
+
 ## Release 1.1
 
 Release 1.1 brings the clock tree from 50.73 mW to 23.82 mW and the block from 91.66 mW to 64.59 mW on the sustained workload at the typical corner (sign-off's `clock_power_mw` and `power_mw`; the targets were at most 32 and 75 mW), with the RTL, the floorplan, the constraints and the testbench unchanged. Its build is run r44 ([r44: release 1.1's build](runs/r44_release_build.rst)): `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit f3d2350 with an empty build folder at 15 threads, 2 h 41 min in all, which gave **SIGNOFF PASS** (29 checks) with every own check and self-test passing. Its record is `runs/signoff.csv` (commit 4593d6e). Release 1.1 is commit a0b9eb7, which adds only documents, run records and that record to f3d2350, signed off by run r45 ([r45: release 1.1](runs/r45_release.rst)): `make signoff SIGNOFF_ARGS=--release` on that commit in r44's clone and build folder, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and make redoing no stage. The [releases table](runs/releases.rst) lists it.
@@ -93,7 +99,7 @@ Run records are in [runs/](runs/runs.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The outline is fixed from the area measured on that RTL at 56% utilization and 1.6:1: core 2,488.32 x 1,553.58 um and die 2,508.48 x 1,576.26 um (`BIARRITZ_CORE_SIZE` in `flow/config.mk`). From here on an RTL change needs a reason from a report, a review case or a failing test, named in its commit.
+The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The outline is fixed from the area measured on that RTL at 56% utilization and 1.6:1: core 2,488.32 x 1,553.58 um and die 2,508.48 x 1,576.26 um (`BIARRITZ_CORE_SIZE` in `flow/config.mk`). From here on an RTL change needs a reason from a report, a review case or a failing test, named in its commit. The one change since is commit 823a3c7 (the core reset clears the AXI readies), whose failing test is the axi_slave unit bench's core-reset sweep. Its synthesis fits the same outline (62.9% utilization in run r47).
 
 ## Status
 
@@ -103,7 +109,10 @@ Run r44 (record in `runs/r44_release_build.rst`) is `make signoff SIGNOFF_ARGS=-
 
 Open:
 
-- The clock-tree skew margin at the slow corner is 0.051 ns in release 1.1 (0.299 ns against 0.35 ns; release 1.0.1: 0.014 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
+- Sign-off of the head of the branch: run r47's layout passed every check but the lock, which failed on a testbench change since taken back. A sign-off run with `--record` on the head, in r47's clone and build folder, is next, and the README, the targets table and the integration notes move to r47 after it.
+- When `rst_n` falls right at an `s_axi_aclk` edge, the master and the slave's flops can see the clearing readies differently, as at any asynchronous clear of a handshake output, and an access can then be left unanswered or answered twice (specification, Registers and clock domains). The benches leave out falls on a clock edge. The readies are low at the pins at most 1.9 ns after the fall at the slow corner (run r47, timed through the clear arcs, which sign-off does not time).
+- The top-level testbench is locked, so the core-reset sweep is only in the unit bench, and the sign-off command's mutant check, which runs the top-level bench alone, has no test of the readies' asynchronous clear.
+- The clock-tree skew margin at the slow corner is 0.051 ns in release 1.1 (0.299 ns against 0.35 ns; release 1.0.1: 0.014 ns), run r47 on the head: 0.038 ns, 0.312 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
 - Metal2 and Metal3 carry about four fifths of the wire (r44: 1.31 and 2.32 m of 4.53 m), and the router's first pass leaves about 57,000 violations (r44: 56,752).
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density. On a filled copy of r43's GDS ([r46](runs/r46_density_fill_trial.rst), `make density-fill`, outside the flow) the kit's density rules still fail `M2.j` (Metal2 at 32.94% against 35%) and `TM2.c`, which no fill in the block can meet because the block has no TopMetal2.
