@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write mutated copies of rtl/ for the three surviving mutants, outside the repository."""
+"""Write mutated copies of rtl/ for the surviving mutants, outside the repository."""
 import argparse
 import shutil
 import sys
@@ -16,6 +16,12 @@ MUTANTS = [
     ("next_write", "tsn_window.sv", 590,
      "pick_w3[b] <= w2_live && next_write",
      "pick_w3[b] <= w2_live && 1'b1"),
+    ("stage2_reset", "reset_sync.sv", 15,
+     "stage2 <= 1'b0;",
+     "stage2 <= stage2;"),
+    ("write_accept_reset", "axi_slave.sv", 100,
+     "write_accept <= 1'b0;",
+     "write_accept <= write_accept;"),
 ]
 
 

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The three survivors of the sign-off mutant check, each run through its unit bench on a mutated
+# The survivors of the sign-off mutant check, each run through its unit bench on a mutated
 # RTL copy. Every bench must fail on its mutant with the message of the check that targets it.
 set -euo pipefail
 
@@ -17,6 +17,8 @@ cases=(
   "hold_full  chunk_buffer bank 2 wrote [0-9]+ words at the macro for [0-9]+ accepted writes"
   "item_new   chunk_parser [0-9]+ items with neither a beat nor a record"
   "next_write tsn_window   cycles with the word taken from a W3 entry that does not write"
+  "stage2_reset       axi_slave handshake after rst_n fell, core not ready"
+  "write_accept_reset axi_slave handshake after rst_n fell, core not ready"
 )
 
 failed=0
