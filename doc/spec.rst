@@ -654,13 +654,15 @@ Verification
 
 The top-level testbench is written from the interface document and checks every delivered message against a reference model of the delivery rules and counters. Its twelve runs cover the sustained workload and its rate, the 20-byte-chunk rate, each reset alone and together, every review case above and the model cases. Every unit also has a bench of its own under ``tests/unit``, and the chunk-buffer bench measures the five-cycle read with reads and writes aligned on one bank.
 
-The sign-off command's mutants catch 28 of 30 drawn over all modules and 19 of 20 in control logic. Its mutant check runs the top-level testbench only, and three survivors stay alive there, because no input makes them visible at the block's ports:
+The sign-off command's mutants catch 27 of 30 drawn over all modules and 18 of 20 in control logic. Its mutant check runs the top-level testbench only, and five survivors stay alive there. For the first three no input makes them visible at the block's ports:
 
 - ``hold_full[2]`` inverted in the chunk buffer only repeats a write of the same data, since the egress never reads bank 2 in two cycles running and payload writes to one bank are at least three cycles apart.
 - ``item_new`` stuck at 1 in the parser pushes empty items, which the assembler ignores. It costs one cycle in about 7,000 of the 20-byte run, within the rate figure.
 - ``next_write`` stuck at 1 in the window's word select picks the previous step's registered word when it did not write, and that word then equals the stored one.
 
-The unit benches kill all three. Each has a check aimed at its survivor, and the survivors check (``tests/cases/survivors/run.sh``, part of ``make unit``) writes each mutant into an RTL copy outside the repository, runs the unit bench on it and fails unless the bench fails with that check's message.
+The other two drop the core reset's asynchronous clear of the AXI readies: ``u_core_reset_axi.stage2`` or ``u_axi.write_accept`` never reset. Either lets a handshake complete after ``rst_n`` falls, but only when a ready is high as ``rst_n`` falls, and the top-level testbench, which is locked, has no case that meets it.
+
+The unit benches kill all five. Each has a check aimed at its survivor, and the survivors check (``tests/cases/survivors/run.sh``, part of ``make unit``) writes each mutant into an RTL copy outside the repository, runs the unit bench on it and fails unless the bench fails with that check's message.
 
 .. list-table::
    :header-rows: 1
@@ -681,6 +683,14 @@ The unit benches kill all three. Each has a check aimed at its survivor, and the
      - TSN window
      - W2 takes its word from the W3 entry only when that entry writes
      - 1,175 cycles with the W3 entry picked without a write
+   * - ``stage2`` never reset, ``reset_sync.sv`` line 15 (``u_core_reset_axi``)
+     - AXI slave
+     - no AW, W or AR handshake from the fall of ``rst_n`` until the core is ready, with the fall swept around a held access
+     - handshakes after the fall
+   * - ``write_accept`` never reset, ``axi_slave.sv`` line 100
+     - AXI slave
+     - as above
+     - handshakes after the fall
 
 The first two are also caught by checks the benches had before. The chunk-buffer bench writes bank 2 in consecutive cycles in its random phase, where the mutant loses a write and holds ``wr_ready`` low, and the parser bench compares every item with its model. The window mutant changes no result, no context state and no bitmap write, because a W3 entry that does not write carries the word it read. Its check therefore reads the select flops ``pick_w3`` and ``w3_write`` inside the window, which is the one place where the mutant differs.
 

@@ -111,12 +111,11 @@ Open:
 
 - Sign-off of the head of the branch: run r47's layout passed every check but the lock, which failed on a testbench change since taken back. A sign-off run with `--record` on the head, in r47's clone and build folder, is next, and the README, the targets table and the integration notes move to r47 after it.
 - When `rst_n` falls right at an `s_axi_aclk` edge, the master and the slave's flops can see the clearing readies differently, as at any asynchronous clear of a handshake output, and an access can then be left unanswered or answered twice (specification, Registers and clock domains). The benches leave out falls on a clock edge. The readies are low at the pins at most 1.9 ns after the fall at the slow corner (run r47, timed through the clear arcs, which sign-off does not time).
-- The top-level testbench is locked, so the core-reset sweep is only in the unit bench, and the sign-off command's mutant check, which runs the top-level bench alone, has no test of the readies' asynchronous clear.
 - The clock-tree skew margin at the slow corner is 0.051 ns in release 1.1 (0.299 ns against 0.35 ns; release 1.0.1: 0.014 ns), run r47 on the head: 0.038 ns, 0.312 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
 - Metal2 and Metal3 carry about four fifths of the wire (r44: 1.31 and 2.32 m of 4.53 m), and the router's first pass leaves about 57,000 violations (r44: 56,752).
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density. On a filled copy of r43's GDS ([r46](runs/r46_density_fill_trial.rst), `make density-fill`, outside the flow) the kit's density rules still fail `M2.j` (Metal2 at 32.94% against 35%) and `TM2.c`, which no fill in the block can meet because the block has no TopMetal2.
-- Three mutants still survive the sign-off command's mutant check, which runs the top-level testbench. The unit benches kill all three, and `make unit` fails if one of them stops doing so. The specification (section Verification) gives the checks and the known weaknesses.
+- Five mutants survive the sign-off command's mutant check on the head, which runs the locked top-level testbench alone (27 of 30 and 18 of 20 caught, bars 26 and 14, `make mutants` in the CI rehearsal of 9e90150): the three of release 1.1, and the lost core-reset clear of `u_core_reset_axi.stage2` and of `u_axi.write_accept`. The unit benches kill all five, and `make unit` fails if one of them stops doing so. The specification (section Verification) gives the checks and the known weaknesses.
 - Repeated code, which a shared Tcl file would end, at the cost of a change to flow inputs and so a new build: `scripts/check_margins.tcl` and `scripts/check_layout.tcl` repeat ten lines that read the files and one corner's Liberty; `flow/eco.tcl` and `scripts/check_layout.tcl` walk from a clock net up to its clock gate in the same 17 lines; `flow/clock_tree.tcl` and `scripts/clock_power.tcl` find a buffer's or gate's clock output in the same 10 lines.
 
 ## Tools
