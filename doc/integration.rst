@@ -141,7 +141,7 @@ Each domain releases its reset through its own ``reset_sync``, so the chip may a
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. Each model is written at its corner's capacitance as sign-off reads it (see Corners). The table comes from the models of run r44, and ``make handoff-latency`` prints it from the models in ``build/handoff``:
+The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. Each model is written at its corner's capacitance as sign-off reads it (see Corners). The table comes from the models of run r47, and ``make handoff-latency`` prints it from the models in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -153,43 +153,43 @@ The models carry the latency of each clock from its pin to the registers as a cl
      - ``s_axi_aclk`` max
      - ``clk`` pin capacitance
    * - slow
-     - 1.603 ns
-     - 2.219 ns
-     - 2.077 ns
-     - 2.223 ns
-     - 0.0191 pF
+     - 1.610 ns
+     - 2.280 ns
+     - 2.164 ns
+     - 2.324 ns
+     - 0.0200 pF
    * - typ
-     - 1.013 ns
-     - 1.413 ns
-     - 1.309 ns
-     - 1.399 ns
-     - 0.0199 pF
+     - 1.047 ns
+     - 1.459 ns
+     - 1.360 ns
+     - 1.457 ns
+     - 0.0207 pF
    * - fast
-     - 0.671 ns
-     - 0.969 ns
-     - 0.872 ns
-     - 0.935 ns
-     - 0.0209 pF
+     - 0.710 ns
+     - 0.988 ns
+     - 0.915 ns
+     - 0.971 ns
+     - 0.0216 pF
 
-These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive from 0.028 ns earlier to 0.012 ns later than the rising ones, and those of ``s_axi_aclk`` from 0.011 ns earlier to 0.034 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 4.9 to 5.6 fF. The pin loads include the wire to the first cell, so they follow the corner's capacitance too.
+These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive from 0.050 ns earlier to 0.011 ns later than the rising ones, and those of ``s_axi_aclk`` from 0.010 ns earlier to 0.040 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 3.4 to 3.7 fF. The pin loads include the wire to the first cell, so they follow the corner's capacitance too.
 
-A chip that was set up for release 1.0.1 must move its ``clk`` offset. The models of run r39 gave ``clk`` 1.715 to 2.368 ns at the slow corner, 1.113 to 1.533 ns at the typical one and 0.751 to 1.052 ns at the fast one, so r44's latest ``clk`` register is 0.149 ns earlier at the slow corner, 0.120 ns earlier at the typical corner and 0.083 ns earlier at the fast corner, and its earliest is 0.112, 0.100 and 0.080 ns earlier. The ``s_axi_aclk`` registers come 0.050, 0.035 and 0.033 ns earlier at their latest. The clock tree is the only change against r39 (specification, section Clock tree), and the models are written the same way and at the same capacitance factors as release 1.0.1's.
+A chip that was set up for release 1.1 must move its ``clk`` offset to take the views of run r47. The models of run r44, release 1.1's build, gave ``clk`` 1.603 to 2.219 ns at the slow corner, 1.013 to 1.413 ns at the typical one and 0.671 to 0.969 ns at the fast one, so r47's latest ``clk`` register is 0.061 ns later at the slow corner, 0.046 ns later at the typical corner and 0.019 ns later at the fast corner, and its earliest is 0.007, 0.034 and 0.039 ns later. The ``s_axi_aclk`` registers come 0.101, 0.058 and 0.036 ns later at their latest (r44: 2.223, 1.399 and 0.935 ns). Only the RTL changed against r44, but the block was built again from it, so the tree of release 1.1 (specification, section Clock tree) was built anew on the new placement. The models are written the same way and at the same capacitance factors as release 1.1's.
 
-The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. In run r44 it reads 1.658 to 2.274 ns there, mean 1.972 ns over the balanced registers, which is 0.055 ns later than the slow model at both ends. Run r44's database was timed again the way the check times it, with the driver and without it. Without the driver the latest register is at 2.219 ns, as in the slow model, and the 0.055 ns split as follows:
+The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. In run r47 it reads 1.666 to 2.337 ns there, mean 2.017 ns over the balanced registers, which is 0.056 ns later than the slow model at the earliest register and 0.057 ns at the latest. Run r47's database was timed again the way the check times it, with the driver and without it. Without the driver the check reads 1.610 to 2.280 ns, as in the slow model, and the 0.057 ns at the latest register split as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the difference
-     - Slow corner, run r44
-   * - the buffer itself driving the pin, 0.055 ns slew at the pin
+     - Slow corner, run r47
+   * - the buffer itself driving the pin, 0.056 ns slew at the pin
      - 0.025 ns
    * - the slower edge at the block's root buffer
-     - 0.030 ns
+     - 0.031 ns
 
-The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r44's timing. Runs r33 and r39 split their difference the same way.
+The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r47's timing. Runs r33, r39 and r44 split their difference the same way.
 
-The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r44's fast model asks ``in_data[0]`` to hold 0.466 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.671 to 0.969 ns after the pin, needs none.
+The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r47's fast model asks ``in_data[0]`` to hold 0.447 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.710 to 0.988 ns after the pin, needs none.
 
 Port budgets
 ------------
