@@ -6,7 +6,7 @@ Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, wit
 Edges and pins
 --------------
 
-The die is 2,508.48 x 1,576.26 um (run r44). The pins are placed by the floorplan on the routing tracks of their layer, beside the logic that uses them. In run r44 each pin is 0.24 um wide and reaches 1.0 um into the block from the die edge, and the edges hold these pins:
+The die is 2,508.48 x 1,576.26 um (run r47). The pins are placed by the floorplan on the routing tracks of their layer, beside the logic that uses them. In run r47 each pin is 0.24 um wide and reaches 1.0 um into the block from the die edge, and the edges hold these pins:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The die is 2,508.48 x 1,576.26 um (run r44). The pins are placed by the floorpla
      - 135
      - Metal4
 
-The west pins lie along band A and the east pins beside the east channel. On the south edge they run west to east from the scan ports to ``irq``, all of them west of ``u_bank3``. Each edge has a pin order file, one line a pin in order along the edge, north to south on the west and east edges and west to east on the south edge. The coordinates are the pin centre in um from the block origin. The three files of run r44 equal those of releases 1.0 and 1.0.1. For example, the west file begins as follows:
+The west pins lie along band A and the east pins beside the east channel. On the south edge they run west to east from the scan ports to ``irq``, all of them west of ``u_bank3``. Each edge has a pin order file, one line a pin in order along the edge, north to south on the west and east edges and west to east on the south edge. The coordinates are the pin centre in um from the block origin. Release 1.1's pin order files were not at hand, so those of run r47 were compared with this section rather than byte for byte. They hold the ports of the table on the same edges and layers in the order described above, the last south pin (``irq``, x 1,687.20 um) lies west of ``u_bank3`` (x 1,713.60 um), and the west file begins with the same lines as in run r44:
 
 .. code-block:: text
 
@@ -43,7 +43,7 @@ The west pins lie along band A and the east pins beside the east channel. On the
 Supplies
 --------
 
-The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). Their pins are the block's TopMetal1 straps, which run north to south over the whole core. In run r44 they are:
+The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). Their pins are the block's TopMetal1 straps, which run north to south over the whole core. In run r47's LEF they are as follows, the same figures as in run r44:
 
 .. list-table::
    :header-rows: 1
@@ -71,29 +71,29 @@ The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2
 
 The block's IR drop figure at run r44's sign-off was 0.048% on ``VDD`` and 0.028% on ``VSS`` at the typical corner, on the sustained workload at 64.6 mW, of which the clock tree drew 23.8 mW (run r39: 91.7 and 50.7 mW). That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.1 mA of the workload's 53.8 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.71 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.05 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 0.75 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
-The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r44's final database they take 659,130 of the 708,736 gap sites (93.0%):
+The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r47's final database they take 657,578 of the 707,004 gap sites (93.0%):
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Instances, run r44
+     - Instances, run r47
      - Capacitance a cell
      - Capacitance, estimate
    * - ``sg13g2_decap_8``
-     - 87,318
+     - 87,094
      - 35.46 fF
-     - 3,096 pF
+     - 3,088 pF
    * - ``sg13g2_decap_4``
-     - 11,976
+     - 11,980
      - 17.92 fF
      - 215 pF
    * - total
-     - 99,294
+     - 99,074
      -
-     - 3.31 nF
+     - 3.30 nF
 
-The rows have more gap than in run r39 (629,658 sites), because the tree of release 1.1 has fewer cells (2,023 clock-gate copies and 1,875 delay cells, against 6,207 and 5,941). The other 49,606 sites, in pieces of one to three sites, hold 15,848 ``sg13g2_fill_2`` and 17,910 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 64.6 mW at 1.2 V and 117 MHz switches about 0.38 nF a cycle, so the decaps hold about 8.6 times the charge of a cycle. Their leakage, 74 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
+The rows have about as much gap as in run r44 (708,736 sites) and more than in run r39 (629,658 sites), because the tree of release 1.1 has fewer cells (2,073 clock-gate copies and 1,754 delay cells in run r47, against 6,207 and 5,941 in run r39). The other 49,426 sites, in pieces of one to three sites, hold 15,810 ``sg13g2_fill_2`` and 17,806 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 64.6 mW at 1.2 V and 117 MHz switches about 0.38 nF a cycle, so the decaps hold about 8.6 times the charge of a cycle. Their leakage in run r47, 74 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
 
 Clocks and resets
 -----------------
@@ -255,8 +255,8 @@ The ``out_ready`` budget has the least margin behind it. At run r44's sign-off t
 What the chip adds
 ------------------
 
-- **Antenna protection at the edge.** The abstract carries no antenna data. Of the block's 533 antenna diodes one sits on a port net (the input ``s_axi_araddr[8]``, about 170 um west of its pin), which the abstract does not show (run r44, with the location read from its final DEF). The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The rows of run r44 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r44 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r44's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
+- **Antenna protection at the edge.** The abstract carries no antenna data. None of the block's 522 antenna diodes sits on a port net (run r47, read from its final DEF), while run r44 had one on the input ``s_axi_araddr[8]``. The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
+- **Fill.** The rows of run r47 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r47 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r44's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
@@ -320,7 +320,7 @@ Corners
 
 The kit ships the SRAMs' fast views at -55 C, and the fast model uses them beside the cells at -40 C as the flow does. Each model is written in an OpenROAD session that has only its own corner loaded. With the slow corner loaded as well, a fast model written from run r33's database gave ``out_valid`` 2.425 ns after ``clk`` where the block's own fast timing reads 1.096 ns, which would hide hold misses at the chip.
 
-The kit's extraction rules hold one nominal corner, so the hand-off has a single SPEF, the nominal one. The sign-off command reads that extraction with the capacitance 1.12 times higher at the slow corner and 0.88 times at the fast one, by the SPEF's capacitance unit, and takes it as it is at the typical corner. Each model is therefore written from a copy of the hand-off SPEF whose ``*C_UNIT`` line carries its corner's factor (``build/handoff_work/biarritz_seq_slow.spef`` and so on, which are not hand-off views). On run r44 each copy equals the sign-off command's SPEF of the same corner apart from the write date, and the typical copy equals the hand-off SPEF. A chip that times the block flat with maximum and minimum RC scales the nominal SPEF the same way, by setting ``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. Resistance is not scaled at any corner.
+The kit's extraction rules hold one nominal corner, so the hand-off has a single SPEF, the nominal one. The sign-off command reads that extraction with the capacitance 1.12 times higher at the slow corner and 0.88 times at the fast one, by the SPEF's capacitance unit, and takes it as it is at the typical corner. Each model is therefore written from a copy of the hand-off SPEF whose ``*C_UNIT`` line carries its corner's factor (``build/handoff_work/biarritz_seq_slow.spef`` and so on, which are not hand-off views). On run r47 each copy equals the sign-off command's SPEF of the same corner apart from the write date, and the typical copy equals the hand-off SPEF. A chip that times the block flat with maximum and minimum RC scales the nominal SPEF the same way, by setting ``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. Resistance is not scaled at any corner.
 
 Abstract
 ~~~~~~~~
