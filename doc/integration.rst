@@ -343,7 +343,7 @@ Checks
 
 ``make handoff`` then compares each model with the block's own timing (``make handoff-arcs`` on the views already written). For each corner an OpenROAD session loads only that corner, reads the database and the same copy of the hand-off SPEF at the corner's capacitance that the model was written from, and times the block as ``write_timing_model`` does: the functional SDC without its driving cells, propagated clocks, no source latency, no port delays or loads, no derates and no clock uncertainty. With the port delay at zero, an input's setup is then the period less the worst setup slack from the pin, its hold the worst hold slack negated, and an output's delay the period less the worst slack to the pin. These arcs are compared, rising and falling: the setup of ``in_valid`` and the hold of ``in_data[0]`` against ``clk``, the clock-to-output of ``out_valid`` and ``out_data[0]`` from ``clk``, the setup of ``s_axi_awvalid`` against ``s_axi_aclk`` and the clock-to-output of ``s_axi_rvalid`` from it. The check fails where the model and the block differ by more than 0.002 ns, where an arc is missing from the model, or where the session or the comparison cannot run.
 
-The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay. On the models of run r44, written at each corner's capacitance, the check reads at most 0.00015 ns in the output tables and 0.00001 ns in the setup and hold arcs.
+The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay. On the models of run r47, written at each corner's capacitance, the check reads at most 0.00022 ns in the output tables and 0.00001 ns in the setup and hold arcs.
 
 ``make handoff-arcs-selftest`` needs no database, so it can run in CI. Its case is run r20's fast model cut to the compared arcs, with the block's figures from that run. The check must pass the case as it is. On a copy that counts the 0.26 ns setup uncertainty into ``in_valid``, carries the slow corner's ``out_valid`` table, moves the hold of ``in_data[0]`` by 0.0025 ns on the rising edge and 0.0015 ns on the falling one, and relates ``s_axi_rvalid`` to ``clk``, the check must report every change but the one within tolerance, and nothing else.
 
@@ -384,7 +384,7 @@ Since the arc check times the block on the model writer's own copy of the SPEF, 
      - ``rst_n`` against ``clk`` and ``s_axi_aresetn``, setup of the rising edge alone
      -
 
-A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the recovery check at the synchronizer against the clock tree. The check therefore takes the latest data arrival at a synchronizer flop less that flop's clock arrival, plus its recovery margin. The arc of ``rst_n`` against ``s_axi_aclk``, which ``u_core_reset_axi`` gives it, is not compared. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. The models of run r44 agree with the block to 0.00015 ns (the rising edge of ``s_axi_rvalid`` at the slow corner), and run r39 and trial r36 agreed as closely. The nominal models of run r34 differ from r36's block by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates right and wrong models widely.
+A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the recovery check at the synchronizer against the clock tree. The check therefore takes the latest data arrival at a synchronizer flop less that flop's clock arrival, plus its recovery margin. The arc of ``rst_n`` against ``s_axi_aclk``, which ``u_core_reset_axi`` gives it, is not compared. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. The models of run r47 agree with the block to 0.00022 ns (the rising edge of ``out_valid`` at the slow corner), and runs r39 and r44 and trial r36 agreed as closely. The nominal models of run r34 differ from r36's block by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates right and wrong models widely.
 
 ``make handoff-corners-selftest`` needs no database and runs in ``make ci``. Its case in ``tests/cases/handoff`` holds run r34's slow and fast models, written from the nominal extraction, and trial r36's, each cut to the compared pins, with the block's figures that the corner check timed on r36. The folder's ``make_corners_case.sh`` wrote all six files, and each file's first line says so. The check must pass r36's models and fail r34's, with the latest rising ``clk`` arrival among the failures.
 
@@ -395,9 +395,9 @@ Release 1.1 is commit a0b9eb7, signed off by run r45 (``make signoff SIGNOFF_ARG
 
 Run r44 is the build of release 1.1. It is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit f3d2350 and an empty build folder at 15 threads. Its clone was at f3d2350 when the run started, and still at that commit with no local change after the hand-off. Against run r39 it changes only the clock tree (specification, section Clock tree), and with the tree's cells the repair rounds, the decap cells and the antenna diodes move too.
 
-``make handoff`` wrote all twelve views from r44's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). The LEF and the three pin order files equal those of release 1.0.1 byte for byte, and so those of release 1.0. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r44's database.
+``make handoff`` wrote all twelve views from r47's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). Release 1.1's LEF and pin order files are not at hand, so r47's were not compared with them byte for byte. They were compared with this document instead. The LEF has the die size of Edges and pins, 293 signal pins of 0.24 x 1.0 um (158 on Metal3 and 135 on Metal4), the straps of the Supplies table and obstructions on Metal1 to TopMetal1 alone, and the pin order files match the pin table. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r47's database.
 
-The arc check and the corner check ran within ``make handoff`` on the same views, and both passed at every corner. The models are written at each corner's capacitance, and the arc check times the block on the same copy of the SPEF:
+The arc check and the corner check ran within ``make handoff`` on the same views, and both passed at every corner. Both ran again at the start of ``make signoff`` with the same figures. The models are written at each corner's capacitance, and the arc check times the block on the same copy of the SPEF:
 
 .. list-table::
    :header-rows: 1
@@ -409,64 +409,64 @@ The arc check and the corner check ran within ``make handoff`` on the same views
      - fast, model and block
    * - ``in_valid`` setup
      - rise
-     - 1.49366, 1.49366
-     - 0.75440, 0.75440
-     - 0.36286, 0.36286
+     - 1.23931, 1.23931
+     - 0.57161, 0.57161
+     - 0.23004, 0.23004
    * - ``in_valid`` setup
      - fall
-     - 0.96055, 0.96055
-     - 0.43751, 0.43751
-     - 0.18492, 0.18492
+     - 1.06551, 1.06551
+     - 0.47483, 0.47483
+     - 0.16906, 0.16906
    * - ``in_data[0]`` hold
      - rise
-     - 1.01988, 1.01988
-     - 0.67550, 0.67550
-     - 0.46561, 0.46561
+     - 0.93652, 0.93652
+     - 0.63878, 0.63878
+     - 0.44706, 0.44706
    * - ``in_data[0]`` hold
      - fall
-     - 1.00218, 1.00218
-     - 0.66201, 0.66201
-     - 0.46858, 0.46858
+     - 0.92098, 0.92098
+     - 0.62658, 0.62657
+     - 0.45066, 0.45066
    * - ``out_valid`` clock-to-output
      - rise
-     - 2.61152, 2.61140
-     - 1.62975, 1.62966
-     - 1.07793, 1.07787
+     - 2.63004, 2.62982
+     - 1.66105, 1.66115
+     - 1.10431, 1.10433
    * - ``out_valid`` clock-to-output
      - fall
-     - 2.59848, 2.59836
-     - 1.62276, 1.62268
-     - 1.07323, 1.07317
+     - 2.60021, 2.60001
+     - 1.64191, 1.64199
+     - 1.09375, 1.09378
    * - ``out_data[0]`` clock-to-output
      - rise
-     - 2.55201, 2.55189
-     - 1.60086, 1.60094
-     - 1.05270, 1.05267
+     - 2.76123, 2.76104
+     - 1.74718, 1.74714
+     - 1.15643, 1.15646
    * - ``out_data[0]`` clock-to-output
      - fall
-     - 2.52700, 2.52689
-     - 1.58534, 1.58540
-     - 1.04598, 1.04596
+     - 2.73827, 2.73811
+     - 1.73176, 1.73173
+     - 1.14978, 1.14981
    * - ``s_axi_awvalid`` setup
      - rise
-     - -0.03244, -0.03244
-     - -0.12088, -0.12088
-     - -0.13076, -0.13076
+     - -0.02619, -0.02619
+     - -0.14020, -0.14020
+     - -0.17820, -0.17820
    * - ``s_axi_awvalid`` setup
      - fall
-     - -0.49955, -0.49955
-     - -0.37574, -0.37573
-     - -0.29711, -0.29711
+     - -0.47209, -0.47208
+     - -0.38039, -0.38039
+     - -0.31884, -0.31884
    * - ``s_axi_rvalid`` clock-to-output
      - rise
-     - 2.97164, 2.97149
-     - 1.83156, 1.83161
-     - 1.19551, 1.19545
+     - 2.92845, 2.92855
+     - 1.81689, 1.81681
+     - 1.19998, 1.20002
    * - ``s_axi_rvalid`` clock-to-output
      - fall
-     - 2.91764, 2.91752
-     - 1.79625, 1.79628
-     - 1.17863, 1.17858
+     - 2.90256, 2.90265
+     - 1.80062, 1.80055
+     - 1.19171, 1.19175
 
 All figures are in ns. The corner check compared 42 figures at each corner on its own scaled copies of the SPEF, and it printed ``PASS corner check: 42 arcs of build/handoff/biarritz_seq_slow.lib within 0.010 ns of the block`` and the same for the typical and fast models:
 
@@ -482,39 +482,39 @@ All figures are in ns. The corner check compared 42 figures at each corner on it
      - 42 of 42
      - 0.00000 ns
      - 0.00001 ns
-     - 0.00015 ns (``s_axi_rvalid``)
+     - 0.00022 ns (``out_valid``)
    * - typ
-     - 42 of 42
-     - 0.00001 ns
-     - 0.00001 ns
-     - 0.00009 ns (``out_valid``, ``irq``)
-   * - fast
      - 42 of 42
      - 0.00000 ns
      - 0.00001 ns
-     - 0.00007 ns (``irq``)
+     - 0.00011 ns (``irq``)
+   * - fast
+     - 42 of 42
+     - 0.00001 ns
+     - 0.00001 ns
+     - 0.00009 ns (``in_ready``)
 
-The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make signoff`` does not run ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest``, and all three pass at commit f3d2350 in a separate clone.
+The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make signoff`` does not run ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest``, and all three pass at commit 6d7da58 in a separate copy of the tree.
 
-The project's own checks ran in the same ``make signoff`` and all passed, and every self-test failed on its bad input as it should (``own-checks-selftest: every check failed on its bad input``). The layout check passes at both corners (``PASS layout slow: utilization 62.8 %, clk insertion 2.274 ns skew 0.299 ns, axi_clk insertion 2.250 ns skew 0.146 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.051 ns under its budget of 0.35 ns (run r39: 0.014 ns), and at the fast corner it is 0.173 ns. The SRAM clock pins are read at -0.236 ns against their -0.250 ns offset, spread over 0.152 ns (run r39: 0.288 ns), and the check accepts the offsets of the W3 and stage clock gate groups (+0.229 and +0.135 ns at the slow corner) and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.219 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.274 ns).
+The project's own checks ran in the same ``make signoff`` and all passed, and every self-test failed on its bad input as it should (``own-checks-selftest: every check failed on its bad input``). The layout check passes at both corners (``PASS layout slow: utilization 62.9 %, clk insertion 2.337 ns skew 0.312 ns, axi_clk insertion 2.346 ns skew 0.159 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.038 ns under its budget of 0.35 ns (run r44: 0.051 ns), and at the fast corner it is 0.129 ns. The SRAM clock pins are read at -0.254 ns against their -0.250 ns offset, spread over 0.175 ns (run r44: 0.152 ns), and the check accepts the offsets of the W3 and stage clock gate groups (+0.210 and +0.081 ns at the slow corner, against +0.25 and +0.15 ns) and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.280 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.337 ns).
 
-The trunk keeps its non-default rule to the end (``PASS trunk rule: the three trunk nets keep clock_trunk and double-width wire``), with 972.7 of 975.2 um of ``clknet_clkbuf_root``, 437.3 of 443.6 um of ``clknet_clkbuf_trunk_south`` and 1,644.8 of 1,649.2 um of ``clknet_clkbuf_trunk_north`` at double width. The margin check passes in both modes at every corner, and at the slow corner every pin is at least 9.0% under its limits:
+The trunk keeps its non-default rule to the end (``PASS trunk rule: the three trunk nets keep clock_trunk and double-width wire``), with 927.4 of 930.1 um of ``clknet_clkbuf_root``, 448.3 of 450.2 um of ``clknet_clkbuf_trunk_south`` and 1,680.4 of 1,686.8 um of ``clknet_clkbuf_trunk_north`` at double width. The margin check passes in both modes at every corner, and at the slow corner every pin is at least 8.7% under its limits:
 
 .. list-table::
    :header-rows: 1
 
    * - Limit, slow corner
-     - Closest pin, run r44
+     - Closest pin, run r47
      - Value and limit
      - Under the limit
    * - slew
-     - ``u_links.u_link.u_sram/B_ADDR[1]``
-     - 0.5343 of 0.5952 ns
-     - 10.2%
+     - ``u_queues.u_stream.u_sram/A_DIN[15]``
+     - 0.5375 of 0.5952 ns
+     - 9.7%
    * - capacitance
-     - ``fanout30708/X``
-     - 0.273 of 0.300 pF
-     - 9.0%
+     - ``u_buffer.g_bank[1].transport[40]$_DFF_P_/Q``
+     - 0.274 of 0.300 pF
+     - 8.7%
 
 The sign-off command of run r44 passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to the record, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (run records, Releases), and run r45 gave that verdict on the same build, with every figure of the record equal. The figures of the sign-off that the chip needs are these:
 
