@@ -1,7 +1,7 @@
 Biarritz-SEQ integration
 ========================
 
-Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r44 (commit f3d2350, see Status), the build of release 1.1, from the hand-off views written from that run's final database and from the sign-off command on that run's files. Run r44 differs from run r39, the build of release 1.0.1, only in its clock tree. The floorplan, pins, SRAMs, power grid and constraints are the same, while the clock latency, the timing, the power and the cell counts move. Each figure names its run, and a few that r44 leaves unchanged still name the earlier run that measured them.
+Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r47 (commit 823a3c7, see Status), from the hand-off views written from that run's final database and from the sign-off command on that run's files. Run r47 builds the RTL in which the core reset clears the AXI readies (interface document, Resets) with the flow, floorplan, constraints and clock-tree design of release 1.1, whose build was run r44. The floorplan, pins, SRAMs, power grid and constraints are the same as in r44, while the clock latency, the timing, the power and the cell counts move, since the block was synthesized and laid out again. Each figure names its run, and a few that r47 leaves unchanged still name the earlier run that measured them.
 
 Edges and pins
 --------------
@@ -69,7 +69,7 @@ The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corne
 
 The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2, which belongs to the chip grid. The chip joins the straps from TopMetal2 with TopVia2 where its own straps, whose preferred direction is east to west, cross them. The chip may also route signals over the block on TopMetal2.
 
-The block's IR drop figure at run r44's sign-off was 0.048% on ``VDD`` and 0.028% on ``VSS`` at the typical corner, on the sustained workload at 64.6 mW, of which the clock tree drew 23.8 mW (run r39: 91.7 and 50.7 mW). That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.1 mA of the workload's 53.8 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.71 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.05 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 0.75 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
+The block's IR drop figure at run r47's sign-off was 0.048% on ``VDD`` and 0.023% on ``VSS`` at the typical corner, on the sustained workload at 64.9 mW, of which the clock tree drew 23.9 mW (run r44: 64.6 and 23.8 mW). That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.1 mA of the workload's 54.1 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.71 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.05 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 0.75 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
 The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r47's final database they take 657,578 of the 707,004 gap sites (93.0%):
 
@@ -250,13 +250,13 @@ The block was closed against these budgets in functional mode. Each counts from 
      - no hold check
      - driven by ``sg13g2_buf_4``
 
-The ``out_ready`` budget has the least margin behind it. At run r44's sign-off the worst setup path from any port started at ``out_ready`` (to ``u_egress.credit_used[3]``), with 0.322 ns to spare at the slow corner with derates and uncertainty, 0.096 ns more than in release 1.0.1. The next is ``in_valid``, with 1.133 ns. The block's worst setup path at that corner is internal (0.135 ns), and at the typical and fast corners the path from ``out_ready`` is the worst of the whole block (1.732 and 2.531 ns). The least hold margin behind an input budget is 0.049 ns, at the fast corner from ``scan_in[7]`` to ``u_axi.req_wdata[14]``, and the least behind an output budget is 0.121 ns at ``s_axi_arready``.
+The ``out_ready`` budget has the least margin behind it. At run r47's sign-off the worst setup path from any port started at ``out_ready`` (to ``u_egress.credit_used[3]``), with 0.381 ns to spare at the slow corner with derates and uncertainty (run r44: 0.322 ns). The next is ``in_valid``, with 1.357 ns. The block's worst setup path at that corner is internal (0.118 ns), and at the typical and fast corners the path from ``out_ready`` is the worst of the whole block (1.715 and 2.493 ns). The least hold margin behind an input budget is 0.036 ns, at the fast corner from ``scan_in[7]`` to ``u_axi.req_wdata[21]`` (r44: 0.049 ns), and the least behind an output budget is 0.157 ns at ``out_data[46]`` (r44: 0.121 ns at ``s_axi_arready``). These figures are read from the sign-off command's timing tables of the functional mode at each corner.
 
 What the chip adds
 ------------------
 
 - **Antenna protection at the edge.** The abstract carries no antenna data. None of the block's 522 antenna diodes sits on a port net (run r47, read from its final DEF), while run r44 had one on the input ``s_axi_araddr[8]``. The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The rows of run r47 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r47 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r44's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
+- **Fill.** The rows of run r47 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r47 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r47's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
@@ -391,9 +391,7 @@ A reset's only arc in the model is the setup of its release. The SDC bounds that
 Status
 ------
 
-Release 1.1 is commit a0b9eb7, signed off by run r45 (``make signoff SIGNOFF_ARGS=--release`` in the clone and build folder of run r44, its build), which gave SIGNOFF PASS with the release bars (30 checks passed, nothing pending) and every own check passing. Release 1.0.1 (commit 2a8ed8a, run r40) was the signed-off block before it.
-
-Run r44 is the build of release 1.1. It is ``make signoff SIGNOFF_ARGS=--record`` from a fresh clone of commit f3d2350 and an empty build folder at 15 threads. Its clone was at f3d2350 when the run started, and still at that commit with no local change after the hand-off. Against run r39 it changes only the clock tree (specification, section Clock tree), and with the tree's cells the repair rounds, the decap cells and the antenna diodes move too.
+Run r47 is ``make finish handoff`` from a fresh clone of commit 823a3c7 and an empty build folder at 15 threads, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone and build folder on commit e61981e, which gave SIGNOFF PASS with every own check passing and renewed ``runs/signoff.csv``. Between the two commits no input of a flow stage changed, and make redid no stage. Against run r44, the build of release 1.1 (commit a0b9eb7, signed off by run r45 with the release bars), it changes only the RTL of the core reset's clear of the AXI readies, and with the new synthesis the placement, the tree, the repair rounds, the decap cells and the antenna diodes move too.
 
 ``make handoff`` wrote all twelve views from r47's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). Release 1.1's LEF and pin order files are not at hand, so r47's were not compared with them byte for byte. They were compared with this document instead. The LEF has the die size of Edges and pins, 293 signal pins of 0.24 x 1.0 um (158 on Metal3 and 135 on Metal4), the straps of the Supplies table and obstructions on Metal1 to TopMetal1 alone, and the pin order files match the pin table. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r47's database.
 
@@ -516,28 +514,28 @@ The trunk keeps its non-default rule to the end (``PASS trunk rule: the three tr
      - 0.274 of 0.300 pF
      - 8.7%
 
-The sign-off command of run r44 passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to the record, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (run records, Releases), and run r45 gave that verdict on the same build, with every figure of the record equal. The figures of the sign-off that the chip needs are these:
+The sign-off command of run r47 on commit e61981e passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to ``runs/signoff.csv``, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (run records, Releases). The figures of the sign-off that the chip needs are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r44
+   * - Figure, run r47
      - Value
    * - setup slack, functional mode, slow corner
-     - 0.135 ns
+     - 0.118 ns
    * - hold slack, fast corner, functional and shift mode
-     - 0.0310 ns, 0.0327 ns
+     - 0.0303 ns, 0.0317 ns
    * - closest slew, slow corner
-     - 0.5343 of 0.5952 ns (``u_links.u_link.u_sram/B_ADDR[1]``)
+     - 0.5375 of 0.5952 ns (``u_queues.u_stream.u_sram/A_DIN[15]``)
    * - closest capacitance, slow corner
-     - 58.08 of 64 fF (``u_assembler.u_desc.u_sram/A_DOUT[38]``)
+     - 55.9 of 64 fF (``u_assembler.u_desc.u_sram/A_DOUT[43]``)
    * - power, typical corner, workload
-     - 64.59 mW, 23.82 mW of it in the clock tree
+     - 64.94 mW, 23.92 mW of it in the clock tree
    * - IR drop, typical corner
-     - 0.048% on ``VDD``, 0.028% on ``VSS``
+     - 0.048% on ``VDD``, 0.023% on ``VSS``
    * - DRC
      - 0 markers of 862 rules, density not checked
    * - LVS
-     - 198,213 instances, 65,332 nets and 295 ports compared, no fault
+     - 197,903 instances, 65,395 nets and 295 ports compared, no fault
 
-Release 1.0 (commit 43358b9) is signed off by run r34 with the sign-off command's release bars. Its slow and fast models rest on the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures on trial r36's block), and its clock trunk lost the double-width rule in the repair rounds. Neither holds for the views of run r39 or run r44.
+Release 1.0 (commit 43358b9) is signed off by run r34 with the sign-off command's release bars. Its slow and fast models rest on the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures on trial r36's block), and its clock trunk lost the double-width rule in the repair rounds. Neither holds for the views of runs r39, r44 and r47.
