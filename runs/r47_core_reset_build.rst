@@ -1,9 +1,9 @@
 r47: the core reset clears the AXI readies, built from an empty folder
 =====================================================================
 
-Up to commit 1fd1da3 the AXI slave still completed AW, W or AR handshakes at the first and second ``s_axi_aclk`` edges after ``rst_n`` fell. It decided to accept while ``core_up``, its two-flop view of the core's ready, was still high, and the readies came from registers loaded by that decision. Commit 823a3c7 adds ``u_core_reset_axi``, a ``reset_sync`` of ``rst_n`` on ``s_axi_aclk``, whose output clears the two ready flops asynchronously and is released two edges after ``rst_n`` rises. The slave's busy flag became the OR of the offer, waiting and response flops, so an offer that the reset withdraws frees the slave. The axi_slave unit bench (d46b065) and the testbench's ``core_reset`` run (6d7da58) now sweep the fall of ``rst_n`` around a held read and a held write, and both fail on the RTL of 1fd1da3 (the commit messages give the failing lines).
+Up to commit 1fd1da3 the AXI slave still completed AW, W or AR handshakes at the first and second ``s_axi_aclk`` edges after ``rst_n`` fell. It decided to accept while ``core_up``, its two-flop view of the core's ready, was still high, and the readies came from registers loaded by that decision. Commit 823a3c7 adds ``u_core_reset_axi``, a ``reset_sync`` of ``rst_n`` on ``s_axi_aclk``, whose output clears the two ready flops asynchronously and is released two edges after ``rst_n`` rises. The slave's busy flag became the OR of the offer, waiting and response flops, so an offer that the reset withdraws frees the slave. The axi_slave unit bench (d46b065) sweeps the fall of ``rst_n`` around a held read and a held write, and fails on the RTL of 1fd1da3 (the commit message gives the failing lines). A copy of the sweep in the testbench's ``core_reset`` run (6d7da58) was taken out again in 9e90150, because the top-level testbench is locked.
 
-Since the RTL changed, the whole flow ran again: ``make finish handoff`` in a fresh clone of 823a3c7 with an empty build folder, at 15 threads, from 19:13:37 to 21:19:57 UTC on 28 December 2026. The log has one ``inputs changed`` line for each of the eight stages. The clone was then fast-forwarded to 6d7da58, which adds only the two benches, and ``make signoff SIGNOFF_ARGS=--record`` ran in it from 21:22:27 to 22:44:12, with no ``inputs changed`` line. Beside the flow ran, at two or three threads each, the sign-off command's function checks on the working copy (``--only design,bench,coverage,mutants``, 19:50 to 20:05), its early check on the placed database, and the unit benches' builds.
+Since the RTL changed, the whole flow ran again: ``make finish handoff`` in a fresh clone of 823a3c7 with an empty build folder, at 15 threads, from 19:13:37 to 21:19:57 UTC on 28 December 2026. The log has one ``inputs changed`` line for each of the eight stages. The clone was then fast-forwarded to 6d7da58, which adds only the two benches, and ``make signoff SIGNOFF_ARGS=--record`` ran in it from 21:22:27 to 22:44:12, with no ``inputs changed`` line. That sign-off failed on the lock check, because 6d7da58 changed the locked testbench (section First sign-off). The clone was then fast-forwarded to e61981e, where the testbench is the locked copy again, and ``make signoff SIGNOFF_ARGS=--record`` ran in it once more from 02:13:52 to 03:31:26 UTC on 29 December 2026, again with no ``inputs changed`` line. That run gave SIGNOFF PASS (section Sign-off). Beside the flow ran, at two or three threads each, the sign-off command's function checks on the working copy (``--only design,bench,coverage,mutants``, 19:50 to 20:05), its early check on the placed database, and the unit benches' builds.
 
 Stage times
 -----------
@@ -180,21 +180,69 @@ Sign-off
 .. image:: r47_route.png
    :width: 100%
 
-The sign-off command gave **SIGNOFF FAIL**, on the lock check alone::
+``make signoff SIGNOFF_ARGS=--record`` on commit e61981e, in the clone and build folder of the flow run, 02:13:52 to 03:31:26 UTC on 29 December 2026. Between 823a3c7 and e61981e only the testbench (back to its locked copy), the unit benches, the survivors check, documents and run records changed, and no stage of the flow reads them. Make redid no stage: the log has no ``inputs changed`` line, and its first line is the hand-off target's pin check on the views that the flow run wrote.
 
-   FAIL  lock         2 of 3 items passed, 0 s
-           fail files: 1 of 4 locked files are missing or changed: tb/biarritz_seq_tb.sv
-   PASS  slack        39 of 39 items passed, 125 s
-   PASS  crossings    6 of 6 items passed, 137 s
-   PASS  mutants      2 of 2 items passed, 1745 s
-   PASS  lvs          12 of 12 items passed, 2365 s
-   SIGNOFF FAIL biarritz_seq (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults, record
+.. list-table::
+   :header-rows: 1
 
-The top-level testbench is a locked file, and commit 6d7da58 had added the core-reset sweep to its ``core_reset`` run. Commit 9e90150 takes the bench back to its locked copy, which passes all twelve runs on the new RTL (sign-off command, ``--only lock,design,bench,coverage`` on 823a3c7). The sweep stays in the axi_slave unit bench. Every other check passed, DRC (0 markers) and LVS among them, so r47's layout is complete, but it is not signed off, and ``runs/signoff.csv`` is not renewed: the record that the run wrote stays in its clone. A sign-off run on the head of the branch, in r47's clone and build folder, is next. It redoes no flow stage, since the testbench is not a flow input.
+   * - Step
+     - Time
+     - Note
+   * - hand-off pin check, model arc check and corner check
+     - 3 min 36 s
+     - 12 views; 36 arcs within 0.002 ns; 42 figures a corner within 0.010 ns at each corner, the same figures as after the flow run
+   * - own checks
+     - 3 min 49 s
+     - every check passed, with the figures of the section Own checks
+   * - own-check self-tests
+     - 3 min 28 s
+     - every check failed on its bad input
+   * - sign-off command with ``--record``
+     - 66 min 31 s
+     - DRC 3,990 s of it, on 862 rules
+   * - total
+     - 77 min 34 s
+     -
 
-The run's bench, coverage, mutant and gate-level checks ran the modified testbench of 6d7da58, not the locked one.
+The sign-off command gave **SIGNOFF PASS**::
 
-Figures of the failed run, for comparison with release 1.1 (none of them is a signed-off figure):
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   PASS  lock         3 of 3 items passed, 0 s
+   PASS  design       14 of 14 items passed, 2 s
+   PASS  size         2 of 2 items passed, 10 s
+   PASS  placement    3 of 3 items passed, 28 s
+   PASS  structure    7 of 7 items passed, 32 s
+   PASS  antenna      1 of 1 items passed, 63 s
+   PASS  bench        16 of 16 items passed, 79 s
+   PASS  parasitics   3 of 3 items passed, 95 s
+   PASS  electrical   19 of 19 items passed, 96 s
+   PASS  corners      12 of 12 items passed, 99 s
+   PASS  slack        39 of 39 items passed, 102 s
+   PASS  crossings    6 of 6 items passed, 113 s
+   PASS  equiv        6 of 6 items passed, 120 s
+   PASS  grid         7 of 7 items passed, 147 s
+   PASS  exceptions   3 of 3 items passed, 197 s
+   PASS  clocks       16 of 16 items passed, 197 s
+   PASS  constrained  19 of 19 items passed, 197 s
+   PASS  sdc          21 of 21 items passed, 197 s
+   PASS  coverage     3 of 3 items passed, 208 s
+   PASS  macros       15 of 15 items passed, 277 s
+   PASS  gatesim      24 of 24 items passed, 854 s
+   PASS  mutants      2 of 2 items passed, 1250 s
+   PASS  power        4 of 4 items passed, 1283 s
+   PASS  routing      6 of 6 items passed, 1641 s
+   PASS  ir           2 of 2 items passed, 1734 s
+   PASS  rtl          6 of 6 items passed, 1751 s
+   PASS  lvs          12 of 12 items passed, 1996 s
+   PASS  drc          3 of 3 items passed, 3990 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        3 of 3 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       20 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+
+It wrote its 20 figures to ``runs/signoff.csv`` (commit 591cc30). Its notes on the mutant check name five survivors, 27 of 30 caught in all and 18 of 20 in the control logic (90% each, bars 85% and 70%): the three of release 1.1 (``u_buffer.hold_full[2]`` inverted, ``u_parser.item_new`` stuck at 1, ``u_window.next_write`` stuck at 1) and the lost reset of ``u_core_reset_axi.stage2`` and of ``u_axi.write_accept``. The locked testbench offers no access at the fall of ``rst_n``, so it cannot see the last two; the axi_slave unit bench kills both (``make unit``). The DRC ran all 862 of the kit's rules with no marker, and density was not checked. LVS compared 197,903 instances, 65,395 nets and 295 ports with no fault, the three SRAM masters as black boxes.
 
 .. list-table::
    :header-rows: 1
@@ -207,26 +255,56 @@ Figures of the failed run, for comparison with release 1.1 (none of them is a si
      - 64.94 mW, 23.92 mW
    * - setup WNS, slow
      - +0.135 ns
-     - +0.118 ns
+     - +0.118 ns (``u_window.bypass_view[44]`` to ``u_window.w3_bits[48]``)
    * - hold WNS, func: slow, typical, fast
      - +0.075, +0.047, +0.031 ns
      - +0.067, +0.047, +0.030 ns
    * - hold WNS, shift: slow, typical, fast
      - +0.172, +0.092, +0.033 ns
      - +0.127, +0.076, +0.032 ns
-   * - IR drop, typical (estimate)
-     - 0.048%
-     - 0.048%
-   * - logic cells, registers
-     - 43,573, 11,270
-     - 43,528, 11,270
+   * - closest slew and capacitance, slow (sign-off's tables)
+     - 0.5343 of 0.5952 ns, 58.08 of 64 fF
+     - 0.5375 of 0.5952 ns, 55.9 of 64 fF
+   * - clock-pin slew, typical
+     - 98.6 ps
+     - 94.5 ps
+   * - IR drop, typical (estimate): ``VDD``, ``VSS``
+     - 0.048%, 0.028%
+     - 0.048%, 0.023%
+   * - synthesized cells, logic cells, registers
+     - 52,925, 43,573, 11,270
+     - 52,904, 43,528, 11,270
    * - cell area, utilisation
      - 1.248 mm2, 62.8%
      - 1.251 mm2, 62.9%
    * - wire, vias
      - 4.53 m, 532,835
      - 4.64 m, 537,226
+   * - line and branch coverage
+     - 99.2%, 96.8%
+     - 99.2%, 96.8%
    * - mutants caught, all and control
      - 28 of 30, 19 of 20
-     - 28 of 30, 19 of 20 (93.3%, 95%), the same three survivors
+     - 27 of 30, 18 of 20
+   * - ingress rate (chunks of 40 bytes or more, 20-byte chunks), message latency
+     - 7,485 Mb/s, 4,692 Mb/s, 35 cycles
+     - 7,485 Mb/s, 4,692 Mb/s, 35 cycles
 
+First sign-off
+--------------
+
+The sign-off command gave **SIGNOFF FAIL**, on the lock check alone::
+
+   FAIL  lock         2 of 3 items passed, 0 s
+           fail files: 1 of 4 locked files are missing or changed: tb/biarritz_seq_tb.sv
+   PASS  slack        39 of 39 items passed, 125 s
+   PASS  crossings    6 of 6 items passed, 137 s
+   PASS  mutants      2 of 2 items passed, 1745 s
+   PASS  lvs          12 of 12 items passed, 2365 s
+   SIGNOFF FAIL biarritz_seq (not signed off): 28 passed; failed: lock; not applicable: frozen, rebuilt, levels, faults, record
+
+The top-level testbench is a locked file, and commit 6d7da58 had added the core-reset sweep to its ``core_reset`` run. Commit 9e90150 takes the bench back to its locked copy, which passes all twelve runs on the new RTL (sign-off command, ``--only lock,design,bench,coverage`` on 823a3c7). The sweep stays in the axi_slave unit bench. Every other check passed, DRC (0 markers) and LVS among them, but that run did not sign the layout off, and the record that it wrote was not committed. The sign-off run of the section Sign-off, on e61981e in the same clone and build folder, replaced it.
+
+The run's bench, coverage, mutant and gate-level checks ran the modified testbench of 6d7da58, not the locked one.
+
+Its figures equal those of the section Sign-off, apart from the mutant scores (28 of 30 and 19 of 20 with the modified bench).

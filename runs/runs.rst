@@ -459,12 +459,12 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0 markers of 590 rules (the release rule set); LVS clean
      - 1.248
    * - :doc:`r47_core_reset_build`
-     - 823a3c7 (the core reset clears the AXI readies), from a fresh clone and an empty build folder; sign-off on 6d7da58
-     - sign-off with ``--record``: SIGNOFF FAIL on the lock check alone (a change to the locked testbench, taken back in 9e90150); the other 28 checks passed; every own check passes; record not renewed
+     - 823a3c7 (the core reset clears the AXI readies), from a fresh clone and an empty build folder; sign-off on 6d7da58, then on e61981e in the same clone and build folder, no stage redone
+     - sign-off with ``--record``: SIGNOFF FAIL on the lock check alone on 6d7da58 (a change to the locked testbench, taken back in 9e90150); SIGNOFF PASS (29 checks) on e61981e, record renewed (591cc30); every own check passes
      - 43,528
      - +0.118
      - 0.00
      - +0.030
      - 0
-     - clean (862 rules); LVS clean
+     - clean (862 rules); LVS clean (197,903 instances); SIGNOFF PASS, clock power 23.92 mW, block 64.94 mW
      - 1.251
