@@ -391,6 +391,8 @@ A reset's only arc in the model is the setup of its release. The SDC bounds that
 Status
 ------
 
+Release 1.2 is commit 1f00b92, signed off by run r48 (``make signoff SIGNOFF_ARGS=--release`` in the clone and build folder of run r47, its build), which gave SIGNOFF PASS with the release bars (30 checks passed, nothing pending) and every own check passing, with every figure that it compared equal to r47's. Release 1.1 (commit a0b9eb7, run r45) was the signed-off block before it.
+
 Run r47 is ``make finish handoff`` from a fresh clone of commit 823a3c7 and an empty build folder at 15 threads, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone and build folder on commit e61981e, which gave SIGNOFF PASS with every own check passing and renewed ``runs/signoff.csv``. Between the two commits no input of a flow stage changed, and make redid no stage. Against run r44, the build of release 1.1 (commit a0b9eb7, signed off by run r45 with the release bars), it changes only the RTL of the core reset's clear of the AXI readies, and with the new synthesis the placement, the tree, the repair rounds, the decap cells and the antenna diodes move too.
 
 ``make handoff`` wrote all twelve views from r47's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). Release 1.1's LEF and pin order files are not at hand, so r47's were not compared with them byte for byte. They were compared with this document instead. The LEF has the die size of Edges and pins, 293 signal pins of 0.24 x 1.0 um (158 on Metal3 and 135 on Metal4), the straps of the Supplies table and obstructions on Metal1 to TopMetal1 alone, and the pin order files match the pin table. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r47's database.
@@ -492,7 +494,7 @@ All figures are in ns. The corner check compared 42 figures at each corner on it
      - 0.00001 ns
      - 0.00009 ns (``in_ready``)
 
-The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make signoff`` does not run ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest``, and all three pass at commit 6d7da58 in a separate copy of the tree.
+The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make signoff`` does not run ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest``, and all three pass at commit 6d7da58 in a separate copy of the tree and in ``make ci`` of a CI rehearsal of commit 1f00b92.
 
 The project's own checks ran in the same ``make signoff`` and all passed, and every self-test failed on its bad input as it should (``own-checks-selftest: every check failed on its bad input``). The layout check passes at both corners (``PASS layout slow: utilization 62.9 %, clk insertion 2.337 ns skew 0.312 ns, axi_clk insertion 2.346 ns skew 0.159 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.038 ns under its budget of 0.35 ns (run r44: 0.051 ns), and at the fast corner it is 0.129 ns. The SRAM clock pins are read at -0.254 ns against their -0.250 ns offset, spread over 0.175 ns (run r44: 0.152 ns), and the check accepts the offsets of the W3 and stage clock gate groups (+0.210 and +0.081 ns at the slow corner, against +0.25 and +0.15 ns) and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.280 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.337 ns).
 

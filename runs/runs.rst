@@ -468,3 +468,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0
      - clean (862 rules); LVS clean (197,903 instances); SIGNOFF PASS, clock power 23.92 mW, block 64.94 mW
      - 1.251
+   * - :doc:`r48_release`
+     - 1f00b92 (release 1.2), in r47's clone and build folder, with ``--release``; no stage redone
+     - sign-off: SIGNOFF PASS, 30 passed with the release bars and the record comparison; every own check passes; figures equal to r47's
+     - 43,528
+     - +0.118
+     - 0.00
+     - +0.030
+     - 0
+     - 0 markers of 590 rules (the release rule set); LVS clean
+     - 1.251

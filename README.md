@@ -4,13 +4,15 @@ Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signali
 
 ![Routed layout, run r47 (the head's build)](runs/r47_route.png)
 
-Run r47 built the head's RTL from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record` on commit e61981e, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.118 ns, hold +0.030 ns at the fast corner, every pin at least 8.7% under its slew and capacitance limits, DRC (862 rules) and LVS clean, IR drop 0.048%. On the sustained workload at the typical corner the block draws 64.94 mW, 23.92 mW of it in the clock tree (release 1.1: 64.59 and 23.82 mW). The project's own checks all pass, the clock-tree budgets at both corners, the clock trunk's non-default rule and the electrical margins among them, `runs/signoff.csv` holds r47's figures, and `signoff/pending` is empty. Release 1.1 is the last release.
+Run r47 built the head's RTL from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record` on commit e61981e, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.118 ns, hold +0.030 ns at the fast corner, every pin at least 8.7% under its slew and capacitance limits, DRC (862 rules) and LVS clean, IR drop 0.048%. On the sustained workload at the typical corner the block draws 64.94 mW, 23.92 mW of it in the clock tree (release 1.1: 64.59 and 23.82 mW). The project's own checks all pass, the clock-tree budgets at both corners, the clock trunk's non-default rule and the electrical margins among them, `runs/signoff.csv` holds r47's figures, and `signoff/pending` is empty. This layout is release 1.2 (commit 1f00b92), signed off with the release bars by run r48.
 
-## After release 1.1: the core reset and the AXI readies
+## Release 1.2: the core reset clears the AXI readies
 
 Up to release 1.1 the AXI slave still completed AW, W or AR handshakes at the first two `s_axi_aclk` edges after `rst_n` fell, against the requirement that no port accepts a transfer while the logic behind it is in reset. Commit 823a3c7 mends it: `u_core_reset_axi`, a `reset_sync` of `rst_n` on `s_axi_aclk`, clears the ready flops as soon as `rst_n` falls and releases them on the AXI clock, and the slave's busy flag is derived from the offer, waiting and response flops, so an offer that the reset withdraws frees it. The axi_slave unit bench sweeps the fall of `rst_n` around a held read and a held write at four points in each core half-cycle and fails on the RTL before 823a3c7 with 240 errors. The interface document (Resets) and the specification (Registers and clock domains) say what the block now does, and the specification names the remaining hazard of a fall right at a clock edge.
 
 Run r47 ([r47](runs/r47_core_reset_build.rst)) built the new RTL from a fresh clone of 823a3c7 and an empty build folder through the flow and the hand-off at 15 threads (2 h 6 min), and every own check passed (`clk` skew 0.312 ns at the slow corner, budget 0.35 ns). Its first sign-off, on commit 6d7da58, failed on the lock check alone, since that commit had put a copy of the sweep into the locked top-level testbench; commit 9e90150 restores the locked bench, which passes all twelve runs on the new RTL. The second, `make signoff SIGNOFF_ARGS=--record` on e61981e in the same clone and build folder (77 min, no stage redone), gave **SIGNOFF PASS** with every own check and self-test passing, and its record is `runs/signoff.csv` (commit 591cc30). The integration notes give r47's figures. Release 1.1's layout needed no ECO script or metal patch outside the flow (its repair rounds are the flow's `eco` stage, which r47 ran again on its own layout), so there is none to keep for it.
+
+Release 1.2 is commit 1f00b92, which adds only documents, run records and r47's record to e61981e, signed off by run r48 ([r48: release 1.2](runs/r48_release.rst)): `make signoff SIGNOFF_ARGS=--release` on that commit in r47's clone and build folder, 58 min, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and make redoing no stage. Its release DRC ran the 590 rules of the release set; r47's `--record` sign-off ran all 862 on the same GDS with no marker. The [releases table](runs/releases.rst) lists it.
 
 ## Release 1.1
 
@@ -102,6 +104,8 @@ Run records are in [runs/](runs/runs.rst).
 The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The outline is fixed from the area measured on that RTL at 56% utilization and 1.6:1: core 2,488.32 x 1,553.58 um and die 2,508.48 x 1,576.26 um (`BIARRITZ_CORE_SIZE` in `flow/config.mk`). From here on an RTL change needs a reason from a report, a review case or a failing test, named in its commit. The one change since is commit 823a3c7 (the core reset clears the AXI readies), whose failing test is the axi_slave unit bench's core-reset sweep. Its synthesis fits the same outline (62.9% utilization in run r47).
 
 ## Status
+
+Release 1.2 (commit 1f00b92, run r48) is the signed-off block; release 1.1 (a0b9eb7, run r45) was the one before it.
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS with decap cells in the rows, the clock-tree budgets, the electrical margins, the clock trunk's non-default rule, the size estimate (43,528 logic cells at `NUM_ASSOC` 16, split by unit in the specification), the core reset's clear of the AXI readies, and the hand-off views with checks of the Liberty models against the block at each corner, on the same and on sign-off's parasitics. `runs/signoff.csv` holds the figures of run r47's sign-off on e61981e.
 
