@@ -1,5 +1,5 @@
 r47: the core reset clears the AXI readies, built from an empty folder
-=====================================================================
+======================================================================
 
 Up to commit 1fd1da3 the AXI slave still completed AW, W or AR handshakes at the first and second ``s_axi_aclk`` edges after ``rst_n`` fell. It decided to accept while ``core_up``, its two-flop view of the core's ready, was still high, and the readies came from registers loaded by that decision. Commit 823a3c7 adds ``u_core_reset_axi``, a ``reset_sync`` of ``rst_n`` on ``s_axi_aclk``, whose output clears the two ready flops asynchronously and is released two edges after ``rst_n`` rises. The slave's busy flag became the OR of the offer, waiting and response flops, so an offer that the reset withdraws frees the slave. The axi_slave unit bench (d46b065) sweeps the fall of ``rst_n`` around a held read and a held write, and fails on the RTL of 1fd1da3 (the commit message gives the failing lines). A copy of the sweep in the testbench's ``core_reset`` run (6d7da58) was taken out again in 9e90150, because the top-level testbench is locked.
 
