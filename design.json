@@ -4,6 +4,7 @@
     "rtl/biarritz_pkg.sv",
     "rtl/clock_gate.sv",
     "rtl/reset_sync.sv",
+    "rtl/reset_delay.sv",
     "rtl/sync_level.sv",
     "rtl/sram_1p_512x64.sv",
     "rtl/sram_2p_256x32.sv",

@@ -61,6 +61,7 @@ set_output_delay {*}$axi_clock -min 0.0 [get_ports {scan_out[7]}]
 
 # resets
 # Both resets assert asynchronously and are released through a reset_sync in
-# each domain, so their ports get a bound of one core cycle and no hold check.
+# each domain; rst_n also reaches csr through the two synchronizing flops of
+# u_csr_reset. Their ports get a bound of one core cycle and no hold check.
 set_max_delay 8.55 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]

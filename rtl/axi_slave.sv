@@ -2,12 +2,12 @@
 // An accepted access leaves in the req_* registers for exactly one AXI cycle, and the answer comes
 // back on rsp_valid, which csr holds for two core cycles so that one AXI edge samples it. While the
 // core is in reset or not ready we accept nothing and answer an access in flight with SLVERR.
-// The core reset clears the two readies at once, through core_rst_n, so that no handshake completes
-// once it has fallen; the rest of the slave learns of it two edges later, through core_up.
+// Every handshake output changes only on an s_axi_aclk edge, but for the clear by the AXI reset,
+// which the master shares. The slave learns of a core reset through core_up, two plain flops, and
+// csr enters its reset only after the last handshake that an offer made before then can complete.
 module axi_slave (
   input  logic        s_axi_aclk,
   input  logic        axi_rst_n,
-  input  logic        core_rst_n,
   input  logic        test_mode,
   input  logic        core_ready_raw,
 
@@ -45,7 +45,6 @@ module axi_slave (
   localparam logic [1:0] RESP_SLVERR = 2'b10;
 
   logic core_up;
-  logic offer_rst_n;
   logic busy;
   logic waiting;
   logic read_access;
@@ -91,12 +90,10 @@ module axi_slave (
   assign answer_error = (waiting && !rsp_valid && !core_up) || (accepted && !core_up);
   assign answer = answer_ok || answer_error;
 
-  // The readies fall with either reset. core_rst_n is released on s_axi_aclk, two edges after rst_n
-  // rises, and core_up stays low until the core is ready, so no offer is made before then.
-  assign offer_rst_n = axi_rst_n && core_rst_n;
-
-  always_ff @(posedge s_axi_aclk or negedge offer_rst_n) begin
-    if (!offer_rst_n) begin
+  // The readies are cleared asynchronously only by the AXI reset, which the master shares. After a
+  // core reset they fall on an edge: the last offer is made at the edge before core_up falls.
+  always_ff @(posedge s_axi_aclk or negedge axi_rst_n) begin
+    if (!axi_rst_n) begin
       write_accept <= 1'b0;
       s_axi_arready <= 1'b0;
     end else begin

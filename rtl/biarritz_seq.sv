@@ -56,7 +56,7 @@ module biarritz_seq
   // resets
   logic core_rst_n;
   logic axi_rst_n;
-  logic core_rst_axi_n;
+  logic csr_rst_n;
 
   reset_sync u_core_reset (
     .clk       (clk),
@@ -72,12 +72,15 @@ module biarritz_seq
     .rst_out_n (axi_rst_n)
   );
 
-  // the core reset in the AXI domain, which clears the AXI readies
-  reset_sync u_core_reset_axi (
-    .clk       (s_axi_aclk),
+  // The core reset reaches csr ten core edges late, through plain flops, so that csr is still out
+  // of reset when the last AXI handshake that axi_slave offered before it saw the fall completes.
+  reset_delay #(
+    .STAGES (10)
+  ) u_csr_reset (
+    .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (test_mode),
-    .rst_out_n (core_rst_axi_n)
+    .rst_out_n (csr_rst_n)
   );
 
   // memory initialisation
@@ -499,7 +502,6 @@ module biarritz_seq
   axi_slave u_axi (
     .s_axi_aclk     (s_axi_aclk),
     .axi_rst_n      (axi_rst_n),
-    .core_rst_n     (core_rst_axi_n),
     .test_mode      (test_mode),
     .core_ready_raw (core_ready_axi),
     .s_axi_awvalid  (s_axi_awvalid),
@@ -535,7 +537,7 @@ module biarritz_seq
     .NUM_CTX (NUM_CTX)
   ) u_csr (
     .clk         (clk),
-    .rst_n       (core_rst_n),
+    .rst_n       (csr_rst_n),
     .test_mode   (test_mode),
     .axi_up      (axi_rst_n),
     .req_valid   (req_valid),

@@ -59,12 +59,15 @@ to = ["u_axi_reset.stage1", "u_axi_reset.stage2"]
 modes = ["func"]
 reason = "AXI reset, released through u_axi_reset"
 
+# csr takes the core reset ten core edges late, so that it is still out of
+# reset when the last AXI handshake offered before the fall completes. Two
+# plain flops synchronize rst_n; the eight behind them only delay it.
 [[crossing]]
-scheme = "reset"
+scheme = "synchroniser"
 from = ["rst_n"]
-to = ["u_core_reset_axi.stage1", "u_core_reset_axi.stage2"]
+to = ["u_csr_reset.sync1"]
 modes = ["func"]
-reason = "core reset in the AXI domain, which clears the AXI readies, released through u_core_reset_axi"
+reason = "core reset into the delayed reset of csr, synchronized by u_csr_reset.sync1 and sync2"
 
 [[crossing]]
 scheme = "other"

@@ -12,7 +12,7 @@ trap 'rm -rf "$build"' EXIT
 if ! verilator --binary --timing -j 0 -CFLAGS -O0 -Wno-fatal -Wno-lint -Wno-style -Wno-SPECIFYIGN \
     --top-module tb_axi_slave --Mdir "$build" \
     "$here/tb_axi_slave.sv" \
-    "$rtl/axi_slave.sv" "$rtl/csr.sv" "$rtl/sync_level.sv" "$rtl/reset_sync.sv" "$rtl/clock_gate.sv" \
+    "$rtl/axi_slave.sv" "$rtl/csr.sv" "$rtl/sync_level.sv" "$rtl/reset_delay.sv" "$rtl/clock_gate.sv" \
     "$cells/sg13g2_udp.v" "$cells/sg13g2_stdcell.v" \
     > "$build/build.log" 2>&1; then
   cat "$build/build.log"

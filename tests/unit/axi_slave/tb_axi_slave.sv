@@ -20,7 +20,7 @@ module tb_axi_slave;
   logic        rst_n = 1'b1;
   logic        axi_rst_n = 1'b1;
   logic        core_ready_raw;
-  logic        core_rst_axi_n;
+  logic        csr_rst_n;
 
   logic        awvalid = 1'b0;
   logic        awready;
@@ -49,17 +49,19 @@ module tb_axi_slave;
   logic        irq_level;
   logic [20:0] events = '0;
 
-  reset_sync u_core_reset_axi (
-    .clk       (axi_clk),
+  // csr gets the core reset late, as in biarritz_seq
+  reset_delay #(
+    .STAGES (10)
+  ) u_csr_reset (
+    .clk       (clk),
     .rst_in_n  (rst_n),
     .test_mode (1'b0),
-    .rst_out_n (core_rst_axi_n)
+    .rst_out_n (csr_rst_n)
   );
 
   axi_slave dut (
     .s_axi_aclk     (axi_clk),
     .axi_rst_n      (axi_rst_n),
-    .core_rst_n     (core_rst_axi_n),
     .test_mode      (1'b0),
     .core_ready_raw (core_ready_raw),
     .s_axi_awvalid  (awvalid),
@@ -93,7 +95,7 @@ module tb_axi_slave;
 
   csr u_csr (
     .clk         (clk),
-    .rst_n       (rst_n),
+    .rst_n       (csr_rst_n),
     .test_mode   (1'b0),
     .axi_up      (axi_rst_n),
     .req_valid   (req_valid),
