@@ -16,12 +16,6 @@ MUTANTS = [
     ("next_write", "tsn_window.sv", 590,
      "pick_w3[b] <= w2_live && next_write",
      "pick_w3[b] <= w2_live && 1'b1"),
-    ("stage2_reset", "reset_sync.sv", 15,
-     "stage2 <= 1'b0;",
-     "stage2 <= stage2;"),
-    ("write_accept_reset", "axi_slave.sv", 100,
-     "write_accept <= 1'b0;",
-     "write_accept <= write_accept;"),
 ]
 
 

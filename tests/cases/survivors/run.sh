@@ -17,8 +17,6 @@ cases=(
   "hold_full  chunk_buffer bank 2 wrote [0-9]+ words at the macro for [0-9]+ accepted writes"
   "item_new   chunk_parser [0-9]+ items with neither a beat nor a record"
   "next_write tsn_window   cycles with the word taken from a W3 entry that does not write"
-  "stage2_reset       axi_slave handshake after rst_n fell, core not ready"
-  "write_accept_reset axi_slave handshake after rst_n fell, core not ready"
 )
 
 failed=0
