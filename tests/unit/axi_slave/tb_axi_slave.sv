@@ -5,7 +5,6 @@ module tb_axi_slave;
   localparam logic [1:0] SLVERR = 2'b10;
 
   localparam logic [11:0] ADDR_ID = 12'h000;
-  localparam logic [11:0] ADDR_STATUS = 12'h008;
   localparam logic [11:0] ADDR_IRQ_STATUS = 12'h00C;
   localparam logic [11:0] ADDR_IRQ_ENABLE = 12'h010;
   localparam logic [11:0] ADDR_GAP_TIMEOUT = 12'h014;
@@ -13,7 +12,6 @@ module tb_axi_slave;
   localparam logic [11:0] ADDR_RESERVE = 12'h01C;
 
   localparam int READY_DELAY = 20;
-  localparam logic [31:0] STATUS_READY = 32'h0200_0001;
 
   logic        clk = 1'b0;
   logic        axi_clk = 1'b0;
@@ -156,37 +154,92 @@ module tb_axi_slave;
     errors++;
   endtask
 
+  // requests as csr meets them
+  // A request counts at the core edge after req_valid rises, where csr acts on it.
+  int   csr_requests = 0;
+  int   csr_requests_at_reset = 0;
+  time  last_request_time = 0;
+  logic request_met = 1'b0;
+
+  always @(posedge clk) begin
+    if (req_valid && !request_met) begin
+      if (csr_rst_n) begin
+        csr_requests++;
+        last_request_time = $time;
+      end else begin
+        error("request reached csr while csr in reset");
+      end
+    end
+    request_met = req_valid;
+  end
+
   // port monitor
-  // core_down is set by the fall of rst_n and cleared at the first AXI edge that sees the core
-  // ready. Until then no ready may be high at an AXI edge, with its valid or without it.
+  // After a fall of rst_n a ready may stay high, and a handshake complete, up to the fourth AXI
+  // edge; from the fifth edge on no ready is high until the core is ready again. Once csr is in
+  // reset no handshake completes until the core is ready.
+  localparam int LAST_HANDSHAKE_EDGE = 4;
+
   logic        core_down = 1'b0;
+  logic        csr_down = 1'b0;
+  int          edges_since_fall = 0;
+  int          latest_edge_after_fall = 0;
+  int          csr_resets = 0;
+  time         last_handshake_time = 0;
   int          aw_handshakes = 0;
   int          w_handshakes = 0;
   int          ar_handshakes = 0;
   int          b_handshakes = 0;
   int          r_handshakes = 0;
-  logic [1:0]  last_bresp;
-  logic [1:0]  last_rresp;
-  logic [31:0] last_rdata;
   logic        aw_open = 1'b0;
   logic        w_open = 1'b0;
   logic        ar_open = 1'b0;
 
   always @(negedge rst_n) begin
     core_down = 1'b1;
+    edges_since_fall = 0;
+  end
+
+  // csr enters reset on a core edge, which may be an AXI edge as well. The clocked monitors have
+  // run for that edge by now, so we look back at what they saw at the same time.
+  always @(negedge csr_rst_n) begin
+    csr_down = 1'b1;
+    csr_resets++;
+    if (last_request_time == $time) begin
+      error("request reached csr at the core edge where csr entered reset");
+      csr_requests--;
+    end
+    csr_requests_at_reset = csr_requests;
+    if (last_handshake_time == $time) begin
+      error("handshake at the AXI edge where csr entered reset");
+    end
   end
 
   always @(posedge axi_clk) begin
-    if (core_down && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready))) begin
-      error($sformatf("handshake after rst_n fell, core not ready: AW %b W %b AR %b",
+    logic handshake;
+
+    handshake = axi_rst_n && ((awvalid && awready) || (wvalid && wready) || (arvalid && arready));
+    if (core_down) begin
+      edges_since_fall++;
+      if (handshake && edges_since_fall > latest_edge_after_fall) begin
+        latest_edge_after_fall = edges_since_fall;
+      end
+      if (edges_since_fall > LAST_HANDSHAKE_EDGE && (awready || wready || arready)) begin
+        error($sformatf("ready at AXI edge %0d after rst_n fell, core not ready: awready %b wready %b%s",
+                        edges_since_fall, awready, wready, $sformatf(" arready %b", arready)));
+      end
+    end
+    if (csr_down && handshake) begin
+      error($sformatf("handshake while csr in reset or core not ready again: AW %b W %b AR %b",
                       awvalid && awready, wvalid && wready, arvalid && arready));
     end
-    if (core_down && ((awready && !awvalid) || (wready && !wvalid) || (arready && !arvalid))) begin
-      error($sformatf("ready without valid after rst_n fell, core not ready: awready %b wready %b arready %b",
-                      awready, wready, arready));
+    if (handshake) begin
+      last_handshake_time = $time;
     end
     if (rst_n && core_ready_raw) begin
       core_down = 1'b0;
+    end
+    if (csr_rst_n && core_ready_raw) begin
+      csr_down = 1'b0;
     end
 
     // the master holds every valid until its handshake
@@ -209,13 +262,87 @@ module tb_axi_slave;
       end
       if (bvalid && bready) begin
         b_handshakes++;
-        last_bresp = bresp;
       end
       if (rvalid && rready) begin
         r_handshakes++;
-        last_rresp = rresp;
-        last_rdata = rdata;
       end
+    end
+  end
+
+  // late view of the slave
+  // With master_lagged set, the master's flops take the slave's outputs as they were MASTER_LAG
+  // units before each AXI edge. A unit is 0.855 ns here, so 9 units stand for 7.7 ns of a 17.1 ns
+  // s_axi_aclk period. The slave itself still decides from its own flops at the edge.
+  localparam int AXI_PERIOD = 20;
+  localparam int MASTER_LAG = 9;
+
+  logic        master_lagged = 1'b0;
+  logic        seen_awready = 1'b0;
+  logic        seen_wready = 1'b0;
+  logic        seen_arready = 1'b0;
+  logic        seen_bvalid = 1'b0;
+  logic [1:0]  seen_bresp = '0;
+  logic        seen_rvalid = 1'b0;
+  logic [1:0]  seen_rresp = '0;
+  logic [31:0] seen_rdata = '0;
+
+  always @(posedge axi_clk) begin
+    #(AXI_PERIOD - MASTER_LAG);
+    seen_awready = awready;
+    seen_wready = wready;
+    seen_arready = arready;
+    seen_bvalid = bvalid;
+    seen_bresp = bresp;
+    seen_rvalid = rvalid;
+    seen_rresp = rresp;
+    seen_rdata = rdata;
+  end
+
+  function automatic logic view_awready();
+    return master_lagged ? seen_awready : awready;
+  endfunction
+
+  function automatic logic view_wready();
+    return master_lagged ? seen_wready : wready;
+  endfunction
+
+  function automatic logic view_arready();
+    return master_lagged ? seen_arready : arready;
+  endfunction
+
+  // handshakes as the master counts them
+  int          view_aw_handshakes = 0;
+  int          view_w_handshakes = 0;
+  int          view_ar_handshakes = 0;
+  int          view_b_handshakes = 0;
+  int          view_r_handshakes = 0;
+  logic [1:0]  view_bresp;
+  logic [1:0]  view_rresp;
+  logic [31:0] view_rdata;
+
+  always @(posedge axi_clk) begin
+    logic address_now;
+    logic data_now;
+    logic read_now;
+
+    address_now = axi_rst_n && awvalid && view_awready();
+    data_now = axi_rst_n && wvalid && view_wready();
+    read_now = axi_rst_n && arvalid && view_arready();
+    if (master_lagged && csr_down && (address_now || data_now || read_now)) begin
+      error($sformatf("late master saw a handshake while csr in reset or core not ready again: %s",
+                      $sformatf("AW %b W %b AR %b", address_now, data_now, read_now)));
+    end
+    view_aw_handshakes += int'(address_now);
+    view_w_handshakes += int'(data_now);
+    view_ar_handshakes += int'(read_now);
+    if (axi_rst_n && bready && (master_lagged ? seen_bvalid : bvalid)) begin
+      view_b_handshakes++;
+      view_bresp = master_lagged ? seen_bresp : bresp;
+    end
+    if (axi_rst_n && rready && (master_lagged ? seen_rvalid : rvalid)) begin
+      view_r_handshakes++;
+      view_rresp = master_lagged ? seen_rresp : rresp;
+      view_rdata = master_lagged ? seen_rdata : rdata;
     end
   end
 
@@ -362,42 +489,73 @@ module tb_axi_slave;
 
   // core reset against a held access
   // The master raises valid two AXI cycles after a reference edge and holds it, so the ready is
-  // offered after the third edge and the handshake completes on the fourth (80 units). rst_n falls
+  // offered at the third edge and the handshake completes on the fourth (80 units). rst_n falls
   // fall_time units after the reference edge. A fall time on a multiple of 5 would meet a clock
-  // edge, where the order of reset and clock is not defined, so the sweep leaves those out.
+  // edge, where the order of reset and clock is not defined, so the sweeps leave those out.
+  // An outcome is classed by what csr did with the request: taken before its reset (OKAY, a read
+  // gives the value written before the case, a write is cleared by the reset), never taken
+  // (SLVERR and zero), or taken once the core was back (OKAY, a read gives the default).
   localparam int SWEEP_LAST = 180;
+  localparam int LATE_SWEEP_FIRST = 1;
+  localparam int LATE_SWEEP_LAST = 119;
+  localparam logic [31:0] PARK_LIMIT_DEFAULT = 32'd128;
 
   int sweep_held;
   int sweep_refused;
   int sweep_served;
 
   task automatic access_across_reset(input logic is_write, input int fall_time);
-    string       kind;
+    string       label;
     logic [31:0] value;
+    logic [31:0] expected;
     int          waited;
+    int          aw_start;
+    int          w_start;
+    int          ar_start;
+    int          b_start;
+    int          r_start;
+    int          view_aw_start;
+    int          view_w_start;
+    int          view_ar_start;
+    int          view_b_start;
+    int          view_r_start;
+    int          requests_start;
+    int          resets_start;
+    int          view_aw;
+    int          view_w;
+    int          view_ar;
+    int          view_b;
+    int          view_r;
+    int          completed;
     int          taken_before;
-    int          taken_at_fall;
-    int          writes_before;
-    int          reads_before;
-    int          write_answers;
-    int          read_answers;
-    logic        accepted_early;
+    int          taken_after;
     logic        address_now;
     logic        data_now;
     logic        read_now;
     logic [1:0]  resp;
     logic [31:0] data;
 
-    kind = is_write ? string'("write") : string'("read");
+    label = $sformatf("%s%s with rst_n falling at +%0d",
+                      master_lagged ? string'("late master's ") : string'(""),
+                      is_write ? string'("write") : string'("read"), fall_time);
     value = 32'(300 + fall_time);
-    resp = 2'bxx;
-    data = 'x;
+    if (!is_write) begin
+      write_ok(ADDR_PARK_LIMIT, value);
+    end
 
     @(posedge axi_clk);
-    taken_before = is_write ? w_handshakes : ar_handshakes;
-    taken_at_fall = taken_before;
-    writes_before = b_handshakes;
-    reads_before = r_handshakes;
+    aw_start = aw_handshakes;
+    w_start = w_handshakes;
+    ar_start = ar_handshakes;
+    b_start = b_handshakes;
+    r_start = r_handshakes;
+    view_aw_start = view_aw_handshakes;
+    view_w_start = view_w_handshakes;
+    view_ar_start = view_ar_handshakes;
+    view_b_start = view_b_handshakes;
+    view_r_start = view_r_handshakes;
+    requests_start = csr_requests;
+    resets_start = csr_resets;
 
     fork
       begin
@@ -413,15 +571,15 @@ module tb_axi_slave;
           wdata = value;
         end else begin
           arvalid = 1'b1;
-          araddr = ADDR_STATUS;
+          araddr = ADDR_PARK_LIMIT;
         end
 
         waited = 0;
         while (awvalid || wvalid || arvalid) begin
           @(posedge axi_clk);
-          address_now = awvalid && awready;
-          data_now = wvalid && wready;
-          read_now = arvalid && arready;
+          address_now = awvalid && view_awready();
+          data_now = wvalid && view_wready();
+          read_now = arvalid && view_arready();
           #1;
           if (address_now) begin
             awvalid = 1'b0;
@@ -434,80 +592,108 @@ module tb_axi_slave;
           end
           waited++;
           if (waited > 400) begin
-            error($sformatf("held %s never accepted (rst_n fell at +%0d)", kind, fall_time));
+            error($sformatf("%s: never accepted", label));
             awvalid = 1'b0;
             wvalid = 1'b0;
             arvalid = 1'b0;
           end
         end
-
-        waited = 0;
-        while ((is_write ? b_handshakes : r_handshakes) == (is_write ? writes_before : reads_before)
-               && waited <= 400) begin
-          @(posedge axi_clk);
-          #1;
-          waited++;
-        end
-        resp = is_write ? last_bresp : last_rresp;
-        data = last_rdata;
       end
 
       begin
         #(fall_time);
         rst_n = 1'b0;
-        taken_at_fall = is_write ? w_handshakes : ar_handshakes;
         repeat (12) @(posedge clk);
         #2;
         rst_n = 1'b1;
       end
     join
 
-    // late or repeated responses show up here
+    // missing, late or repeated answers show up here
     wait_ready();
+    waited = 0;
+    while (view_b_handshakes == view_b_start && view_r_handshakes == view_r_start && waited < 300) begin
+      @(posedge axi_clk);
+      waited++;
+    end
     repeat (10) @(posedge axi_clk);
     #1;
     bready = 1'b0;
     rready = 1'b0;
 
-    write_answers = b_handshakes - writes_before;
-    read_answers = r_handshakes - reads_before;
-    if (write_answers != (is_write ? 1 : 0) || read_answers != (is_write ? 0 : 1)) begin
-      error($sformatf("%s with rst_n falling at +%0d got %0d write and %0d read responses", kind,
-                      fall_time, write_answers, read_answers));
+    view_aw = view_aw_handshakes - view_aw_start;
+    view_w = view_w_handshakes - view_w_start;
+    view_ar = view_ar_handshakes - view_ar_start;
+    view_b = view_b_handshakes - view_b_start;
+    view_r = view_r_handshakes - view_r_start;
+    if (view_aw != aw_handshakes - aw_start || view_w != w_handshakes - w_start
+        || view_ar != ar_handshakes - ar_start) begin
+      error($sformatf("%s: master saw AW %0d W %0d AR %0d handshakes, slave took AW %0d W %0d AR %0d",
+                      label, view_aw, view_w, view_ar, aw_handshakes - aw_start,
+                      w_handshakes - w_start, ar_handshakes - ar_start));
+    end
+    if (view_b != b_handshakes - b_start || view_r != r_handshakes - r_start) begin
+      error($sformatf("%s: master took %0d B and %0d R, slave gave %0d B and %0d R", label, view_b,
+                      view_r, b_handshakes - b_start, r_handshakes - r_start));
+    end
+    completed = is_write ? int'(view_aw == 1 && view_w == 1) : int'(view_ar == 1);
+    if (view_b != (is_write ? completed : 0) || view_r != (is_write ? 0 : completed)) begin
+      error($sformatf("%s: %0d access completed in the master's view, %0d B and %0d R answers",
+                      label, completed, view_b, view_r));
+      return;
     end
 
-    accepted_early = taken_at_fall != taken_before;
-    if (accepted_early && resp === SLVERR && (is_write || data === 32'd0)) begin
-      sweep_refused++;
-    end else if (accepted_early && resp === OKAY && (is_write || data === STATUS_READY)) begin
+    if (csr_resets - resets_start != 1) begin
+      error($sformatf("%s: csr entered reset %0d times", label, csr_resets - resets_start));
+      return;
+    end
+    taken_before = csr_requests_at_reset - requests_start;
+    taken_after = csr_requests - csr_requests_at_reset;
+    resp = is_write ? view_bresp : view_rresp;
+    data = view_rdata;
+    if (taken_before == 1 && taken_after == 0 && resp === OKAY && (is_write || data === value)) begin
       sweep_served++;
-    end else if (!accepted_early && resp === OKAY && (is_write || data === STATUS_READY)) begin
+    end else if (taken_before == 0 && taken_after == 1 && resp === OKAY
+                 && (is_write || data === PARK_LIMIT_DEFAULT)) begin
       sweep_held++;
+    end else if (taken_before == 0 && taken_after == 0 && resp === SLVERR
+                 && (is_write || data === 32'd0)) begin
+      sweep_refused++;
     end else begin
-      error($sformatf("%s %s before rst_n fell at +%0d answered %b%s", kind,
-                      accepted_early ? string'("accepted") : string'("not accepted"), fall_time,
-                      resp, is_write ? string'("") : $sformatf(" with %h", data)));
+      error($sformatf("%s: csr took it %0d times before its reset and %0d after, answered %b%s", label,
+                      taken_before, taken_after, resp,
+                      is_write ? string'("") : $sformatf(" with %h", data)));
     end
 
-    // A write accepted before the fall is lost to the reset, whatever its answer.
+    // only a write that csr took after its reset survives
     if (is_write) begin
-      read_check(ADDR_PARK_LIMIT, accepted_early ? 32'd128 : value, OKAY);
+      expected = taken_after == 1 ? value : PARK_LIMIT_DEFAULT;
+      axi_read(ADDR_PARK_LIMIT, data, resp);
+      if (resp !== OKAY || data !== expected) begin
+        error($sformatf("%s: PARK_LIMIT reads %h %b afterwards, expected %h", label, data, resp,
+                        expected));
+      end
     end
   endtask
 
-  task automatic reset_sweep(input logic is_write);
+  task automatic reset_sweep(input logic is_write, input logic lagged, input int first, input int last);
     sweep_held = 0;
     sweep_refused = 0;
     sweep_served = 0;
-    for (int fall_time = 1; fall_time <= SWEEP_LAST; fall_time++) begin
+    master_lagged = lagged;
+    for (int fall_time = first; fall_time <= last; fall_time++) begin
       if (fall_time % 5 != 0) begin
         access_across_reset(is_write, fall_time);
       end
     end
-    $display("core reset across a held %s: %0d held and served after it, %0d SLVERR, %0d OKAY before it",
-             is_write ? string'("write") : string'("read"), sweep_held, sweep_refused, sweep_served);
-    if (sweep_held == 0 || sweep_refused == 0) begin
-      error("the core reset sweep does not reach both sides of the handshake");
+    master_lagged = 1'b0;
+    $display("core reset across a held %s, %s master, falls +%0d to +%0d: %0d held and served after it, %s",
+             is_write ? string'("write") : string'("read"), lagged ? string'("late") : string'("prompt"),
+             first, last, sweep_held,
+             $sformatf("%0d refused with SLVERR, %0d served by csr before its reset", sweep_refused,
+                       sweep_served));
+    if (sweep_held == 0 || sweep_refused == 0 || sweep_served == 0) begin
+      error("a core reset sweep does not reach all three outcomes");
     end
   endtask
 
@@ -659,15 +845,19 @@ module tb_axi_slave;
       error("irq high after IRQ_STATUS was cleared");
     end
 
-    // core reset while a read waits for csr: SLVERR and zero
+    // core reset while a read waits for csr: csr is still up and answers it
+    start_requests = csr_requests;
     fork
-      read_check(ADDR_ID, 32'd0, SLVERR);
+      read_check(ADDR_ID, 32'h4253_0100, OKAY);
       begin
         wait (req_valid);
         #1;
         rst_n = 1'b0;
       end
     join
+    if (csr_requests != start_requests + 1) begin
+      error("read waiting at the fall of rst_n did not reach csr before its reset");
+    end
 
     // and a write while the core is still down is held off, then served
     start_requests = requests;
@@ -688,8 +878,8 @@ module tb_axi_slave;
     fork
       begin
         axi_write(ADDR_RESERVE, 32'd50, resp);
-        if (resp !== OKAY && resp !== SLVERR) begin
-          error("write during a core reset got no proper answer");
+        if (resp !== OKAY) begin
+          error($sformatf("write taken by csr before its reset answered %b", resp));
         end
       end
       begin
@@ -703,10 +893,15 @@ module tb_axi_slave;
       end
     join
     wait_ready();
+    read_check(ADDR_RESERVE, 32'd47, OKAY);
 
     // core reset at every phase around a held write and a held read
-    reset_sweep(1'b1);
-    reset_sweep(1'b0);
+    reset_sweep(1'b1, 1'b0, 1, SWEEP_LAST);
+    reset_sweep(1'b0, 1'b0, 1, SWEEP_LAST);
+
+    // the same through the offer cycle for a master that sees the slave late
+    reset_sweep(1'b1, 1'b1, LATE_SWEEP_FIRST, LATE_SWEEP_LAST);
+    reset_sweep(1'b0, 1'b1, LATE_SWEEP_FIRST, LATE_SWEEP_LAST);
 
     // AXI reset alone keeps the registers and drops an access still being accepted
     write_ok(ADDR_PARK_LIMIT, 32'd99);
@@ -739,7 +934,8 @@ module tb_axi_slave;
     read_check(ADDR_PARK_LIMIT, 32'd99, OKAY);
     read_check(ADDR_GAP_TIMEOUT, 32'h0001_0000, OKAY);
 
-    $display("requests %0d", requests);
+    $display("requests %0d, latest handshake after a fall of rst_n at AXI edge %0d", requests,
+             latest_edge_after_fall);
     if (errors != 0) begin
       $display("FAIL: %0d errors", errors);
       $fatal(1);
