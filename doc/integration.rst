@@ -136,7 +136,7 @@ The setup paths between the clocks leave more room: 1.414 ns for ``s_axi_aclk`` 
    * - ``scan_en``
      - 0 in functional mode, 1 in scan shift
 
-Each domain releases its reset through its own ``reset_sync``, so the chip may assert and release either reset at any time, and either alone, as the interface document describes under Resets. ``rst_n`` also has a ``reset_sync`` in the AXI domain, which clears the AXI readies as soon as it falls. Both clocks must run during either reset, since the release and each domain's view of the other's reset go through synchronizers. In scan shift ``test_mode`` bypasses the synchronizers, so the resets then reach the flops directly and must be held high while the chains shift.
+Each domain releases its reset through its own ``reset_sync``, so the chip may assert and release either reset at any time, and either alone, as the interface document describes under Resets. ``rst_n`` also reaches the registers of ``csr`` through ``u_csr_reset``, ten plain flops on ``clk``, so they enter and leave reset ten ``clk`` edges after ``rst_n`` falls and rises. Both clocks must run during either reset, since the release and each domain's view of the other's reset go through synchronizers. In scan shift ``test_mode`` bypasses the synchronizers, so the resets then reach the flops directly and must be held high while the chains shift.
 
 Clock latency
 ~~~~~~~~~~~~~

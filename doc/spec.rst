@@ -67,16 +67,16 @@ Units
      - AXI4-Lite protocol in the AXI clock domain, configuration and counters in the core domain
      -
    * - wrappers
-     - ``sram_1p_512x64``, ``sram_2p_256x32``, ``sram_2p_512x16``, ``clock_gate``, ``reset_sync``, ``sync_level``
-     - one wrapper per macro shape, the clock-gate cell, reset and level synchronizers
+     - ``sram_1p_512x64``, ``sram_2p_256x32``, ``sram_2p_512x16``, ``clock_gate``, ``reset_sync``, ``reset_delay``, ``sync_level``
+     - one wrapper per macro shape, the clock-gate cell, reset and level synchronizers, the delayed reset of ``csr``
      -
 
 Size
 ~~~~
 
-With ``NUM_ASSOC`` at 16, its lowest accepted value, the block has 43,528 logic cells. This is the corrected size estimate. It replaces the plan's figure of about 30,000 cells, which was made before the units were designed. Logic cells are counted as the sign-off figure ``logic_cells`` counts them, on the synthesized netlist without buffers and ties. Buffers are the cells whose Liberty function copies their input (``sg13g2_buf_*`` and ``sg13g2_dlygate*``), and ties are ``sg13g2_tiehi`` and ``sg13g2_tielo``. With its 9,374 buffers and 2 ties the netlist has 52,904 standard cells (``synth_cells``) besides the nine macros. Sign-off read both figures alike in run r47.
+With ``NUM_ASSOC`` at 16, its lowest accepted value, the block has 43,595 logic cells. This is the corrected size estimate. It replaces the plan's figure of about 30,000 cells, which was made before the units were designed. Logic cells are counted as the sign-off figure ``logic_cells`` counts them, on the synthesized netlist without buffers and ties. Buffers are the cells whose Liberty function copies their input (``sg13g2_buf_*`` and ``sg13g2_dlygate*``), and ties are ``sg13g2_tiehi`` and ``sg13g2_tielo``. With its 9,359 buffers and 2 ties the netlist has 52,956 standard cells (``synth_cells``) besides the nine macros. Sign-off read both figures alike in run r49.
 
-The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized netlist of run r47. Registers, clock gates and macros keep their hierarchical names through synthesis, but the mapped logic gets generated names. The script therefore counts each logic cell with the unit of the registers, clock gates and macros that it feeds through other logic. A cell that drives a named net between units, or a block output, is counted with the unit of its inputs instead, and a cell that feeds several units goes to the unit of most of its loads.
+The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized netlist of run r49. Registers, clock gates and macros keep their hierarchical names through synthesis, but the mapped logic gets generated names. The script therefore counts each logic cell with the unit of the registers, clock gates and macros that it feeds through other logic. A cell that drives a named net between units, or a block output, is counted with the unit of its inputs instead, and a cell that feeds several units goes to the unit of most of its loads.
 
 .. list-table::
    :header-rows: 1
@@ -86,51 +86,51 @@ The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized ne
      - Registers
      - Share
    * - ``u_window``
-     - 11,499
+     - 11,513
      - 2,537
      - 26.4%
    * - ``u_assembler``
-     - 11,155
+     - 11,205
      - 3,613
-     - 25.6%
+     - 25.7%
    * - ``u_queues``
-     - 6,894
+     - 6,893
      - 1,025
      - 15.8%
    * - ``u_csr``
-     - 4,351
+     - 4,357
      - 813
      - 10.0%
    * - ``u_egress``
-     - 3,549
+     - 3,554
      - 1,116
      - 8.2%
    * - ``u_parser``
-     - 2,604
+     - 2,590
      - 770
-     - 6.0%
+     - 5.9%
    * - ``u_buffer``
      - 2,332
      - 1,189
-     - 5.4%
+     - 5.3%
    * - ``u_links``
-     - 967
+     - 968
      - 117
      - 2.2%
    * - ``u_axi``
-     - 160
+     - 155
      - 79
      - 0.4%
+   * - ``u_csr_reset``
+     - 12
+     - 10
+     - 0.0%
    * - ``u_core_reset``
-     - 4
+     - 5
      - 2
      - 0.0%
    * - ``u_axi_reset``
      - 3
-     - 2
-     - 0.0%
-   * - ``u_core_reset_axi``
-     - 2
      - 2
      - 0.0%
    * - (top level)
@@ -138,8 +138,8 @@ The table was printed by ``scripts/unit_cells.py --rst`` from the synthesized ne
      - 5
      - 0.0%
    * - total
-     - 43,528
-     - 11,270
+     - 43,595
+     - 11,278
      - 100%
 
 Counted by their inputs instead (``--inputs``), the cells at the unit boundaries move by up to 740 a unit. Most of them are the csr's decode of the AXI requests, the link table's handling of the assembler's requests and the egress logic on the buffer's read data. The four largest units hold 78% of the logic either way.
@@ -444,11 +444,11 @@ A realigner after the bank-select register packs the fragments: an 8-byte carry 
 Registers and clock domains
 ---------------------------
 
-``axi_slave`` runs on ``s_axi_aclk`` and ``csr`` on ``clk``. The two clocks are related, so the handoff needs no synchronizer on data: a request leaves ``axi_slave`` in a register that holds for one ``s_axi_aclk`` cycle (two core cycles), and ``csr`` acts on its rising edge once. The response returns the same way, held for two core cycles, so exactly one ``s_axi_aclk`` edge samples it. Every AXI output, ``irq`` included, comes from an ``s_axi_aclk`` register and changes only on its edges, apart from the readies, which the core reset clears at once (below).
+``axi_slave`` runs on ``s_axi_aclk`` and ``csr`` on ``clk``. The two clocks are related, so the handoff needs no synchronizer on data: a request leaves ``axi_slave`` in a register that holds for one ``s_axi_aclk`` cycle (two core cycles), and ``csr`` acts on its rising edge once. The response returns the same way, held for two core cycles, so exactly one ``s_axi_aclk`` edge samples it. Every AXI output, ``irq`` included, comes from an ``s_axi_aclk`` register and changes only on its edges. The one exception is the asynchronous clear by the AXI reset, which the master shares.
 
-Each domain has its own ``reset_sync`` (asynchronous assertion, synchronous release). Each domain sees the other's reset through a ``sync_level``, two plain flops that synchronize both edges, so the state machines on either side never sample an asynchronous edge. The one exception is the AXI readies. ``u_core_reset_axi``, a third ``reset_sync`` on ``rst_n`` in the AXI domain, clears the two flops that drive ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` as soon as ``rst_n`` falls, and releases them on ``s_axi_aclk``. Otherwise the readies would stay high for the two edges that ``core_up`` takes to fall, and the master could complete handshakes with a core in reset. ``axi_slave`` then keeps its readies low until the core is ready, and answers an access accepted before the fall with SLVERR, unless ``csr`` answered it first. It is busy from an offer to the end of its response, so an offer that the reset withdraws frees it at once. ``csr`` ignores the handoff while the AXI domain is in reset, and the handoff registers are cleared synchronously.
+Each domain has its own ``reset_sync`` (asynchronous assertion, synchronous release), and each sees the other's reset through two plain flops that synchronize both edges, so no state machine samples an asynchronous edge. ``axi_slave`` learns of a core reset through ``core_up``, the ``sync_level`` of the core's ready flop, which the core reset clears at once. It offers an access by raising its ready for one cycle, and makes its last offer at the edge before ``core_up`` falls, so the readies go low on a clock edge and the master sees the same handshakes as the slave. ``csr`` ignores the handoff while the AXI domain is in reset, and the handoff registers are cleared synchronously.
 
-The clear takes up to 1.9 ns to reach the ready pins after ``rst_n`` falls (slow corner, run r47). An ``s_axi_aclk`` edge inside that time still completes a handshake, which the slave answers like one accepted before the fall. Only when the readies fall right at an edge can the master and the slave's own flops see different values, as at any asynchronous clear of a handshake output. The master may then see a handshake that the slave missed, which gets no response, or the slave may answer an access that the master still holds. The testbenches leave out falls of ``rst_n`` on a clock edge, where the order of reset and clock is not defined in simulation.
+Because a ready can still be high after ``rst_n`` falls, ``csr`` must not enter reset with the rest of the core. It takes ``rst_n`` through ``u_csr_reset``, a ``reset_delay`` of ten plain flops on ``clk``, in which two flops synchronize the fall and eight delay it. We count the worst case in core edges after the fall. The first ``s_axi_aclk`` edge is the first or second of them, the ``core_up`` flops take two AXI edges to fall, or three when the first flop resolves late, and an offer made at the last edge before that completes at the next one. The last handshake therefore completes at the latest at the fourth AXI edge after the fall, the eighth core edge. ``csr`` enters reset at the tenth core edge (the eleventh when its first flop resolves late), two cycles later, and leaves it ten edges after ``rst_n`` rises, long before the memories are initialised and the core is ready. An access that reached ``csr`` in between is served and answered OKAY, and a write is then cleared by the reset. One that the slave accepted with ``core_up`` already low is answered SLVERR with zero data. The flops of ``reset_delay`` hold the reset active high, so that flops starting at 0 in simulation leave ``csr`` released until the fall arrives, which gives its asynchronous clears an edge. In scan shift ``test_mode`` passes ``rst_n`` straight through, as in the ``reset_sync`` instances. The testbenches leave out falls of ``rst_n`` on a clock edge, where the order of reset and clock is not defined in simulation.
 
 Clocks, resets and test
 -----------------------
@@ -654,15 +654,13 @@ Verification
 
 The top-level testbench is written from the interface document and checks every delivered message against a reference model of the delivery rules and counters. Its twelve runs cover the sustained workload and its rate, the 20-byte-chunk rate, each reset alone and together, every review case above and the model cases. Every unit also has a bench of its own under ``tests/unit``, and the chunk-buffer bench measures the five-cycle read with reads and writes aligned on one bank.
 
-The sign-off command's mutants catch 27 of 30 drawn over all modules and 18 of 20 in control logic. Its mutant check runs the top-level testbench only, and five survivors stay alive there. For the first three no input makes them visible at the block's ports:
+The sign-off command's mutants catch 28 of 30 drawn over all modules and 19 of 20 in control logic. Its mutant check runs the top-level testbench only, and three survivors stay alive there. For none of them does any input make it visible at the block's ports:
 
 - ``hold_full[2]`` inverted in the chunk buffer only repeats a write of the same data, since the egress never reads bank 2 in two cycles running and payload writes to one bank are at least three cycles apart.
 - ``item_new`` stuck at 1 in the parser pushes empty items, which the assembler ignores. It costs one cycle in about 7,000 of the 20-byte run, within the rate figure.
 - ``next_write`` stuck at 1 in the window's word select picks the previous step's registered word when it did not write, and that word then equals the stored one.
 
-The other two drop the core reset's asynchronous clear of the AXI readies: ``u_core_reset_axi.stage2`` or ``u_axi.write_accept`` never reset. Either lets a handshake complete after ``rst_n`` falls, but only when a ready is high as ``rst_n`` falls, and the top-level testbench, which is locked, has no case that meets it.
-
-The unit benches kill all five. Each has a check aimed at its survivor, and the survivors check (``tests/cases/survivors/run.sh``, part of ``make unit``) writes each mutant into an RTL copy outside the repository, runs the unit bench on it and fails unless the bench fails with that check's message.
+The unit benches kill all three. Each has a check aimed at its survivor, and the survivors check (``tests/cases/survivors/run.sh``, part of ``make unit``) writes each mutant into an RTL copy outside the repository, runs the unit bench on it and fails unless the bench fails with that check's message.
 
 .. list-table::
    :header-rows: 1
@@ -683,20 +681,15 @@ The unit benches kill all five. Each has a check aimed at its survivor, and the 
      - TSN window
      - W2 takes its word from the W3 entry only when that entry writes
      - 1,175 cycles with the W3 entry picked without a write
-   * - ``stage2`` never reset, ``reset_sync.sv`` line 15 (``u_core_reset_axi``)
-     - AXI slave
-     - no AW, W or AR handshake from the fall of ``rst_n`` until the core is ready, with the fall swept around a held access
-     - handshakes after the fall
-   * - ``write_accept`` never reset, ``axi_slave.sv`` line 100
-     - AXI slave
-     - as above
-     - handshakes after the fall
 
 The first two are also caught by checks the benches had before. The chunk-buffer bench writes bank 2 in consecutive cycles in its random phase, where the mutant loses a write and holds ``wr_ready`` low, and the parser bench compares every item with its model. The window mutant changes no result, no context state and no bitmap write, because a W3 entry that does not write carries the word it read. Its check therefore reads the select flops ``pick_w3`` and ``w3_write`` inside the window, which is the one place where the mutant differs.
+
+The core reset's effect on the register port is checked in the ``axi_slave`` unit bench, which wires ``csr`` behind the slave through ``reset_delay`` as the top level does. It sweeps the fall of ``rst_n`` in steps of 0.855 ns around a held write and a held read, once with a master that samples the slave's outputs at each ``s_axi_aclk`` edge and once with a master whose flops see them as they were 7.7 ns before the edge, the full budget outside the block on the ``s_axi_*`` outputs. It checks that the master and the pins count the same handshakes, that every completed access is answered exactly once with the answer of the contract, that no ready is high from the fifth AXI edge after the fall until the core is ready, and that no handshake completes and no request reaches ``csr`` while ``csr`` is in reset. On the RTL of release 1.2, which cleared the readies at once, the late master completes handshakes that the slave never took, for every fall from 0.9 to 7.7 ns before the edge at which the handshake completes (8 falls for a write and 8 for a read), and none of them is answered.
 
 Known weaknesses:
 
 - The window's three-entry replay queue follows from ``op_ready`` coming from registers only. The window model was checked with two entries and an input that is refused in the cycle of a cancel, so the third entry rests on the window's unit test alone.
+- The ``axi_slave`` bench no longer reaches the SLVERR that the slave gives an access already handed to ``csr`` when ``core_up`` falls before the answer, since ``csr`` answers within one AXI cycle, long before its delayed reset. Its core-reset sweep uses one lag of the late master (7.7 ns) and one phase of the access against the clock, and it leaves out falls on any clock edge.
 
 The assembler keeps 12 TSN bits, and a cumulative-TSN jump of exactly 256 + k x 4,096 used to look to it like a jump of exactly 256, so the next fragment joined an open message across the gap. The ``review_a`` run drives that case by a SACK, by a slide and across the TSN wrap, and it failed on the RTL before the fix (case V-1 of the review table). The window now flags every jump whose 32-bit length is not 256 as far.
 
