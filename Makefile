@@ -41,7 +41,7 @@ early: $(FLOW_RESULTS)/3_place.odb
 
 # Every landing: the function checks with coverage, the unit benches, and
 # the flow through global placement with its floorplan and constraint checks.
-ci: lock bench mutants unit place check-floorplan check-floorplan-selftest early handoff-selftest handoff-arcs-selftest \
+ci: lock bench mutants unit place check-floorplan check-floorplan-selftest check-place-selftest early handoff-selftest handoff-arcs-selftest \
   handoff-corners-selftest
 
 unit:

@@ -26,15 +26,48 @@ foreach message $::unmatched {
   lappend failures "sdc: $message"
 }
 
+# Self-test: take the reset ports' bound away, so that the synchronizer
+# input of u_csr_reset must be reported unconstrained.
+if {[info exists ::env(CHECK_PLACE_PERTURB)]} {
+  unset_path_exceptions -setup -from [get_ports {rst_n s_axi_aresetn}]
+}
+
 # Every endpoint constrained, every register clocked, no loop. The reset
 # ports are asynchronous and carry a set_max_delay instead of an input delay,
-# so check_setup's report of missing input delays is left out.
+# so check_setup's report of missing input delays is left out. check_setup
+# also lists an endpoint whose only constraint is such a bound (the D pin of
+# u_csr_reset.sync1), so each listed endpoint is passed only where a timed
+# path of the path delay group ends at it.
 sta::redirect_string_begin
 check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock -loops -generated_clocks
 set setup_report [sta::redirect_string_end]
+set warning ""
 foreach line [split $setup_report "\n"] {
-  if {[string match "Warning:*" $line] || [string match "Error:*" $line]} {
+  if {[regexp {^Warning: There (is|are) [0-9]+ unconstrained endpoints?\.$} $line]} {
+    set warning unconstrained
+  } elseif {[string match "Warning:*" $line] || [string match "Error:*" $line]} {
     lappend failures "check_setup: [string trim $line]"
+    set warning other
+  } elseif {$warning eq "unconstrained" && [regexp {^\s+(\S+)$} $line -> name]} {
+    set bounded 0
+    set pins [get_pins -quiet $name]
+    if {![llength $pins]} {
+      set pins [get_ports -quiet $name]
+    }
+    if {[llength $pins]} {
+      foreach path_end [find_timing_paths -to $pins -path_delay max -group_path_count 1] {
+        if {[$path_end is_path_delay] && ![$path_end is_unconstrained]} {
+          set bounded 1
+        }
+      }
+    }
+    if {$bounded} {
+      puts "check_place: $name has no clocked check, bounded by set_max_delay"
+    } else {
+      lappend failures "check_setup: unconstrained endpoint $name"
+    }
+  } elseif {[string trim $line] ne "" && $warning ne "other"} {
+    lappend failures "check_setup: unread line '[string trim $line]'"
   }
 }
 puts "check_place: check_setup\n$setup_report"

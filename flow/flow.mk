@@ -11,7 +11,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(abspath $(FLOW_WORK))
 ORFS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(1) RUN_LOG_NAME_STEM=$(basename $(notdir $(1)))
 
-.PHONY: setup synth floorplan place cts grt route eco finish check-floorplan check-floorplan-selftest FORCE
+.PHONY: setup synth floorplan place cts grt route eco finish check-floorplan check-floorplan-selftest check-place-selftest FORCE
 
 # Each stage depends on a digest of its inputs and of the stage before it
 # (flow/stamp.sh). The flow's own date checks are bypassed with its do-
@@ -137,6 +137,17 @@ check-floorplan: $(FLOW_RESULTS)/3_place.odb
 	$(call ORFS_RUN,scripts/check_floorplan.tcl)
 
 # The check must report each fault that its self-test plants.
+# The placement check without the reset ports' bound must report the
+# synchronizer input of u_csr_reset as unconstrained.
+check-place-selftest: $(FLOW_RESULTS)/3_place.odb
+	@if CHECK_PLACE_PERTURB=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/check_place.tcl RUN_LOG_NAME_STEM=check_place_selftest \
+	  >/dev/null 2>&1; then \
+	  echo "check-place-selftest: the check passed without the reset bound"; exit 1; \
+	fi
+	@grep -q '^FAIL check_setup: unconstrained endpoint u_csr_reset.sync1' $(FLOW_LOGS)/check_place_selftest.log || \
+	  { echo "check-place-selftest: no failure for u_csr_reset.sync1"; exit 1; }
+	@echo "check-place-selftest: the unbounded synchronizer input was reported"
+
 check-floorplan-selftest: $(FLOW_RESULTS)/3_place.odb
 	@if CHECK_FLOORPLAN_PERTURB=1 $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan_selftest >/dev/null 2>&1; then \
