@@ -478,3 +478,13 @@ Releases, each named by its commit with the run that signed it off, are listed i
      - 0
      - 0 markers of 590 rules (the release rule set); LVS clean
      - 1.251
+   * - :doc:`r49_register_reset_build`
+     - cad0052 (readies on clock edges, ``csr`` reset ten core edges late), from a fresh clone and an empty build folder; sign-off on b4611cf in the same clone and build folder, no stage redone
+     - sign-off with ``--record``: SIGNOFF PASS (29 checks), record renewed (015f6bc); every own check passes
+     - 43,595
+     - +0.164
+     - 0.00
+     - +0.030
+     - 0
+     - clean (862 rules); LVS clean (198,224 instances); clock power 24.35 mW, block 65.22 mW
+     - 1.256

@@ -2,23 +2,25 @@
 
 Biarritz-SEQ is the SCTP chunk unbundler and multi-stream sequencer of a signaling-probe ASIC, on IHP SG13G2 at 117 MHz. It takes the tapped SIGTRAN traffic of two full-duplex Gigabit Ethernet links as a 64-bit packet stream, drops duplicate DATA chunks with a 256-TSN window per association direction, reassembles fragmented user messages in a 512-cell chunk buffer, and hands each stream's messages to the host DMA in SSN order. It is one flat block of standard cells and nine SRAM macros (four 512x64 buffer banks, since the 1024x64 macro was withdrawn), built from SystemVerilog with OpenROAD-flow-scripts and the project's own Tcl hooks.
 
-![Routed layout, run r47 (the head's build)](runs/r47_route.png)
+![Routed layout, run r49 (the head's build)](runs/r49_route.png)
 
-Run r47 built the head's RTL from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record` on commit e61981e, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.118 ns, hold +0.030 ns at the fast corner, every pin at least 8.7% under its slew and capacitance limits, DRC (862 rules) and LVS clean, IR drop 0.048%. On the sustained workload at the typical corner the block draws 64.94 mW, 23.92 mW of it in the clock tree (release 1.1: 64.59 and 23.82 mW). The project's own checks all pass, the clock-tree budgets at both corners, the clock trunk's non-default rule and the electrical margins among them, `runs/signoff.csv` holds r47's figures, and `signoff/pending` is empty. This layout is release 1.2 (commit 1f00b92), signed off with the release bars by run r48.
+Run r49 built the head's RTL (commit cad0052) from a fresh clone and an empty build folder through the flow, the hand-off views and every own check, and the sign-off command, run with `--record` on commit b4611cf, gave **SIGNOFF PASS** (29 checks, both modes, slow, typical and fast corners): setup +0.164 ns, hold +0.030 ns at the fast corner, every pin at least 8.9% under its slew and capacitance limits, DRC (862 rules) and LVS clean, IR drop 0.041%. On the sustained workload at the typical corner the block draws 65.22 mW, 24.35 mW of it in the clock tree (release 1.2: 64.94 and 23.92 mW). The project's own checks all pass, the clock-tree budgets at both corners, the clock trunk's non-default rule and the electrical margins among them, `runs/signoff.csv` holds r49's figures, and `signoff/pending` is empty. The head is not a release. The last release is 1.2 (commit 1f00b92, run r48), whose register port the head changes (next section).
 
-## Release 1.2: the core reset clears the AXI readies
+## The register port in a core reset
 
-Up to release 1.1 the AXI slave still completed AW, W or AR handshakes at the first two `s_axi_aclk` edges after `rst_n` fell, against the requirement that no port accepts a transfer while the logic behind it is in reset. Commit 823a3c7 mends it: `u_core_reset_axi`, a `reset_sync` of `rst_n` on `s_axi_aclk`, clears the ready flops as soon as `rst_n` falls and releases them on the AXI clock, and the slave's busy flag is derived from the offer, waiting and response flops, so an offer that the reset withdraws frees it. The axi_slave unit bench sweeps the fall of `rst_n` around a held read and a held write at four points in each core half-cycle and fails on the RTL before 823a3c7 with 240 errors. The interface document (Resets) and the specification (Registers and clock domains) say what the block now does, and the specification names the remaining hazard of a fall right at a clock edge.
+The AXI readies change only on `s_axi_aclk` edges. Only the AXI reset, which the master shares, clears them asynchronously. After `rst_n` falls, a ready that is already high can still complete a handshake, at the latest at the fourth `s_axi_aclk` edge after the fall, and no ready is high from then until the core is ready again. `csr` takes the core reset through `u_csr_reset`, a `reset_delay` of ten plain flops on `clk`, so its registers enter reset at the tenth `clk` edge after the fall, two core cycles after that last handshake. Every handshake is answered exactly once, OKAY when `csr` served it and SLVERR with zero data when the slave had already seen the core go down, and none completes while `csr` is in reset. The interface document (Resets) gives the behaviour at the port, and the specification (Registers and clock domains) derives the bound.
 
-Run r47 ([r47](runs/r47_core_reset_build.rst)) built the new RTL from a fresh clone of 823a3c7 and an empty build folder through the flow and the hand-off at 15 threads (2 h 6 min), and every own check passed (`clk` skew 0.312 ns at the slow corner, budget 0.35 ns). Its first sign-off, on commit 6d7da58, failed on the lock check alone, since that commit had put a copy of the sweep into the locked top-level testbench; commit 9e90150 restores the locked bench, which passes all twelve runs on the new RTL. The second, `make signoff SIGNOFF_ARGS=--record` on e61981e in the same clone and build folder (77 min, no stage redone), gave **SIGNOFF PASS** with every own check and self-test passing, and its record is `runs/signoff.csv` (commit 591cc30). The integration notes give r47's figures. Release 1.1's layout needed no ECO script or metal patch outside the flow (its repair rounds are the flow's `eco` stage, which r47 ran again on its own layout), so there is none to keep for it.
+Commit cad0052 makes the change. Release 1.2 cleared the readies asynchronously at the fall of `rst_n`, so a master whose flops see the pins late could complete a handshake that the slave never took, and no answer came. The axi_slave unit bench now sweeps the fall of `rst_n` with such a master, which sees the slave's outputs 7.7 ns before each edge. On release 1.2's RTL that sweep leaves 16 completed accesses unanswered, and on the head every access is answered once (specification, Verification). Release 1.2's layout needed no ECO script or metal patch outside the flow, so there is none to keep.
 
-Release 1.2 is commit 1f00b92, which adds only documents, run records and r47's record to e61981e, signed off by run r48 ([r48: release 1.2](runs/r48_release.rst)): `make signoff SIGNOFF_ARGS=--release` on that commit in r47's clone and build folder, 58 min, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and make redoing no stage. Its release DRC ran the 590 rules of the release set; r47's `--record` sign-off ran all 862 on the same GDS with no marker. The [releases table](runs/releases.rst) lists it.
+## Release 1.2
+
+Release 1.2 is commit 1f00b92, signed off by run r48 ([r48: release 1.2](runs/r48_release.rst)): `make signoff SIGNOFF_ARGS=--release` in the clone and build folder of run r47 ([r47](runs/r47_core_reset_build.rst)), 58 min, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and make redoing no stage. Run r47 had built its RTL (commit 823a3c7) from a fresh clone and an empty build folder, and its `--record` sign-off on e61981e gave **SIGNOFF PASS**. That RTL cleared the AXI readies through `u_core_reset_axi`, a `reset_sync` of `rst_n` on `s_axi_aclk`, as soon as `rst_n` fell, which the head replaces (section above). The [releases table](runs/releases.rst) lists it.
 
 ## Release 1.1
 
 Release 1.1 brings the clock tree from 50.73 mW to 23.82 mW and the block from 91.66 mW to 64.59 mW on the sustained workload at the typical corner (sign-off's `clock_power_mw` and `power_mw`; the targets were at most 32 and 75 mW), with the RTL, the floorplan, the constraints and the testbench unchanged. Its build is run r44 ([r44: release 1.1's build](runs/r44_release_build.rst)): `make signoff SIGNOFF_ARGS=--record` from a fresh clone of commit f3d2350 with an empty build folder at 15 threads, 2 h 41 min in all, which gave **SIGNOFF PASS** (29 checks) with every own check and self-test passing. Its record is `runs/signoff.csv` (commit 4593d6e). Release 1.1 is commit a0b9eb7, which adds only documents, run records and that record to f3d2350, signed off by run r45 ([r45: release 1.1](runs/r45_release.rst)): `make signoff SIGNOFF_ARGS=--release` on that commit in r44's clone and build folder, which gave **SIGNOFF PASS** with the release bars applied (30 checks passed, the release goals and the record comparison among them, nothing pending), with every own check and self-test passing and make redoing no stage. The [releases table](runs/releases.rst) lists it.
 
-The commits after a0b9eb7 add the density-fill trial ([r46](runs/r46_density_fill_trial.rst), `make density-fill`, outside the flow) and unit-bench checks that kill the three mutants surviving the sign-off command's mutant check (specification, Verification). No stage of the flow reads them. Commit 823a3c7 then changes the RTL (the section above), so the head's layout is run r47's, not release 1.1's.
+The commits after a0b9eb7 add the density-fill trial ([r46](runs/r46_density_fill_trial.rst), `make density-fill`, outside the flow) and unit-bench checks that kill the three mutants surviving the sign-off command's mutant check (specification, Verification). No stage of the flow reads them. Commit 823a3c7 then changes the RTL (section Release 1.2) and commit cad0052 changes it again, so the head's layout is run r49's, not release 1.1's.
 
 The tree was designed from a breakdown of release 1.0.1's tree by part ([r41](runs/r41_clock_power.rst), `make clock-power`) and is described in the specification (Clock tree), with what each change was expected to save:
 
@@ -45,7 +47,7 @@ Against release 1.0.1, every bar holds:
 | DRC, LVS | clean (862 rules), 194,265 instances | clean (862 rules), 198,213 instances | clean |
 | Cell area, wire | 1.391 mm2, 4.79 m | 1.248 mm2, 4.53 m | |
 
-The slow model's `clk` latency moved from 1.715 to 2.368 ns to 1.603 to 2.219 ns, as release 1.1's integration notes gave them (run r47's models: 1.610 to 2.280 ns). The layout of r44 equals that of trial r43 figure for figure, since the flow is deterministic at a fixed thread count and r43 ran the same repair stage on run r42's router database.
+The slow model's `clk` latency moved from 1.715 to 2.368 ns to 1.603 to 2.219 ns, as release 1.1's integration notes gave them (run r49's models: 1.683 to 2.290 ns). The layout of r44 equals that of trial r43 figure for figure, since the flow is deterministic at a fixed thread count and r43 ran the same repair stage on run r42's router database.
 
 ## Release 1.0.1
 
@@ -75,50 +77,51 @@ Left open at release 1.0, and closed in release 1.0.1 above: hold at the fast co
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, slow corner with OCV | 8.55 ns | WNS +0.118 ns, extracted (worst: `u_window.bypass_view[44]` to `u_window.w3_bits[48]`) | r47, sign-off check `slack` |
-| Hold, every corner | 0 ns or better (the project repairs to 30 ps) | met at the slow, typical and fast corners in both modes (worst +0.067 ns slow, +0.047 ns typical, +0.030 ns fast) | r47, sign-off check `slack` |
-| Slew, capacitance, fanout | the kit's limits, and the project's 5% margin | no pin over, both modes, every corner; every pin at least 8.7% under its slew and capacitance limits (closest: 0.5375 of 0.5952 ns at an SRAM data pin, 0.2738 of 0.3 pF at a register output) | r47, sign-off check `electrical` and `make check-margins` |
-| Clock-pin slew | at most 150 ps at the typical corner | worst 94.5 ps, no pin over | r47, sign-off check `clocks` |
-| Routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations after each repair round, the router's own rules clean on the final files; the clock trunk at double width and spacing over 99% of each trunk net's length | r47, sign-off check `routing`, `make check-trunk-rule` |
-| DRC and LVS | clean, no waiver | the kit's decks clean on 862 rules with 99,074 decap cells in the rows (density not checked by the command), LVS clean with the three SRAM masters as black boxes (197,903 instances) | r47, sign-off checks `drc`, `lvs` |
-| Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | r47, bench `workload` |
-| Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | r47, bench `small_chunks` |
-| Buffer read, request to registered data out of the bank select | at most 5 cycles | 5 cycles at the ports of the block (`FIGURE buffer_read_cycles`), and exactly 5 on every bank in the chunk-buffer bench | r47, bench `workload`; chunk-buffer bench (352e7ea) |
+| Core clock, slow corner with OCV | 8.55 ns | WNS +0.164 ns, extracted (worst: `u_window.w2_step[8]` to `u_window.w3_state[3]`) | r49, sign-off check `slack` |
+| Hold, every corner | 0 ns or better (the project repairs to 30 ps) | met at the slow, typical and fast corners in both modes (worst +0.066 ns slow, +0.047 ns typical, +0.030 ns fast) | r49, sign-off check `slack` |
+| Slew, capacitance, fanout | the kit's limits, and the project's 5% margin | no pin over, both modes, every corner; every pin at least 8.9% under its slew and capacitance limits (closest: 2.284 of 2.507 ns at `wire31604/A`, 0.2733 of 0.3 pF at `place22239/X`) | r49, sign-off check `electrical` and `make check-margins` |
+| Clock-pin slew | at most 150 ps at the typical corner | worst 97.8 ps, no pin over | r49, sign-off check `clocks` |
+| Routing | no overflow, no violation | global route 0 overflow, detailed route 0 violations after each repair round, the router's own rules clean on the final files; the clock trunk at double width and spacing on over 99% of each trunk net's length | r49, sign-off check `routing`, `make check-trunk-rule` |
+| DRC and LVS | clean, no waiver | the kit's decks clean on 862 rules with 98,490 decap cells in the rows (density not checked by the command), LVS clean with the three SRAM masters as black boxes (198,224 instances) | r49, sign-off checks `drc`, `lvs` |
+| Ingress rate, chunks of 40 bytes or more | at least 7,400 Mb/s | 7,485 Mb/s | r49, bench `workload` |
+| Ingress rate, 20-byte chunks | at least 4,600 Mb/s | 4,692 Mb/s | r49, bench `small_chunks` |
+| Buffer read, request to registered data out of the bank select | at most 5 cycles | 5 cycles at the ports of the block (`FIGURE buffer_read_cycles`), and exactly 5 on every bank in the chunk-buffer bench | r49, bench `workload`; chunk-buffer bench (352e7ea) |
+| Register port in a core reset | no port accepts a transfer while the logic behind it is in reset, and every handshake is answered | readies change only on `s_axi_aclk` edges; last handshake at the latest at the fourth `s_axi_aclk` edge after `rst_n` falls, `csr` in reset from the tenth `clk` edge (specification, Registers and clock domains); every access answered exactly once and none taken while `csr` is in reset, with a master that samples at the edge and one that sees the pins 7.7 ns late | axi_slave unit bench (1a8d4ff); bench `core_reset`, r49 |
 | Window update | one cycle | one cycle (W2), no stall for back-to-back chunks | window unit test (b846ca0) |
-| Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | r47, bench `workload` |
-| Cells | 43,528 logic cells at `NUM_ASSOC` 16, the corrected estimate in the specification (section Size), which replaces the plan's 30,000 | 43,528 logic cells in the synthesized netlist without buffers and ties (52,904 with them) | r47, sign-off check `size` |
-| Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um (3,954,017 um2, within the goal of at most 3,954,020 um2), 62.9% of the core at the end (cells and macros) | r07, r47 `make own-checks` |
-| Withdrawn 1024x64 macro | no instance | none in the synthesized netlist, the final netlist or the GDS | r47, `make own-checks` |
-| Scan | full scan, 8 chains | 7 core chains of 1,597 to 1,598 flops, 1 AXI chain of 83, shifted through on the final netlist (1,854 shift cycles) | r47, `make own-checks` |
-| Four-state check | no control output unknown after reset | 14 control outputs known in each of 700 cycles after reset | r47, `make own-checks` |
-| Line and branch coverage | at least 90% each | 99.2% of lines, 96.8% of branches | r47, sign-off check `coverage` |
-| Static IR drop | at most 3% per rail | 0.048% on VDD, 0.023% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r47, sign-off check `ir` |
-| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r47, `make own-checks` |
-| Power | at most 75 mW for the block and 32 mW for the clock tree (release 1.1) | 64.94 mW (23.92 mW of it in the clock tree) on the sustained workload at the typical corner | r47, sign-off check `power` |
-| Clock tree | the project's budgets of 2.5 ns insertion and 0.35 ns skew | `clk` insertion 2.337 ns, skew 0.312 ns at the slow corner and 0.129 ns at the fast one; offsets +0.210, +0.081 and -0.254 ns against the stated +0.25, +0.15 and -0.25 ns (each within 0.10 ns), SRAM clock pins spread over 0.175 ns; `axi_clk` insertion 2.346 ns, skew 0.159 ns. The sign-off command's own `clock_skew_ns` figure, on which it sets no limit and which is not measured as the budget is (the budget leaves out the offset groups), reads 0.481 ns (r44: 0.467 ns) | r47, `make own-checks` |
+| Message latency, idle block | at most 40 cycles | 35 cycles (55 for the arming message, bound 56) | r49, bench `workload` |
+| Cells | 43,595 logic cells at `NUM_ASSOC` 16, the corrected estimate in the specification (section Size), which replaces the plan's 30,000 | 43,595 logic cells in the synthesized netlist without buffers and ties (52,956 with them) | r49, sign-off check `size` |
+| Outline | about 1.6:1, 56% at the start | core 2,488.32 x 1,553.58 um, die 2,508.48 x 1,576.26 um (3,954,017 um2, within the goal of at most 3,954,020 um2), 63.1% of the core at the end (cells and macros) | r07, r49 `make own-checks` |
+| Withdrawn 1024x64 macro | no instance | none in the synthesized netlist, the final netlist or the GDS | r49, `make own-checks` |
+| Scan | full scan, 8 chains | 7 core chains of 1,598 to 1,599 flops, 1 AXI chain of 81, shifted through on the final netlist (1,855 shift cycles) | r49, `make own-checks` |
+| Four-state check | no control output unknown after reset | 14 control outputs known in each of 700 cycles after reset | r49, `make own-checks` |
+| Line and branch coverage | at least 90% each | 99.2% of lines, 96.3% of branches | r49, sign-off check `coverage` |
+| Static IR drop | at most 3% per rail | 0.041% on VDD, 0.022% on VSS at the typical corner (estimate: fed over the block's TopMetal1 pins, chip grid not modelled) | r49, sign-off check `ir` |
+| Metal stack | Metal1 to TopMetal1, nothing on TopMetal2 | no TopMetal2 shape in the GDS, signal routing on Metal2 to Metal5 | r49, `make own-checks` |
+| Power | at most 75 mW for the block and 32 mW for the clock tree (release 1.1) | 65.22 mW (24.35 mW of it in the clock tree) on the sustained workload at the typical corner | r49, sign-off check `power` |
+| Clock tree | the project's budgets of 2.5 ns insertion and 0.35 ns skew | `clk` insertion 2.344 ns, skew 0.331 ns at the slow corner and 0.147 ns at the fast one; offsets +0.186, +0.078 and -0.276 ns against the stated +0.25, +0.15 and -0.25 ns (each within 0.10 ns), SRAM clock pins spread over 0.196 ns; `axi_clk` insertion 2.218 ns, skew 0.081 ns. The sign-off command's own `clock_skew_ns` figure, on which it sets no limit and which is not measured as the budget is (the budget leaves out the offset groups), reads 0.440 ns (r47: 0.481 ns) | r49, `make own-checks` |
 
 Run records are in [runs/](runs/runs.rst).
 
 ## RTL freeze
 
-The RTL is frozen at commit b846ca0, the last commit that changes `rtl/`. The outline is fixed from the area measured on that RTL at 56% utilization and 1.6:1: core 2,488.32 x 1,553.58 um and die 2,508.48 x 1,576.26 um (`BIARRITZ_CORE_SIZE` in `flow/config.mk`). From here on an RTL change needs a reason from a report, a review case or a failing test, named in its commit. The one change since is commit 823a3c7 (the core reset clears the AXI readies), whose failing test is the axi_slave unit bench's core-reset sweep. Its synthesis fits the same outline (62.9% utilization in run r47).
+The RTL is frozen at commit b846ca0. The outline is fixed from the area measured on that RTL at 56% utilization and 1.6:1: core 2,488.32 x 1,553.58 um and die 2,508.48 x 1,576.26 um (`BIARRITZ_CORE_SIZE` in `flow/config.mk`). From here on an RTL change needs a reason from a report, a review case or a failing test, named in its commit. Two changes came since, both to the register port in a core reset. Commit 823a3c7 (release 1.2) cleared the AXI readies at the fall of `rst_n`, on the failing core-reset sweep of the axi_slave unit bench. Commit cad0052 replaces that with readies that change only on clock edges and a delayed reset of `csr`, on the same bench's sweep with a late master, which fails on 823a3c7's RTL. Its synthesis fits the same outline (63.1% utilization in run r49).
 
 ## Status
 
-Release 1.2 (commit 1f00b92, run r48) is the signed-off block; release 1.1 (a0b9eb7, run r45) was the one before it.
+The head is signed off by run r49 with `--record`, and is not a release. Release 1.2 (commit 1f00b92, run r48) is the last release; release 1.1 (a0b9eb7, run r45) was the one before it.
 
-Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS with decap cells in the rows, the clock-tree budgets, the electrical margins, the clock trunk's non-default rule, the size estimate (43,528 logic cells at `NUM_ASSOC` 16, split by unit in the specification), the core reset's clear of the AXI readies, and the hand-off views with checks of the Liberty models against the block at each corner, on the same and on sign-off's parasitics. `runs/signoff.csv` holds the figures of run r47's sign-off on e61981e.
+Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS with decap cells in the rows, the clock-tree budgets, the electrical margins, the clock trunk's non-default rule, the size estimate (43,595 logic cells at `NUM_ASSOC` 16, split by unit in the specification), the register port in a core reset (every handshake answered once, readies changing only on clock edges, `csr` in reset only after the last handshake), and the hand-off views with checks of the Liberty models against the block at each corner, on the same and on sign-off's parasitics. `runs/signoff.csv` holds the figures of run r49's sign-off on b4611cf.
 
-Run r47 (record in `runs/r47_core_reset_build.rst`) is `make finish handoff` from a fresh clone of 823a3c7 and an empty build folder at 15 threads, then `make signoff SIGNOFF_ARGS=--record` in the same clone and build folder on e61981e. The flow and hand-off took 2 h 6 min (detailed routing 54 min, three repair rounds 40 min), and the sign-off step 78 min, 67 of them in the sign-off command and most of that DRC on 862 rules.
+Run r49 ([r49](runs/r49_register_reset_build.rst)) is `make finish handoff` from a fresh clone of cad0052 and an empty build folder at 15 threads, then `make signoff SIGNOFF_ARGS=--record` in the same clone and build folder on b4611cf, which adds only tests and documents, so make redid no stage. The flow and hand-off took 1 h 53 min (detailed routing 52 min, two repair rounds 29 min), and the sign-off step 93 min, 77 of them in the sign-off command and most of that DRC on 862 rules, with a CI rehearsal running beside it.
 
 Open:
 
-- When `rst_n` falls right at an `s_axi_aclk` edge, the master and the slave's flops can see the clearing readies differently, as at any asynchronous clear of a handshake output, and an access can then be left unanswered or answered twice (specification, Registers and clock domains). The benches leave out falls on a clock edge. The readies are low at the pins at most 1.9 ns after the fall at the slow corner (run r47, timed through the clear arcs, which sign-off does not time).
-- The clock-tree skew margin at the slow corner is 0.038 ns in run r47 (0.312 ns against 0.35 ns; release 1.1: 0.051 ns, release 1.0.1: 0.014 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
-- Metal2 and Metal3 carry about four fifths of the wire (r47: 1.32 and 2.34 m of 4.64 m), and the router's first pass leaves about 57,000 violations (r47: 57,481).
+- The clock-tree skew margin at the slow corner is 0.019 ns in run r49 (0.331 ns against 0.35 ns; release 1.2: 0.038 ns, release 1.1: 0.051 ns, release 1.0.1: 0.014 ns). The tree stage balances on global-route estimates, which count the trunk at single width, and the first repair round corrects for the double width by resizing existing cells only (specification, Clock tree).
+- Metal2 and Metal3 carry about four fifths of the wire (r49: 1.30 and 2.31 m of 4.61 m), and the router's first pass leaves about 57,000 violations (r49: 56,548).
 - A reserve of routing resources over the logic bands alone could not be tried, since the global router's region adjustment multiplied the resources instead (run r23).
 - The GDS has no density fill, and the sign-off command's DRC does not check density. On a filled copy of r43's GDS ([r46](runs/r46_density_fill_trial.rst), `make density-fill`, outside the flow) the kit's density rules still fail `M2.j` (Metal2 at 32.94% against 35%) and `TM2.c`, which no fill in the block can meet because the block has no TopMetal2.
-- Five mutants survive the sign-off command's mutant check on the head, which runs the locked top-level testbench alone (27 of 30 and 18 of 20 caught, bars 26 and 14, in run r47's sign-off and in `make mutants` of the CI rehearsal of 9e90150): the three of release 1.1, and the lost core-reset clear of `u_core_reset_axi.stage2` and of `u_axi.write_accept`. The unit benches kill all five, and `make unit` fails if one of them stops doing so. The specification (section Verification) gives the checks and the known weaknesses.
+- Three mutants survive the sign-off command's mutant check on the head, which runs the locked top-level testbench alone (28 of 30 and 19 of 20 caught, bars 26 and 14, in run r49's sign-off): `u_buffer.hold_full[2]` inverted, `u_parser.item_new` stuck at 1 and `u_window.next_write` stuck at 1. The unit benches kill all three, and `make unit` fails if one of them stops doing so. The specification (section Verification) gives the checks and the known weaknesses.
+- The axi_slave unit bench no longer reaches the SLVERR that the slave gives an access already handed to `csr` when the core goes down before the answer, and its core-reset sweep uses one lag of the late master and leaves out falls on a clock edge (specification, Verification).
 - Repeated code, which a shared Tcl file would end, at the cost of a change to flow inputs and so a new build: `scripts/check_margins.tcl` and `scripts/check_layout.tcl` repeat ten lines that read the files and one corner's Liberty; `flow/eco.tcl` and `scripts/check_layout.tcl` walk from a clock net up to its clock gate in the same 17 lines; `flow/clock_tree.tcl` and `scripts/clock_power.tcl` find a buffer's or gate's clock output in the same 10 lines.
 
 ## Tools
