@@ -693,6 +693,6 @@ Known weaknesses:
 
 The assembler keeps 12 TSN bits, and a cumulative-TSN jump of exactly 256 + k x 4,096 used to look to it like a jump of exactly 256, so the next fragment joined an open message across the gap. The ``review_a`` run drives that case by a SACK, by a slide and across the TSN wrap, and it failed on the RTL before the fix (case V-1 of the review table). The window now flags every jump whose 32-bit length is not 256 as far.
 
-Coverage over all runs, as the sign-off command measures it, is 99.2% of lines and 96.8% of branches (the bench target at the commit of the RTL freeze).
+Coverage over all runs, as the sign-off command measures it, is 99.2% of lines and 96.3% of branches (run r49). The branches left out include the SLVERR answers of ``axi_slave``, which the top-level testbench no longer meets because its accesses across a core reset reach ``csr`` before its reset. The axi_slave unit bench covers them.
 
 .. include:: ../model/README.rst
