@@ -98,7 +98,7 @@ The rows have about as much gap as in run r44 (708,736 sites) and more than in r
 Clocks and resets
 -----------------
 
-Both clocks must come from one source. ``s_axi_aclk`` is ``clk`` divided by two outside the block, and each of its rising edges must meet a rising edge of ``clk`` at the pins. The block times the handoff between ``axi_slave`` and ``csr`` as a full core cycle, assuming that the two pins see their edges together. Skew between the pins adds to or takes from those internal paths, which the timing models do not show, since the Liberty models have no path between the two clock pins. The chip must keep the skew between the pins within the window below. It is the slack of the paths between the two clocks in run r47's final layout, timed with ideal, equal edges at the pins and the SDC's uncertainty and derates, on the hand-off SPEF at each corner's capacitance.
+Both clocks must come from one source. ``s_axi_aclk`` is ``clk`` divided by two outside the block, and each of its rising edges must meet a rising edge of ``clk`` at the pins. The block times the handoff between ``axi_slave`` and ``csr`` as a full core cycle, assuming that the two pins see their edges together. Skew between the pins adds to or takes from those internal paths, which the timing models do not show, since the Liberty models have no path between the two clock pins. The chip must keep the skew between the pins within the window below. It is the slack of the paths between the two clocks in run r49's final layout, timed with ideal, equal edges at the pins and the SDC's uncertainty and derates, on the hand-off SPEF at each corner's capacitance.
 
 .. list-table::
    :header-rows: 1
@@ -108,15 +108,15 @@ Both clocks must come from one source. ``s_axi_aclk`` is ``clk`` divided by two 
      - Fast corner
      - Bound by
    * - later than ``clk``, at most
-     - 0.196 ns
-     - 0.041 ns
-     - hold from ``u_csr.rsp_rdata[8]`` to ``u_axi.s_axi_rdata[8]``
+     - 0.272 ns
+     - 0.079 ns
+     - hold from ``u_csr.rsp_rdata[28]`` to ``u_axi.s_axi_rdata[28]``
    * - earlier than ``clk``, at most
-     - 0.594 ns
-     - 0.211 ns
-     - hold from ``u_axi.req_wdata[14]`` to ``u_csr.gap_timeout[14]``
+     - 0.566 ns
+     - 0.187 ns
+     - hold from ``u_axi.req_wdata[5]`` to ``u_csr.walk_limit[5]``
 
-The setup paths between the clocks leave more room: 1.414 ns for ``s_axi_aclk`` later (``u_axi.req_addr[2]`` to ``u_csr.rsp_rdata[20]``) and 5.782 ns for it earlier, at the slow corner.
+The setup paths between the clocks leave more room at the slow corner: 1.455 ns for ``s_axi_aclk`` later (``u_axi.req_addr[2]`` to ``u_csr.rsp_rdata[26]``) and 4.706 ns for it earlier (``u_csr.rsp_valid`` to ``u_axi.s_axi_rresp[1]``). Run r47's window was 0.196 and 0.594 ns at the slow corner and 0.041 and 0.211 ns at the fast one, so a chip set up for release 1.2 has more room for a late ``s_axi_aclk`` in r49 and less for an early one.
 
 .. list-table::
    :header-rows: 1
@@ -136,12 +136,12 @@ The setup paths between the clocks leave more room: 1.414 ns for ``s_axi_aclk`` 
    * - ``scan_en``
      - 0 in functional mode, 1 in scan shift
 
-Each domain releases its reset through its own ``reset_sync``, so the chip may assert and release either reset at any time, and either alone, as the interface document describes under Resets. ``rst_n`` also reaches the registers of ``csr`` through ``u_csr_reset``, ten plain flops on ``clk``, so they enter and leave reset ten ``clk`` edges after ``rst_n`` falls and rises. Both clocks must run during either reset, since the release and each domain's view of the other's reset go through synchronizers. In scan shift ``test_mode`` bypasses the synchronizers, so the resets then reach the flops directly and must be held high while the chains shift.
+Each domain releases its reset through its own ``reset_sync``, so the chip may assert and release either reset at any time, and either alone, as the interface document describes under Resets. ``rst_n`` also reaches the registers of ``csr`` through ``u_csr_reset``, ten plain flops on ``clk``, so they enter and leave reset ten ``clk`` edges after ``rst_n`` falls and rises. Only ``s_axi_aresetn`` clears the AXI readies without a clock edge. In run r49's database the clears of the flops behind ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` come from ``u_axi_reset`` alone, or from ``s_axi_aresetn`` through the scan bypass, and ``rst_n`` reaches no register clocked by ``s_axi_aclk``. Both clocks must run during either reset, since the release and each domain's view of the other's reset go through synchronizers. In scan shift ``test_mode`` bypasses the synchronizers, so the resets then reach the flops directly and must be held high while the chains shift.
 
 Clock latency
 ~~~~~~~~~~~~~
 
-The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. Each model is written at its corner's capacitance as sign-off reads it (see Corners). The table comes from the models of run r47, and ``make handoff-latency`` prints it from the models in ``build/handoff``:
+The models carry the latency of each clock from its pin to the registers as a clock tree path, the earliest and the latest register, with an ideal edge at the pin and without derates. Each model is written at its corner's capacitance as sign-off reads it (see Corners). The table comes from the models of run r49, and ``make handoff-latency`` prints it from the models in ``build/handoff``:
 
 .. list-table::
    :header-rows: 1
@@ -153,43 +153,43 @@ The models carry the latency of each clock from its pin to the registers as a cl
      - ``s_axi_aclk`` max
      - ``clk`` pin capacitance
    * - slow
-     - 1.610 ns
-     - 2.280 ns
-     - 2.164 ns
-     - 2.324 ns
-     - 0.0200 pF
+     - 1.683 ns
+     - 2.290 ns
+     - 2.112 ns
+     - 2.194 ns
+     - 0.0187 pF
    * - typ
-     - 1.047 ns
-     - 1.459 ns
-     - 1.360 ns
-     - 1.457 ns
-     - 0.0207 pF
+     - 1.107 ns
+     - 1.499 ns
+     - 1.328 ns
+     - 1.381 ns
+     - 0.0196 pF
    * - fast
-     - 0.710 ns
-     - 0.988 ns
-     - 0.915 ns
-     - 0.971 ns
-     - 0.0216 pF
+     - 0.747 ns
+     - 1.030 ns
+     - 0.895 ns
+     - 0.930 ns
+     - 0.0206 pF
 
-These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive from 0.050 ns earlier to 0.011 ns later than the rising ones, and those of ``s_axi_aclk`` from 0.010 ns earlier to 0.040 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 3.4 to 3.7 fF. The pin loads include the wire to the first cell, so they follow the corner's capacitance too.
+These are the rising edges, on which every register is clocked. In the same models the falling edges of ``clk`` arrive from 0.040 ns earlier to 0.015 ns later than the rising ones, and those of ``s_axi_aclk`` from 0.001 ns earlier to 0.060 ns later. The ``clk`` pin is the input of the tree's root buffer, which is why it loads only about 20 fF, and the ``s_axi_aclk`` pin loads 3.9 to 4.4 fF. The pin loads include the wire to the first cell, so they follow the corner's capacitance too.
 
-A chip that was set up for release 1.1 must move its ``clk`` offset to take the views of run r47. The models of run r44, release 1.1's build, gave ``clk`` 1.603 to 2.219 ns at the slow corner, 1.013 to 1.413 ns at the typical one and 0.671 to 0.969 ns at the fast one, so r47's latest ``clk`` register is 0.061 ns later at the slow corner, 0.046 ns later at the typical corner and 0.019 ns later at the fast corner, and its earliest is 0.007, 0.034 and 0.039 ns later. The ``s_axi_aclk`` registers come 0.101, 0.058 and 0.036 ns later at their latest (r44: 2.223, 1.399 and 0.935 ns). Only the RTL changed against r44, but the block was built again from it, so the tree of release 1.1 (specification, section Clock tree) was built anew on the new placement. The models are written the same way and at the same capacitance factors as release 1.1's.
+A chip that was set up for release 1.2 must move its clock offsets to take the views of run r49. The models of run r47, release 1.2's build, gave ``clk`` 1.610 to 2.280 ns at the slow corner, 1.047 to 1.459 ns at the typical one and 0.710 to 0.988 ns at the fast one, so r49's latest ``clk`` register is 0.010 ns later at the slow corner, 0.040 ns later at the typical corner and 0.042 ns later at the fast corner, and its earliest is 0.073, 0.060 and 0.037 ns later. The ``s_axi_aclk`` registers come earlier, by 0.130, 0.076 and 0.041 ns at their latest (r47: 2.324, 1.457 and 0.971 ns). Only the RTL changed against r47, but the block was built again from it, so the tree of release 1.1 (specification, section Clock tree) was built anew on the new placement. The models are written the same way and at the same capacitance factors as release 1.2's.
 
-The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. In run r47 it reads 1.666 to 2.337 ns there, mean 2.017 ns over the balanced registers, which is 0.056 ns later than the slow model at the earliest register and 0.057 ns at the latest. Run r47's database was timed again the way the check times it, with the driver and without it. Without the driver the check reads 1.610 to 2.280 ns, as in the slow model, and the 0.057 ns at the latest register split as follows:
+The latency is a scalar, so it does not follow the edge that the chip delivers. The project's layout check times the same tree with the SDC's ``sg13g2_buf_4`` ahead of ``clk``, and at the slow corner it reads the extracted capacitance 12% high, as sign-off does. In run r49 it reads 1.737 to 2.344 ns there, mean 2.071 ns over the balanced registers, which is 0.054 ns later than the slow model at both ends. Run r49's database was timed again the way the check times it, on the hand-off SPEF at the slow corner's capacitance, with the driver and without it. With the driver this gives the check's own figures, and without it 1.683 to 2.290 ns, as in the slow model. The 0.054 ns at the latest register splits as follows:
 
 .. list-table::
    :header-rows: 1
 
    * - Part of the difference
-     - Slow corner, run r47
-   * - the buffer itself driving the pin, 0.056 ns slew at the pin
-     - 0.025 ns
+     - Slow corner, run r49
+   * - the buffer itself driving the pin, 0.054 ns slew at the pin
+     - 0.024 ns
    * - the slower edge at the block's root buffer
-     - 0.031 ns
+     - 0.030 ns
 
-The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r47's timing. Runs r33, r39 and r44 split their difference the same way.
+The chip's timer counts the buffer's own delay on its own side. The slower edge is an error of the scalar model, and a sharp edge at the pin keeps it small. For an edge as slow as that buffer's, the slow model's latency is therefore about 0.03 ns early, an estimate from run r49's timing. Runs r33, r39, r44 and r47 split their difference the same way.
 
-The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r47's fast model asks ``in_data[0]`` to hold 0.447 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.710 to 0.988 ns after the pin, needs none.
+The port budgets below count from the mean arrival at the block's registers. The chip therefore clocks the classifier's and the DMA's registers at the ports together with the block's registers, not with its pin, so its tree reaches the ``clk`` pin earlier by the block's latency. For example, run r49's fast model asks ``in_data[0]`` to hold 0.527 ns after the edge at the ``clk`` pin. A classifier register clocked with the pin would need that much delay on the path, while one clocked with the block's registers, 0.747 to 1.030 ns after the pin, needs none.
 
 Port budgets
 ------------
@@ -332,7 +332,7 @@ Timing models and constraints
 
 The models are made from the functional constraints (``constraints/func.sdc``) on the extracted parasitics at the corner's capacitance, with the clocks propagated through the block's tree and their source latency set to zero. The SDC's driving cells are dropped while the model is written, because ``write_timing_model`` would otherwise add the clock pin's driver into every arc and the chip's own driver would count twice. While it times the block, ``write_timing_model`` also sets the SDC's port delays, port loads and derates aside, and its setup and hold figures hold no clock uncertainty. The chip's own derates and uncertainty therefore apply on top of the models.
 
-Setup and hold of an input count from the clock pin, with the block's tree included. The clock-to-output tables are indexed by the load the chip puts on the pin, and at the pin's own capacitance in the model they equal the block's delay with no load outside. The functional case analysis holds ``scan_en`` and ``test_mode`` constant, so they carry no arcs. ``scan_in`` and ``scan_out`` carry the arcs of functional mode against their chain's clock, ``s_axi_aclk`` for chain 7 and ``clk`` for the rest. ``rst_n`` carries a setup arc to each clock, since it is released in both domains, and ``s_axi_aresetn`` one to ``s_axi_aclk``. Neither has a hold arc. The setup arc is the bound of one core cycle to the synchronizer. The supply ports that ``write_timing_model`` lists as plain inputs are taken out, so the model's pins match the netlist.
+Setup and hold of an input count from the clock pin, with the block's tree included. The clock-to-output tables are indexed by the load the chip puts on the pin, and at the pin's own capacitance in the model they equal the block's delay with no load outside. The functional case analysis holds ``scan_en`` and ``test_mode`` constant, so they carry no arcs. ``scan_in`` and ``scan_out`` carry the arcs of functional mode against their chain's clock, ``s_axi_aclk`` for chain 7 and ``clk`` for the rest. ``rst_n`` carries a setup arc to ``clk`` and ``s_axi_aresetn`` one to ``s_axi_aclk``, and neither has a hold arc. The setup arc is the bound of one core cycle from the pin to the first flops that take the reset. ``rst_n`` has no arc against ``s_axi_aclk`` in run r49's models at any corner, since in its database ``rst_n`` reaches no register of that clock. The AXI side learns of the core reset only from the core's ready, through two flops of its own. The supply ports that ``write_timing_model`` lists as plain inputs are taken out, so the model's pins match the netlist.
 
 The mode constraints are the project's SDC files read on the final database with the clock tree marked as built, and written back by ``write_sdc``. Each port delay then names the register whose clock arrival is nearest the mean (``-reference_pin``) in place of the ``at_mean_arrival`` call in the project's SDC. They are the block's own constraints, for timing the block flat inside the chip, and they keep the driving cells and loads of the block's sign-off.
 
@@ -343,7 +343,7 @@ Checks
 
 ``make handoff`` then compares each model with the block's own timing (``make handoff-arcs`` on the views already written). For each corner an OpenROAD session loads only that corner, reads the database and the same copy of the hand-off SPEF at the corner's capacitance that the model was written from, and times the block as ``write_timing_model`` does: the functional SDC without its driving cells, propagated clocks, no source latency, no port delays or loads, no derates and no clock uncertainty. With the port delay at zero, an input's setup is then the period less the worst setup slack from the pin, its hold the worst hold slack negated, and an output's delay the period less the worst slack to the pin. These arcs are compared, rising and falling: the setup of ``in_valid`` and the hold of ``in_data[0]`` against ``clk``, the clock-to-output of ``out_valid`` and ``out_data[0]`` from ``clk``, the setup of ``s_axi_awvalid`` against ``s_axi_aclk`` and the clock-to-output of ``s_axi_rvalid`` from it. The check fails where the model and the block differ by more than 0.002 ns, where an arc is missing from the model, or where the session or the comparison cannot run.
 
-The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay. On the models of run r47, written at each corner's capacitance, the check reads at most 0.00022 ns in the output tables and 0.00001 ns in the setup and hold arcs.
+The tolerance was set on run r20, and run r33 bears it out. The three models of run r33 agreed with the block to 0.00015 ns in the output tables, which are interpolated at the pin's own load, and to 0.00001 ns in the setup and hold arcs. Two wrong fast models written from the same database missed by much more. One written with the slow corner loaded as well was off by 0.0002 to 1.75 ns an arc, and one written with the SDC's driving cells kept by 0.0018 to 0.020 ns. At 0.002 ns the check fails eleven of the twelve arcs of each. The second error is smaller than it was on run r20 because the ``clk`` pin now loads only the root buffer, so the driver adds little delay. On the models of run r49, written at each corner's capacitance, the check reads at most 0.00014 ns in the output tables and 0.00001 ns in the setup and hold arcs.
 
 ``make handoff-arcs-selftest`` needs no database, so it can run in CI. Its case is run r20's fast model cut to the compared arcs, with the block's figures from that run. The check must pass the case as it is. On a copy that counts the 0.26 ns setup uncertainty into ``in_valid``, carries the slow corner's ``out_valid`` table, moves the hold of ``in_data[0]`` by 0.0025 ns on the rising edge and 0.0015 ns on the falling one, and relates ``s_axi_rvalid`` to ``clk``, the check must report every change but the one within tolerance, and nothing else.
 
@@ -381,10 +381,10 @@ Since the arc check times the block on the model writer's own copy of the SPEF, 
      - ``scan_out[7]``
    * - resets
      - ``clk``, ``s_axi_aclk``
-     - ``rst_n`` against ``clk`` and ``s_axi_aresetn``, setup of the rising edge alone
+     - ``rst_n`` against ``clk`` and ``s_axi_aresetn`` against ``s_axi_aclk``, setup of the rising edge alone
      -
 
-A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the recovery check at the synchronizer against the clock tree. The check therefore takes the latest data arrival at a synchronizer flop less that flop's clock arrival, plus its recovery margin. The arc of ``rst_n`` against ``s_axi_aclk``, which ``u_core_reset_axi`` gives it, is not compared. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. The models of run r47 agree with the block to 0.00022 ns (the rising edge of ``out_valid`` at the slow corner), and runs r39 and r44 and trial r36 agreed as closely. The nominal models of run r34 differ from r36's block by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates right and wrong models widely.
+A reset's only arc in the model is the setup of its release. The SDC bounds that path with ``set_max_delay -ignore_clock_latency``, whose slack holds no clock arrival, while the model counts it as the check at the first flops against the clock tree. The check therefore takes the latest data arrival at such a flop less that flop's clock arrival, plus its recovery or setup margin. ``rst_n`` reaches the clears of the two flops of ``u_core_reset`` and the data input of the first flop of ``u_csr_reset``, and in run r49 the latter sets the arc (-1.326 ns in the slow model, where the two clears give -1.432 and -1.479 ns). The models carry no other reset arc, so the check compares every one. The check fails where a figure differs from the model by more than 0.01 ns, where a figure or an arc is missing, where a line of the model or of the figures cannot be read, or where a session fails. The models of run r49 agree with the block to 0.00015 ns (the rising edge of ``in_ready`` at the slow corner), and runs r39, r44 and r47 and trial r36 agreed as closely. The nominal models of run r34 differ from r36's block by up to 0.175 ns at the slow corner (``scan_out[0]``) and 0.078 ns at the fast one, so 0.01 ns separates right and wrong models widely.
 
 ``make handoff-corners-selftest`` needs no database and runs in ``make ci``. Its case in ``tests/cases/handoff`` holds run r34's slow and fast models, written from the nominal extraction, and trial r36's, each cut to the compared pins, with the block's figures that the corner check timed on r36. The folder's ``make_corners_case.sh`` wrote all six files, and each file's first line says so. The check must pass r36's models and fail r34's, with the latest rising ``clk`` arrival among the failures.
 
