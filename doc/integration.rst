@@ -1,12 +1,12 @@
 Biarritz-SEQ integration
 ========================
 
-Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r47 (commit 823a3c7, see Status), from the hand-off views written from that run's final database and from the sign-off command on that run's files. Run r47 builds the RTL in which the core reset clears the AXI readies (interface document, Resets) with the flow, floorplan, constraints and clock-tree design of release 1.1, whose build was run r44. The floorplan, pins, SRAMs, power grid and constraints are the same as in r44, while the clock latency, the timing, the power and the cell counts move, since the block was synthesized and laid out again. Each figure names its run, and a few that r47 leaves unchanged still name the earlier run that measured them.
+Biarritz-SEQ is placed in the chip as one flat hard block, ``biarritz_seq``, with its nine SRAM macros inside. The upstream classifier abuts its west edge and drives the ingress ports, the host DMA takes the egress ports on the east edge, and the register port, scan, clocks and resets leave on the south edge. The north edge has no pins. What the ports mean is in the interface document, and this document covers what the chip needs to place, connect, power and time the block. Its measured figures come from run r49 (commit cad0052, see Status), from the hand-off views written from that run's final database and from the sign-off command on that run's files. Run r49 builds the RTL in which the AXI readies change only on ``s_axi_aclk`` edges and ``csr`` takes the core reset ten ``clk`` edges late (interface document, Resets), with the flow, floorplan, constraints and clock-tree design of release 1.2, whose build was run r47. The floorplan, pins, SRAMs, power grid and constraints are the same as in r47, while the clock latency, the timing, the power and the cell counts move, since the block was synthesized and laid out again. Each figure names its run, and a few that r49 leaves unchanged still name the earlier run that measured them.
 
 Edges and pins
 --------------
 
-The die is 2,508.48 x 1,576.26 um (run r47). The pins are placed by the floorplan on the routing tracks of their layer, beside the logic that uses them. In run r47 each pin is 0.24 um wide and reaches 1.0 um into the block from the die edge, and the edges hold these pins:
+The die is 2,508.48 x 1,576.26 um (run r49). The pins are placed by the floorplan on the routing tracks of their layer, beside the logic that uses them. In run r49 each pin is 0.24 um wide and reaches 1.0 um into the block from the die edge, and the edges hold these pins:
 
 .. list-table::
    :header-rows: 1
@@ -32,7 +32,7 @@ The die is 2,508.48 x 1,576.26 um (run r47). The pins are placed by the floorpla
      - 135
      - Metal4
 
-The west pins lie along band A and the east pins beside the east channel. On the south edge they run west to east from the scan ports to ``irq``, all of them west of ``u_bank3``. Each edge has a pin order file, one line a pin in order along the edge, north to south on the west and east edges and west to east on the south edge. The coordinates are the pin centre in um from the block origin. Release 1.1's pin order files were not at hand, so those of run r47 were compared with this section rather than byte for byte. They hold the ports of the table on the same edges and layers in the order described above, the last south pin (``irq``, x 1,687.20 um) lies west of ``u_bank3`` (x 1,713.60 um), and the west file begins with the same lines as in run r44:
+The west pins lie along band A and the east pins beside the east channel. On the south edge they run west to east from the scan ports to ``irq``, all of them west of ``u_bank3``. Each edge has a pin order file, one line a pin in order along the edge, north to south on the west and east edges and west to east on the south edge. The coordinates are the pin centre in um from the block origin. The pin order files of release 1.2 (run r47) were not at hand, so those of run r49 were compared with this section rather than byte for byte. They hold the ports of the table on the same edges and layers in the order described above, the last south pin (``irq``, x 1,687.20 um) lies west of ``u_bank3`` (x 1,713.60 um), and the west file begins with the same lines as in runs r44 and r47:
 
 .. code-block:: text
 
@@ -43,7 +43,7 @@ The west pins lie along band A and the east pins beside the east channel. On the
 Supplies
 --------
 
-The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). Their pins are the block's TopMetal1 straps, which run north to south over the whole core. In run r47's LEF they are as follows, the same figures as in run r44:
+The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corner, 1.32 V at the fast one). Their pins are the block's TopMetal1 straps, which run north to south over the whole core. In run r49's LEF they are as follows, the same figures as in runs r44 and r47:
 
 .. list-table::
    :header-rows: 1
@@ -71,29 +71,29 @@ The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2
 
 The block's IR drop figure at run r47's sign-off was 0.048% on ``VDD`` and 0.023% on ``VSS`` at the typical corner, on the sustained workload at 64.9 mW, of which the clock tree drew 23.9 mW (run r44: 64.6 and 23.8 mW). That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.1 mA of the workload's 54.1 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.71 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.05 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 0.75 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
-The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r47's final database they take 657,578 of the 707,004 gap sites (93.0%):
+The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r49's final database they take 654,024 of the 704,080 gap sites (92.9%):
 
 .. list-table::
    :header-rows: 1
 
    * - Cell
-     - Instances, run r47
+     - Instances, run r49
      - Capacitance a cell
      - Capacitance, estimate
    * - ``sg13g2_decap_8``
-     - 87,094
+     - 86,688
      - 35.46 fF
-     - 3,088 pF
+     - 3,074 pF
    * - ``sg13g2_decap_4``
-     - 11,980
+     - 11,802
      - 17.92 fF
-     - 215 pF
+     - 211 pF
    * - total
-     - 99,074
+     - 98,490
      -
-     - 3.30 nF
+     - 3.29 nF
 
-The rows have about as much gap as in run r44 (708,736 sites) and more than in run r39 (629,658 sites), because the tree of release 1.1 has fewer cells (2,073 clock-gate copies and 1,754 delay cells in run r47, against 6,207 and 5,941 in run r39). The other 49,426 sites, in pieces of one to three sites, hold 15,810 ``sg13g2_fill_2`` and 17,806 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 64.6 mW at 1.2 V and 117 MHz switches about 0.38 nF a cycle, so the decaps hold about 8.6 times the charge of a cycle. Their leakage in run r47, 74 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
+The rows have more gap than in run r39 (629,658 sites), because the tree design of release 1.1 needs fewer cells (2,064 clock-gate copies and 1,992 delay cells in run r49, against 6,207 and 5,941 in run r39). They have a little less than in run r47 (707,004 sites), whose tree had 2,073 clock-gate copies and 1,754 delay cells. The other 50,056 sites, in pieces of one to three sites, hold 16,034 ``sg13g2_fill_2`` and 17,988 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 64.6 mW at 1.2 V and 117 MHz switches about 0.38 nF a cycle, so the decaps hold about 8.6 times the charge of a cycle. Their leakage in run r49, 73 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
 
 Clocks and resets
 -----------------
@@ -255,8 +255,8 @@ The ``out_ready`` budget has the least margin behind it. At run r47's sign-off t
 What the chip adds
 ------------------
 
-- **Antenna protection at the edge.** The abstract carries no antenna data. None of the block's 522 antenna diodes sits on a port net (run r47, read from its final DEF), while run r44 had one on the input ``s_axi_araddr[8]``. The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The rows of run r47 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r47 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r47's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
+- **Antenna protection at the edge.** The abstract carries no antenna data. None of the block's 620 antenna diodes sits on a port net (run r49, read from its final DEF), as in run r47 (522 diodes), while run r44 had one on the input ``s_axi_araddr[8]``. The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
+- **Fill.** The rows of run r49 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r49 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r47's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
@@ -393,9 +393,9 @@ Status
 
 Release 1.2 is commit 1f00b92, signed off by run r48 (``make signoff SIGNOFF_ARGS=--release`` in the clone and build folder of run r47, its build), which gave SIGNOFF PASS with the release bars (30 checks passed, nothing pending) and every own check passing, with every figure that it compared equal to r47's. Release 1.1 (commit a0b9eb7, run r45) was the signed-off block before it.
 
-Run r47 is ``make finish handoff`` from a fresh clone of commit 823a3c7 and an empty build folder at 15 threads, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone and build folder on commit e61981e, which gave SIGNOFF PASS with every own check passing and renewed ``runs/signoff.csv``. Between the two commits no input of a flow stage changed, and make redid no stage. Against run r44, the build of release 1.1 (commit a0b9eb7, signed off by run r45 with the release bars), it changes only the RTL of the core reset's clear of the AXI readies, and with the new synthesis the placement, the tree, the repair rounds, the decap cells and the antenna diodes move too.
+Run r49 is ``make finish handoff`` from a fresh clone of commit cad0052 and an empty build folder at 15 threads, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone and build folder on commit b4611cf. Between the two commits only tests and documents changed, which no flow stage reads, and make redid no stage. Against run r47, the build of release 1.2, it changes only the RTL of the register port's core reset. With the new synthesis the placement, the tree, the repair rounds (two, where r47 took three), the decap cells and the antenna diodes move too.
 
-``make handoff`` wrote all twelve views from r47's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). Release 1.1's LEF and pin order files are not at hand, so r47's were not compared with them byte for byte. They were compared with this document instead. The LEF has the die size of Edges and pins, 293 signal pins of 0.24 x 1.0 um (158 on Metal3 and 135 on Metal4), the straps of the Supplies table and obstructions on Metal1 to TopMetal1 alone, and the pin order files match the pin table. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r47's database.
+``make handoff`` wrote all twelve views from r49's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). Release 1.2's LEF and pin order files are not at hand, so r49's were not compared with them byte for byte. They were compared with this document instead. The LEF has the die size of Edges and pins, 293 signal pins of 0.24 x 1.0 um (158 on Metal3 and 135 on Metal4), the straps of the Supplies table and obstructions on Metal1 to TopMetal1 alone, and the pin order files match the pin table. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r49's database.
 
 The arc check and the corner check ran within ``make handoff`` on the same views, and both passed at every corner. Both ran again at the start of ``make signoff`` with the same figures. The models are written at each corner's capacitance, and the arc check times the block on the same copy of the SPEF:
 
@@ -409,64 +409,64 @@ The arc check and the corner check ran within ``make handoff`` on the same views
      - fast, model and block
    * - ``in_valid`` setup
      - rise
-     - 1.23931, 1.23931
-     - 0.57161, 0.57161
-     - 0.23004, 0.23004
+     - 1.08533, 1.08533
+     - 0.47533, 0.47533
+     - 0.17490, 0.17490
    * - ``in_valid`` setup
      - fall
-     - 1.06551, 1.06551
-     - 0.47483, 0.47483
-     - 0.16906, 0.16906
+     - 0.56034, 0.56034
+     - 0.16394, 0.16394
+     - -0.00918, -0.00918
    * - ``in_data[0]`` hold
      - rise
-     - 0.93652, 0.93652
-     - 0.63878, 0.63878
-     - 0.44706, 0.44706
+     - 1.07132, 1.07133
+     - 0.73962, 0.73962
+     - 0.52652, 0.52652
    * - ``in_data[0]`` hold
      - fall
-     - 0.92098, 0.92098
-     - 0.62658, 0.62657
-     - 0.45066, 0.45066
+     - 1.06508, 1.06508
+     - 0.73282, 0.73282
+     - 0.53266, 0.53266
    * - ``out_valid`` clock-to-output
      - rise
-     - 2.63004, 2.62982
-     - 1.66105, 1.66115
-     - 1.10431, 1.10433
+     - 2.63431, 2.63445
+     - 1.68830, 1.68820
+     - 1.13791, 1.13791
    * - ``out_valid`` clock-to-output
      - fall
-     - 2.60021, 2.60001
-     - 1.64191, 1.64199
-     - 1.09375, 1.09378
+     - 2.60056, 2.60068
+     - 1.66726, 1.66717
+     - 1.12765, 1.12765
    * - ``out_data[0]`` clock-to-output
      - rise
-     - 2.76123, 2.76104
-     - 1.74718, 1.74714
-     - 1.15643, 1.15646
+     - 2.60153, 2.60152
+     - 1.64898, 1.64895
+     - 1.09598, 1.09594
    * - ``out_data[0]`` clock-to-output
      - fall
-     - 2.73827, 2.73811
-     - 1.73176, 1.73173
-     - 1.14978, 1.14981
+     - 2.57807, 2.57807
+     - 1.63423, 1.63420
+     - 1.08974, 1.08970
    * - ``s_axi_awvalid`` setup
      - rise
-     - -0.02619, -0.02619
-     - -0.14020, -0.14020
-     - -0.17820, -0.17820
+     - -0.07601, -0.07601
+     - -0.16546, -0.16546
+     - -0.19538, -0.19538
    * - ``s_axi_awvalid`` setup
      - fall
-     - -0.47209, -0.47208
-     - -0.38039, -0.38039
-     - -0.31884, -0.31884
+     - -0.46974, -0.46974
+     - -0.38173, -0.38173
+     - -0.32078, -0.32078
    * - ``s_axi_rvalid`` clock-to-output
      - rise
-     - 2.92845, 2.92855
-     - 1.81689, 1.81681
-     - 1.19998, 1.20002
+     - 2.80548, 2.80549
+     - 1.74808, 1.74800
+     - 1.16311, 1.16319
    * - ``s_axi_rvalid`` clock-to-output
      - fall
-     - 2.90256, 2.90265
-     - 1.80062, 1.80055
-     - 1.19171, 1.19175
+     - 2.78305, 2.78306
+     - 1.73433, 1.73426
+     - 1.15513, 1.15521
 
 All figures are in ns. The corner check compared 42 figures at each corner on its own scaled copies of the SPEF, and it printed ``PASS corner check: 42 arcs of build/handoff/biarritz_seq_slow.lib within 0.010 ns of the block`` and the same for the typical and fast models:
 
@@ -482,39 +482,39 @@ All figures are in ns. The corner check compared 42 figures at each corner on it
      - 42 of 42
      - 0.00000 ns
      - 0.00001 ns
-     - 0.00022 ns (``out_valid``)
+     - 0.00015 ns (``in_ready``)
    * - typ
      - 42 of 42
-     - 0.00000 ns
      - 0.00001 ns
-     - 0.00011 ns (``irq``)
+     - 0.00000 ns
+     - 0.00010 ns (``out_valid``)
    * - fast
      - 42 of 42
      - 0.00001 ns
      - 0.00001 ns
-     - 0.00009 ns (``in_ready``)
+     - 0.00008 ns (``s_axi_rvalid``)
 
-The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make signoff`` does not run ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest``, and all three pass at commit 6d7da58 in a separate copy of the tree and in ``make ci`` of a CI rehearsal of commit 1f00b92.
+The two wrong fast models of the Checks section were written from run r33's database in sessions of their own, and the comparison of ``make handoff`` (``scripts/check_model_arcs.py`` with the same arcs and tolerance) was run on each against the block's figures of that run. Both failed, with eleven of twelve arcs each. ``make handoff`` itself was not run on a copy of the views with a wrong model. ``make signoff`` does not run ``make handoff-selftest``, ``make handoff-arcs-selftest`` and ``make handoff-corners-selftest``, and all three pass at commit b4611cf in a separate clone, with their work files outside it.
 
-The project's own checks ran in the same ``make signoff`` and all passed, and every self-test failed on its bad input as it should (``own-checks-selftest: every check failed on its bad input``). The layout check passes at both corners (``PASS layout slow: utilization 62.9 %, clk insertion 2.337 ns skew 0.312 ns, axi_clk insertion 2.346 ns skew 0.159 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.038 ns under its budget of 0.35 ns (run r44: 0.051 ns), and at the fast corner it is 0.129 ns. The SRAM clock pins are read at -0.254 ns against their -0.250 ns offset, spread over 0.175 ns (run r44: 0.152 ns), and the check accepts the offsets of the W3 and stage clock gate groups (+0.210 and +0.081 ns at the slow corner, against +0.25 and +0.15 ns) and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.280 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.337 ns).
+The project's own checks ran in the same ``make signoff`` and all passed, and every self-test failed on its bad input as it should (``own-checks-selftest: every check failed on its bad input``). The layout check passes at both corners (``PASS layout slow: utilization 63.1 %, clk insertion 2.344 ns skew 0.331 ns, axi_clk insertion 2.218 ns skew 0.081 ns (extracted parasitics)``). The ``clk`` skew at the slow corner is 0.019 ns under its budget of 0.35 ns (run r47: 0.038 ns), and at the fast corner it is 0.147 ns. The SRAM clock pins are read at -0.276 ns against their -0.250 ns offset, spread over 0.196 ns (run r47: 0.175 ns), and the check accepts the offsets of the W3 and stage clock gate groups (+0.186 and +0.078 ns at the slow corner, against +0.25 and +0.15 ns) and of the SRAM pins at both corners. The slow model's ``clk`` latency (2.290 ns) is within the project's insertion budget of 2.5 ns, and so is the check's reading with the SDC's driver and the slow corner's higher capacitance (2.344 ns). The scan check shifts all eight chains, and the AXI chain now has 81 flops (run r47: 83), since the two flops of ``u_core_reset_axi`` are gone.
 
-The trunk keeps its non-default rule to the end (``PASS trunk rule: the three trunk nets keep clock_trunk and double-width wire``), with 927.4 of 930.1 um of ``clknet_clkbuf_root``, 448.3 of 450.2 um of ``clknet_clkbuf_trunk_south`` and 1,680.4 of 1,686.8 um of ``clknet_clkbuf_trunk_north`` at double width. The margin check passes in both modes at every corner, and at the slow corner every pin is at least 8.7% under its limits:
+The trunk keeps its non-default rule to the end (``PASS trunk rule: the three trunk nets keep clock_trunk and double-width wire``), with 932.6 of 940.1 um of ``clknet_clkbuf_root``, 436.9 of 438.3 um of ``clknet_clkbuf_trunk_south`` and 1,715.6 of 1,732.5 um of ``clknet_clkbuf_trunk_north`` at double width. The margin check passes in both modes at every corner, and at the slow corner every pin is at least 8.9% under its limits:
 
 .. list-table::
    :header-rows: 1
 
    * - Limit, slow corner
-     - Closest pin, run r47
+     - Closest pin, run r49
      - Value and limit
      - Under the limit
    * - slew
-     - ``u_queues.u_stream.u_sram/A_DIN[15]``
-     - 0.5375 of 0.5952 ns
-     - 9.7%
+     - ``wire31604/A``
+     - 2.284 of 2.507 ns
+     - 8.9%
    * - capacitance
-     - ``u_buffer.g_bank[1].transport[40]$_DFF_P_/Q``
-     - 0.274 of 0.300 pF
-     - 8.7%
+     - ``place22239/X``
+     - 0.273 of 0.300 pF
+     - 8.9%
 
 The sign-off command of run r47 on commit e61981e passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to ``runs/signoff.csv``, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (run records, Releases). The figures of the sign-off that the chip needs are these:
 
