@@ -69,7 +69,7 @@ The supplies are ``VDD`` and ``VSS``, at 1.2 V nominal (1.08 V at the slow corne
 
 The two nets alternate 25.2 um apart. Nothing of the block is drawn on TopMetal2, which belongs to the chip grid. The chip joins the straps from TopMetal2 with TopVia2 where its own straps, whose preferred direction is east to west, cross them. The chip may also route signals over the block on TopMetal2.
 
-The block's IR drop figure at run r47's sign-off was 0.048% on ``VDD`` and 0.023% on ``VSS`` at the typical corner, on the sustained workload at 64.9 mW, of which the clock tree drew 23.9 mW (run r44: 64.6 and 23.8 mW). That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.1 mA of the workload's 54.1 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.71 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.05 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 0.75 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
+The block's IR drop figure at run r49's sign-off was 0.041% on ``VDD`` and 0.022% on ``VSS`` at the typical corner, on the sustained workload at 65.2 mW, of which the clock tree drew 24.3 mW (run r47: 64.9 and 23.9 mW). That estimate rests on the typical corner alone and feeds every strap along its whole length, as if the chip grid touched it everywhere. We assume that the chip grid crosses each strap at least every 400 um instead, so at least four times over the block's height. A ``VDD`` strap carries about 1.1 mA of the workload's 54.4 mA (again a typical-corner estimate), spread over 1,554 um, and TopMetal1 has 0.021 ohm per square, so 6 um of strap has 3.5 mohm per um. Between two feeds 400 um apart the strap itself then drops at most 0.71 uA/um x 3.5 mohm/um x (400 um)\ :sup:`2` / 8 = 0.05 mV, against the 3% (36 mV) that the block may lose. Even a feed at the two ends alone would add only 0.75 mV. The chip's own analysis covers its grid and the TopVia2 cuts.
 
 The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step places them in the gaps between the placed cells before the plain fill goes in, and on run r49's final database they take 654,024 of the 704,080 gap sites (92.9%):
 
@@ -93,7 +93,7 @@ The rows also carry decap cells between ``VDD`` and ``VSS``. The fill step place
      -
      - 3.29 nF
 
-The rows have more gap than in run r39 (629,658 sites), because the tree design of release 1.1 needs fewer cells (2,064 clock-gate copies and 1,992 delay cells in run r49, against 6,207 and 5,941 in run r39). They have a little less than in run r47 (707,004 sites), whose tree had 2,073 clock-gate copies and 1,754 delay cells. The other 50,056 sites, in pieces of one to three sites, hold 16,034 ``sg13g2_fill_2`` and 17,988 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 64.6 mW at 1.2 V and 117 MHz switches about 0.38 nF a cycle, so the decaps hold about 8.6 times the charge of a cycle. Their leakage in run r49, 73 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
+The rows have more gap than in run r39 (629,658 sites), because the tree design of release 1.1 needs fewer cells (2,064 clock-gate copies and 1,992 delay cells in run r49, against 6,207 and 5,941 in run r39). They have a little less than in run r47 (707,004 sites), whose tree had 2,073 clock-gate copies and 1,754 delay cells. The other 50,056 sites, in pieces of one to three sites, hold 16,034 ``sg13g2_fill_2`` and 17,988 ``sg13g2_fill_1``, and the fill step refused no spot for spacing. The capacitance a cell comes from the kit's SPICE netlist of the cell and its typical models at 1 MHz, as derived in the run record of r35 (r35: decap cells in the row gaps, section Result). It leaves out the series resistance of the channels and rails, so within a clock edge the cells give less than this low-frequency figure. For scale, the workload's 65.2 mW in run r49 at 1.2 V and 117 MHz switches about 0.39 nF a cycle, so the decaps hold about 8.5 times the charge of a cycle. Their leakage in run r49, 73 uW at the typical corner by the Liberty models, is part of the sign-off power figure. The decaps are physical cells, so they are in the GDS and the block's database but not in the hand-off netlist, and an LVS of the chip against that netlist must add them.
 
 Clocks and resets
 -----------------
@@ -250,13 +250,13 @@ The block was closed against these budgets in functional mode. Each counts from 
      - no hold check
      - driven by ``sg13g2_buf_4``
 
-The ``out_ready`` budget has the least margin behind it. At run r47's sign-off the worst setup path from any port started at ``out_ready`` (to ``u_egress.credit_used[3]``), with 0.381 ns to spare at the slow corner with derates and uncertainty (run r44: 0.322 ns). The next is ``in_valid``, with 1.357 ns. The block's worst setup path at that corner is internal (0.118 ns), and at the typical and fast corners the path from ``out_ready`` is the worst of the whole block (1.715 and 2.493 ns). The least hold margin behind an input budget is 0.036 ns, at the fast corner from ``scan_in[7]`` to ``u_axi.req_wdata[21]`` (r44: 0.049 ns), and the least behind an output budget is 0.157 ns at ``out_data[46]`` (r44: 0.121 ns at ``s_axi_arready``). These figures are read from the sign-off command's timing tables of the functional mode at each corner.
+The ``out_ready`` budget has the least margin behind it. At run r49's sign-off the worst setup path from any port started at ``out_ready`` (to ``u_egress.credit_used[3]``), with 0.255 ns to spare at the slow corner with derates and uncertainty (run r47: 0.381 ns). The next is ``in_valid``, with 1.445 ns. The block's worst setup path at that corner is internal (0.164 ns), and at the typical and fast corners the path from ``out_ready`` is the worst of the whole block (1.681 and 2.497 ns). The least hold margin behind an input budget is 0.053 ns, at the fast corner from ``scan_in[7]`` to ``u_axi.req_wdata[23]`` (r47: 0.036 ns), and the least behind an output budget is 0.133 ns at ``s_axi_arready`` (r47: 0.157 ns at ``out_data[46]``). These figures are read from the sign-off command's timing tables of the functional mode at each corner.
 
 What the chip adds
 ------------------
 
 - **Antenna protection at the edge.** The abstract carries no antenna data. None of the block's 620 antenna diodes sits on a port net (run r49, read from its final DEF), as in run r47 (522 diodes), while run r44 had one on the input ``s_axi_araddr[8]``. The chip's wire on each of the 167 block inputs reaches a gate inside the block that the chip's router cannot see, so the chip places a diode beside each block input that it drives, or checks those nets with the gate area of the block's input buffers. The 126 outputs are driven from inside, and their drains protect the chip's wire.
-- **Fill.** The rows of run r49 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r49 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r47's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
+- **Fill.** The rows of run r49 hold decap cells and plain filler cells (see Supplies), and neither is density fill. The GDS of run r49 holds no density fill on any layer (no shape on the kit's fill datatype 22), because the flow's density fill step is not enabled, and the DRC of run r49's sign-off ran the kit's 862 rules without the density rules (``density was not checked``). The chip's fill covers the block's area on every layer that the kit's density rules count, and its density check must count the Activ, GatPoly and Metal1 that the decaps add under the rows.
 - **The TopMetal2 grid.** The chip's grid joins the TopMetal1 straps from TopMetal2, at the feed pitch assumed above. The block has no supply ring of its own.
 - **Clock drivers.** The chip delivers ``clk`` and ``s_axi_aclk`` with aligned rising edges at the pins, a sharp edge into the 0.02 pF of ``clk``, and the tree offset described under Clock latency.
 
@@ -320,7 +320,7 @@ Corners
 
 The kit ships the SRAMs' fast views at -55 C, and the fast model uses them beside the cells at -40 C as the flow does. Each model is written in an OpenROAD session that has only its own corner loaded. With the slow corner loaded as well, a fast model written from run r33's database gave ``out_valid`` 2.425 ns after ``clk`` where the block's own fast timing reads 1.096 ns, which would hide hold misses at the chip.
 
-The kit's extraction rules hold one nominal corner, so the hand-off has a single SPEF, the nominal one. The sign-off command reads that extraction with the capacitance 1.12 times higher at the slow corner and 0.88 times at the fast one, by the SPEF's capacitance unit, and takes it as it is at the typical corner. Each model is therefore written from a copy of the hand-off SPEF whose ``*C_UNIT`` line carries its corner's factor (``build/handoff_work/biarritz_seq_slow.spef`` and so on, which are not hand-off views). On run r47 each copy equals the sign-off command's SPEF of the same corner apart from the write date, and the typical copy equals the hand-off SPEF. A chip that times the block flat with maximum and minimum RC scales the nominal SPEF the same way, by setting ``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. Resistance is not scaled at any corner.
+The kit's extraction rules hold one nominal corner, so the hand-off has a single SPEF, the nominal one. The sign-off command reads that extraction with the capacitance 1.12 times higher at the slow corner and 0.88 times at the fast one, by the SPEF's capacitance unit, and takes it as it is at the typical corner. Each model is therefore written from a copy of the hand-off SPEF whose ``*C_UNIT`` line carries its corner's factor (``build/handoff_work/biarritz_seq_slow.spef`` and so on, which are not hand-off views). On run r49 each copy equals the sign-off command's SPEF of the same corner apart from the write date, and the typical copy equals the hand-off SPEF. A chip that times the block flat with maximum and minimum RC scales the nominal SPEF the same way, by setting ``*C_UNIT 1.12 PF`` or ``*C_UNIT 0.88 PF``. Resistance is not scaled at any corner.
 
 Abstract
 ~~~~~~~~
@@ -393,7 +393,7 @@ Status
 
 Release 1.2 is commit 1f00b92, signed off by run r48 (``make signoff SIGNOFF_ARGS=--release`` in the clone and build folder of run r47, its build), which gave SIGNOFF PASS with the release bars (30 checks passed, nothing pending) and every own check passing, with every figure that it compared equal to r47's. Release 1.1 (commit a0b9eb7, run r45) was the signed-off block before it.
 
-Run r49 is ``make finish handoff`` from a fresh clone of commit cad0052 and an empty build folder at 15 threads, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone and build folder on commit b4611cf. Between the two commits only tests and documents changed, which no flow stage reads, and make redid no stage. Against run r47, the build of release 1.2, it changes only the RTL of the register port's core reset. With the new synthesis the placement, the tree, the repair rounds (two, where r47 took three), the decap cells and the antenna diodes move too.
+Run r49 is ``make finish handoff`` from a fresh clone of commit cad0052 and an empty build folder at 15 threads, then ``make signoff SIGNOFF_ARGS=--record`` in the same clone and build folder on commit b4611cf, which gave SIGNOFF PASS with every own check passing. Between the two commits only tests and documents changed, which no flow stage reads, and make redid no stage. Against run r47, the build of release 1.2, it changes only the RTL of the register port's core reset. With the new synthesis the placement, the tree, the repair rounds (two, where r47 took three), the decap cells and the antenna diodes move too.
 
 ``make handoff`` wrote all twelve views from r49's final database, and the pin check passed (``handoff: 12 views in build/handoff, pins equal to the netlist's ports``). Release 1.2's LEF and pin order files are not at hand, so r49's were not compared with them byte for byte. They were compared with this document instead. The LEF has the die size of Edges and pins, 293 signal pins of 0.24 x 1.0 um (158 on Metal3 and 135 on Metal4), the straps of the Supplies table and obstructions on Metal1 to TopMetal1 alone, and the pin order files match the pin table. The models, the netlist, the SPEF, the GDS and the reference pins of the mode SDCs follow r49's database.
 
@@ -516,28 +516,30 @@ The trunk keeps its non-default rule to the end (``PASS trunk rule: the three tr
      - 0.273 of 0.300 pF
      - 8.9%
 
-The sign-off command of run r47 on commit e61981e passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to ``runs/signoff.csv``, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (run records, Releases). The figures of the sign-off that the chip needs are these:
+The sign-off command of run r49 on commit b4611cf passed (``SIGNOFF PASS biarritz_seq: 29 passed; not applicable: frozen, rebuilt, levels, faults, record``). It ran with ``--record`` alone, so it wrote 20 figures to ``runs/signoff.csv``, compared none and ran without the release bars, and its report says ``release`` false. A release is signed off with those bars (run records, Releases). The figures of the sign-off that the chip needs are these:
 
 .. list-table::
    :header-rows: 1
 
-   * - Figure, run r47
+   * - Figure, run r49
      - Value
    * - setup slack, functional mode, slow corner
-     - 0.118 ns
+     - 0.164 ns
    * - hold slack, fast corner, functional and shift mode
-     - 0.0303 ns, 0.0317 ns
+     - 0.0302 ns, 0.0358 ns
    * - closest slew, slow corner
-     - 0.5375 of 0.5952 ns (``u_queues.u_stream.u_sram/A_DIN[15]``)
+     - 0.5185 of 0.5952 ns (``u_assembler.u_desc.u_sram/A_ADDR[5]``)
    * - closest capacitance, slow corner
-     - 55.9 of 64 fF (``u_assembler.u_desc.u_sram/A_DOUT[43]``)
+     - 50.37 of 64 fF (``u_buffer.u_bank1.u_sram/A_DOUT[53]``)
    * - power, typical corner, workload
-     - 64.94 mW, 23.92 mW of it in the clock tree
+     - 65.22 mW, 24.35 mW of it in the clock tree
    * - IR drop, typical corner
-     - 0.048% on ``VDD``, 0.023% on ``VSS``
+     - 0.041% on ``VDD``, 0.022% on ``VSS``
    * - DRC
      - 0 markers of 862 rules, density not checked
    * - LVS
-     - 197,903 instances, 65,395 nets and 295 ports compared, no fault
+     - 198,224 instances, 65,796 nets and 295 ports compared, no fault
 
-Release 1.0 (commit 43358b9) is signed off by run r34 with the sign-off command's release bars. Its slow and fast models rest on the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures on trial r36's block), and its clock trunk lost the double-width rule in the repair rounds. Neither holds for the views of runs r39, r44 and r47.
+The sign-off command's closest pins are those with the least slack (0.077 ns of slew and 13.6 fF of capacitance), while the margin check above ranks the pins by the share of their limit, so the two name different pins in run r49.
+
+Release 1.0 (commit 43358b9) is signed off by run r34 with the sign-off command's release bars. Its slow and fast models rest on the nominal extraction, which the corner check fails at both corners (36 and 28 of 42 figures on trial r36's block), and its clock trunk lost the double-width rule in the repair rounds. Neither holds for the views of runs r39, r44, r47 and r49.
