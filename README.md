@@ -112,7 +112,7 @@ The head is signed off by run r49 with `--record`, and is not a release. Release
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS with decap cells in the rows, the clock-tree budgets, the electrical margins, the clock trunk's non-default rule, the size estimate (43,595 logic cells at `NUM_ASSOC` 16, split by unit in the specification), the register port in a core reset (every handshake answered once, readies changing only on clock edges, `csr` in reset only after the last handshake), and the hand-off views with checks of the Liberty models against the block at each corner, on the same and on sign-off's parasitics. `runs/signoff.csv` holds the figures of run r49's sign-off on b4611cf.
 
-Run r49 ([r49](runs/r49_register_reset_build.rst)) is `make finish handoff` from a fresh clone of cad0052 and an empty build folder at 15 threads, then `make signoff SIGNOFF_ARGS=--record` in the same clone and build folder on b4611cf, which adds only tests and documents, so make redid no stage. The flow and hand-off took 1 h 53 min (detailed routing 52 min, two repair rounds 29 min), and the sign-off step 93 min, 77 of them in the sign-off command and most of that DRC on 862 rules, with a CI rehearsal running beside it.
+Run r49 ([r49](runs/r49_register_reset_build.rst)) is `make finish handoff` from a fresh clone of cad0052 and an empty build folder at 15 threads, then `make signoff SIGNOFF_ARGS=--record` in the same clone and build folder on b4611cf, which adds only tests and documents, so make redid no stage. The flow and hand-off took 1 h 53 min (detailed routing 52 min, two repair rounds 29 min), and the sign-off step 93 min, 77 of them in the sign-off command and most of that DRC on 862 rules, with a CI rehearsal running beside it. The commits after b4611cf change only documents, run records, `runs/signoff.csv` and the placement check of `make place` with its self-test (19fcc48), and no flow stage or sign-off check reads them.
 
 Open:
 
