@@ -394,7 +394,7 @@ Resets
 
 The two clocks must run during either reset. A reset of one domain alone does the following:
 
-- Core reset alone: the AXI readies change only on ``s_axi_aclk`` edges, so the master and the block agree on every handshake. A ready that is high when ``rst_n`` falls can still complete a handshake, at the latest at the fourth ``s_axi_aclk`` edge after the fall, and from then on no ready is high until the core is ready again. The registers enter reset ten ``clk`` edges after the fall (eleven when the fall comes close to an edge), two core cycles after that last handshake, and leave it ten edges after ``rst_n`` rises. Every handshake is answered exactly once: OKAY, with the true read data, when the registers served it before their reset, otherwise SLVERR (``2'b10``) with zero read data. A write served before the reset is cleared by it. A message that was leaving is cut without ``out_last``, and the DMA must discard it. Ingress beats up to the next ``in_first`` are dropped after reset.
+- Core reset alone: the AXI readies change only on ``s_axi_aclk`` edges, so the master and the block agree on every handshake. The slave can still offer an access after ``rst_n`` falls, so a handshake can complete at any edge up to the fourth ``s_axi_aclk`` edge after the fall. From then on no ready is high until the core is ready again. The registers enter reset ten ``clk`` edges after the fall (eleven when the fall comes close to an edge), two core cycles after that last handshake, and leave it ten edges after ``rst_n`` rises. Every handshake is answered exactly once: OKAY, with the true read data, when the registers served it before their reset, otherwise SLVERR (``2'b10``) with zero read data. A write served before the reset is cleared by it. A message that was leaving is cut without ``out_last``, and the DMA must discard it. Ingress beats up to the next ``in_first`` are dropped after reset.
 - AXI reset alone: the core never sees a half-made access. An access that had not been handed to the core when the reset came is lost without effect. One that had been handed over takes effect, but no response is sent. The register values and the counters are kept.
 
 Where requests meet

@@ -448,7 +448,7 @@ Registers and clock domains
 
 Each domain has its own ``reset_sync`` (asynchronous assertion, synchronous release), and each sees the other's reset through two plain flops that synchronize both edges, so no state machine samples an asynchronous edge. ``axi_slave`` learns of a core reset through ``core_up``, the ``sync_level`` of the core's ready flop, which the core reset clears at once. It offers an access by raising its ready for one cycle, and makes its last offer at the edge before ``core_up`` falls, so the readies go low on a clock edge and the master sees the same handshakes as the slave. ``csr`` ignores the handoff while the AXI domain is in reset, and the handoff registers are cleared synchronously.
 
-Because a ready can still be high after ``rst_n`` falls, ``csr`` must not enter reset with the rest of the core. It takes ``rst_n`` through ``u_csr_reset``, a ``reset_delay`` of ten plain flops on ``clk``, in which two flops synchronize the fall and eight delay it. We count the worst case in core edges after the fall. The first ``s_axi_aclk`` edge is the first or second of them, the ``core_up`` flops take two AXI edges to fall, or three when the first flop resolves late, and an offer made at the last edge before that completes at the next one. The last handshake therefore completes at the latest at the fourth AXI edge after the fall, the eighth core edge. ``csr`` enters reset at the tenth core edge (the eleventh when its first flop resolves late), two cycles later, and leaves it ten edges after ``rst_n`` rises, long before the memories are initialised and the core is ready. An access that reached ``csr`` in between is served and answered OKAY, and a write is then cleared by the reset. One that the slave accepted with ``core_up`` already low is answered SLVERR with zero data. The flops of ``reset_delay`` hold the reset active high, so that flops starting at 0 in simulation leave ``csr`` released until the fall arrives, which gives its asynchronous clears an edge. In scan shift ``test_mode`` passes ``rst_n`` straight through, as in the ``reset_sync`` instances. The testbenches leave out falls of ``rst_n`` on a clock edge, where the order of reset and clock is not defined in simulation.
+Because the slave can still offer an access, and a handshake complete, after ``rst_n`` falls, ``csr`` must not enter reset with the rest of the core. It takes ``rst_n`` through ``u_csr_reset``, a ``reset_delay`` of ten plain flops on ``clk``, in which two flops synchronize the fall and eight delay it. We count the worst case in core edges after the fall. The first ``s_axi_aclk`` edge is the first or second of them, the ``core_up`` flops take two AXI edges to fall, or three when the first flop resolves late, and an offer made at the last edge before that completes at the next one. The last handshake therefore completes at the latest at the fourth AXI edge after the fall, the eighth core edge. ``csr`` enters reset at the tenth core edge (the eleventh when its first flop resolves late), two cycles later, and leaves it ten edges after ``rst_n`` rises, long before the memories are initialised and the core is ready. An access that reached ``csr`` in between is served and answered OKAY, and a write is then cleared by the reset. One that the slave accepted with ``core_up`` already low is answered SLVERR with zero data. The flops of ``reset_delay`` hold the reset active high, so that flops starting at 0 in simulation leave ``csr`` released until the fall arrives, which gives its asynchronous clears an edge. In scan shift ``test_mode`` passes ``rst_n`` straight through, as in the ``reset_sync`` instances. The testbenches leave out falls of ``rst_n`` on a clock edge, where the order of reset and clock is not defined in simulation.
 
 Clocks, resets and test
 -----------------------

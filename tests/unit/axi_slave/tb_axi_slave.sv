@@ -174,9 +174,9 @@ module tb_axi_slave;
   end
 
   // port monitor
-  // After a fall of rst_n a ready may stay high, and a handshake complete, up to the fourth AXI
-  // edge; from the fifth edge on no ready is high until the core is ready again. Once csr is in
-  // reset no handshake completes until the core is ready.
+  // After a fall of rst_n the slave may still raise a ready, and a handshake complete, up to the
+  // fourth AXI edge; from the fifth edge on no ready is high until the core is ready again. Once
+  // csr is in reset no handshake completes until the core is ready.
   localparam int LAST_HANDSHAKE_EDGE = 4;
 
   logic        core_down = 1'b0;

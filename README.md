@@ -8,7 +8,7 @@ Run r49 built the head's RTL (commit cad0052) from a fresh clone and an empty bu
 
 ## The register port in a core reset
 
-The AXI readies change only on `s_axi_aclk` edges. Only the AXI reset, which the master shares, clears them asynchronously. After `rst_n` falls, a ready that is already high can still complete a handshake, at the latest at the fourth `s_axi_aclk` edge after the fall, and no ready is high from then until the core is ready again. `csr` takes the core reset through `u_csr_reset`, a `reset_delay` of ten plain flops on `clk`, so its registers enter reset at the tenth `clk` edge after the fall, two core cycles after that last handshake. Every handshake is answered exactly once, OKAY when `csr` served it and SLVERR with zero data when the slave had already seen the core go down, and none completes while `csr` is in reset. The interface document (Resets) gives the behaviour at the port, and the specification (Registers and clock domains) derives the bound.
+The AXI readies change only on `s_axi_aclk` edges. Only the AXI reset, which the master shares, clears them asynchronously. The slave can still offer an access after `rst_n` falls, so a handshake can complete at any edge up to the fourth `s_axi_aclk` edge after the fall. From then on no ready is high until the core is ready again. `csr` takes the core reset through `u_csr_reset`, a `reset_delay` of ten plain flops on `clk`, so its registers enter reset at the tenth `clk` edge after the fall, two core cycles after that last handshake. Every handshake is answered exactly once, OKAY when `csr` served it and SLVERR with zero data when the slave had already seen the core go down, and none completes while `csr` is in reset. The interface document (Resets) gives the behaviour at the port, and the specification (Registers and clock domains) derives the bound.
 
 Commit cad0052 makes the change. Release 1.2 cleared the readies asynchronously at the fall of `rst_n`, so a master whose flops see the pins late could complete a handshake that the slave never took, and no answer came. The axi_slave unit bench now sweeps the fall of `rst_n` with such a master, which sees the slave's outputs 7.7 ns before each edge. On release 1.2's RTL that sweep leaves 16 completed accesses unanswered, and on the head every access is answered once (specification, Verification). Release 1.2's layout needed no ECO script or metal patch outside the flow, so there is none to keep.
 
@@ -112,7 +112,7 @@ The head is signed off by run r49 with `--record`, and is not a release. Release
 
 Closed: the specification, interface and integration documents, the review table, the two Murphi models, the RTL at full size (frozen), the top-level testbench with its reference model (twelve runs, all passing on RTL and on both netlists; it measures the buffer read latency at the ports and fails on a six-cycle buffer), coverage, the unit and chunk-buffer benches, constraints for both modes, the flow to a routed GDS with decap cells in the rows, the clock-tree budgets, the electrical margins, the clock trunk's non-default rule, the size estimate (43,595 logic cells at `NUM_ASSOC` 16, split by unit in the specification), the register port in a core reset (every handshake answered once, readies changing only on clock edges, `csr` in reset only after the last handshake), and the hand-off views with checks of the Liberty models against the block at each corner, on the same and on sign-off's parasitics. `runs/signoff.csv` holds the figures of run r49's sign-off on b4611cf.
 
-Run r49 ([r49](runs/r49_register_reset_build.rst)) is `make finish handoff` from a fresh clone of cad0052 and an empty build folder at 15 threads, then `make signoff SIGNOFF_ARGS=--record` in the same clone and build folder on b4611cf, which adds only tests and documents, so make redid no stage. The flow and hand-off took 1 h 53 min (detailed routing 52 min, two repair rounds 29 min), and the sign-off step 93 min, 77 of them in the sign-off command and most of that DRC on 862 rules, with a CI rehearsal running beside it. The commits after b4611cf change only documents, run records, `runs/signoff.csv` and the placement check of `make place` with its self-test (19fcc48), and no flow stage or sign-off check reads them.
+Run r49 ([r49](runs/r49_register_reset_build.rst)) is `make finish handoff` from a fresh clone of cad0052 and an empty build folder at 15 threads, then `make signoff SIGNOFF_ARGS=--record` in the same clone and build folder on b4611cf, which adds only tests and documents, so make redid no stage. The flow and hand-off took 1 h 53 min (detailed routing 52 min, two repair rounds 29 min), and the sign-off step 93 min, 77 of them in the sign-off command and most of that DRC on 862 rules, with a CI rehearsal running beside it. The commits after b4611cf change only documents, run records, `runs/signoff.csv`, a comment in the axi_slave unit bench and the placement check of `make place` with its self-test (19fcc48), and no flow stage or sign-off check reads them.
 
 Open:
 
